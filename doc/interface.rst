@@ -137,10 +137,12 @@ Each good tile gives exactly 2,048 output beats.
    * - header not good (``SYNC``, ``TOP`` above 12, ``STOP`` above ``TOP``)
      - the header and every word up to and including the next ``s_axis_tlast``
        are dropped, no pixels are produced and the header error count rises
-   * - ``s_axis_tlast`` on payload word ``i < LENGTH``
+   * - ``s_axis_tlast`` on the header or on payload word ``i < LENGTH``
+       (``LENGTH`` above 0)
      - the tile ends there, the missing bits read as zero, the tile is decoded
        and output, and the short-tile count rises
-   * - no ``s_axis_tlast`` on payload word ``LENGTH``
+   * - no ``s_axis_tlast`` on payload word ``LENGTH``, or on the header when
+       ``LENGTH`` is 0
      - the following words up to and including the next ``s_axis_tlast`` are
        dropped, the tile is decoded and output, and the long-tile count rises
    * - ``s_axis_tlast`` on a good header with ``LENGTH`` 0

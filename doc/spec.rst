@@ -91,9 +91,16 @@ precision, rounding half away from zero.
   and ``q`` 0 to 3.
 - ``LPS_NEXT[s] = min(62, max(0, round(ln(2 * (a * P(s) + 1 - a)) / ln(a))))``.
 
-The model (``model/tables.py``) writes both tables into
-``rtl/arith_tables.svh``, which is generated and committed with its
-generator.
+The model (``python3 model/tables.py``) writes both tables into the package
+``arith_tables`` in ``rtl/arith_tables.sv``, which is generated and committed
+with its generator. ``LPS_RANGE_TABLE`` holds entry ``[S][Q]`` at bits
+``8 * (4 * S + Q) +: 8`` and ``LPS_NEXT_TABLE`` entry ``S`` at bits
+``6 * S +: 6``. The largest ``LPS_NEXT`` entry is 38, and state 63 is never
+reached.
+
+An encoder never sends 510 or 511 as the first nine payload bits. If they
+arrive, the decoder still follows the steps above, and ``OFFSET`` keeps only
+its low nine bits at each shift.
 
 Contexts
 --------
@@ -246,7 +253,9 @@ transform, from level 3 down to level 1. A one-dimensional inverse takes the
 low band ``s[0..M-1]`` and the high band ``d[0..M-1]`` of a line of ``2M``
 samples, with ``M`` = 8, 16 and 32 at levels 3, 2 and 1.
 
-The steps, in order, for every ``n``:
+The steps below are taken in order. Each is applied to every ``n`` of the line
+before the next one starts, so the neighbours that a step reads already hold
+the previous step's result.
 
 #. ``s[n] = SCALE(s[n], K)`` and ``d[n] = SCALE(d[n], KINV)``
 #. ``s[n] = LIFT(s[n], d[n-1], d[n], DELTA)``
@@ -294,7 +303,8 @@ to 16 bits when written, after every one-dimensional pass.
 
 The forward transform that the encoder in the model uses is the same lifting
 in floating point, run backwards, with the low band scaled by ``1/K`` and the
-high band by ``K``.
+high band by ``K``. Its coefficients are rounded to the nearest integer and
+clipped to 8,191 in magnitude.
 
 Pixels
 ------
