@@ -269,3 +269,36 @@ cycles old. While the core is held in reset they keep their last values and
 
 ``ENABLE`` is sampled when a tile starts: clearing it lets the tile being
 decoded finish and holds the next one in the input.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring. Each is asserted
+asynchronously and released through a two-stage synchronizer in its own
+clock domain. Both clocks must run while either reset is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Effect on the other domain
+   * - ``rst_n``
+     - 200 ns
+     - The ring goes on forwarding and executing frames. ``CTRL`` and
+       ``SCRATCH`` keep their values, ``STATUS`` to ``TILES`` keep the last
+       core values and ``CORE_RESET`` reads 1 until the core has sent new ones.
+   * - ``ring_rst_n``
+     - 80 ns
+     - The core goes on decoding with the configuration it has. ``CTRL``
+       returns to its reset value, which then reaches the core like a write.
+
+After a core reset the configuration reaches the core within 400 ns, well
+inside the 512-cycle clear of the coefficient banks, and ``s_axis_tready``
+rises when both have ended.
+
+After ``ring_rst_n`` rises, edge 1 is the first ``ring_clk`` edge at least
+13.3 ns later. ``ring_in_valid`` must be low on edge 3, and byte 0 of the
+first frame may arrive on edge 4. A frame with a byte on edge 3 or earlier is
+neither parsed nor forwarded. When a node is reset in mid-frame, the nodes
+after it receive a short frame and never execute it.

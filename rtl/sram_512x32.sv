@@ -1,5 +1,8 @@
 // 512 x 32 SRAM with registered read data on both ports.
-module sram_512x32 (
+module sram_512x32 #(
+  parameter bit READ0 = 1'b1,   // port 0 read data is used
+  parameter bit READ1 = 1'b1    // port 1 is used
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -19,10 +22,6 @@ module sram_512x32 (
 
   logic [31:0] dout0;
   logic [31:0] dout1;
-  logic        read0_pending;
-  logic        read1_pending;
-  logic        q0_clk;
-  logic        q1_clk;
 
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
     .clk0   (clk),
@@ -38,40 +37,59 @@ module sram_512x32 (
     .dout1  (dout1)
   );
 
-  // READ TRACKING
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read0_pending <= 1'b0;
-      read1_pending <= 1'b0;
-    end else begin
-      read0_pending <= en0 & ~we0;
-      read1_pending <= en1;
-    end
-  end
-
   // READ REGISTERS
   // Data is valid only after the falling edge, so nothing stands between
   // the macro and these flops.
-  clock_gate u_q0_gate (
-    .clk     (clk),
-    .enable  (read0_pending),
-    .scan_en (scan_en),
-    .gclk    (q0_clk)
-  );
+  if (READ0) begin : g_read0
+    logic read0_pending;
+    logic q0_clk;
 
-  clock_gate u_q1_gate (
-    .clk     (clk),
-    .enable  (read1_pending),
-    .scan_en (scan_en),
-    .gclk    (q1_clk)
-  );
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read0_pending <= 1'b0;
+      end else begin
+        read0_pending <= en0 & ~we0;
+      end
+    end
 
-  always_ff @(posedge q0_clk) begin
-    q0 <= dout0;
+    clock_gate u_q0_gate (
+      .clk     (clk),
+      .enable  (read0_pending),
+      .scan_en (scan_en),
+      .gclk    (q0_clk)
+    );
+
+    always_ff @(posedge q0_clk) begin
+      q0 <= dout0;
+    end
+  end else begin : g_no_read0
+    assign q0 = 32'h0;
   end
 
-  always_ff @(posedge q1_clk) begin
-    q1 <= dout1;
+  if (READ1) begin : g_read1
+    logic read1_pending;
+    logic q1_clk;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read1_pending <= 1'b0;
+      end else begin
+        read1_pending <= en1;
+      end
+    end
+
+    clock_gate u_q1_gate (
+      .clk     (clk),
+      .enable  (read1_pending),
+      .scan_en (scan_en),
+      .gclk    (q1_clk)
+    );
+
+    always_ff @(posedge q1_clk) begin
+      q1 <= dout1;
+    end
+  end else begin : g_no_read1
+    assign q1 = 32'h0;
   end
 
 endmodule

@@ -1,0 +1,161 @@
+Design review
+=============
+
+The architecture plan was reviewed against the requirements before any design
+work. Each finding below was worked as a concrete failing case, the plan was
+fixed, and a test or run now covers it. Later changes to the architecture are
+listed after the first table with the same columns.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A coefficient becomes significant, its sign follows in the next cycle and
+       its x + 1 neighbour in the same word in the one after. Both later reads
+       see the old word, so the last write loses the earlier bits.
+     - serious
+     - Each bank ORs the bits of every command still in its pipeline into the
+       read data and never uses port 1 data of a word that port 0 writes on
+       the same edge.
+     - bench run ``test=hazard`` (the case holds the sequence in every
+       quadrant), and every other run that decodes a tile
+   * - 2
+     - The transform time rested on unstated rules. A one-column lane halves
+       the rate of levels 3 and 2, and a sample-level row pass splits words,
+       for about 4,400 cycles.
+     - serious
+     - Every pass moves whole words of two x-neighbours and column passes take
+       both columns of a word. The transform section of the specification
+       tabulates port use per bank and pass.
+     - ``FIGURE transform_cycles`` in the workload run, held by the goal on
+       ``bench_max_transform_cycles``
+   * - 3
+     - A reset of one clock domain alone loses or tears a crossing transfer,
+       or leaves the core on defaults while the ring reads back written
+       values.
+     - serious
+     - Out-of-reset levels cross through ``sync_2ff``, configuration and status
+       are resent when the other side leaves reset, transfers in flight are
+       dropped and restarted, and crossing data is held in holding registers.
+     - bench runs ``test=core_reset``, ``test=ring_reset`` and
+       ``test=reset_min``
+   * - 4
+     - A frame that starts on the first ``ring_clk`` edge after ``ring_rst_n``
+       rises loses bytes in the reset synchronizer, and a data byte is then
+       taken as a hop count.
+     - serious
+     - Frames are bursts separated by an idle cycle, a node waits for an idle
+       cycle after reset, a short frame never executes, and the earliest legal
+       frame is specified.
+     - bench run ``test=ring_reset`` (earliest legal frame and one cycle
+       before it, ring reset in mid-frame)
+   * - 5
+     - Buffer set B is never cleared after reset, so the second tile after
+       power-up keeps stale bits.
+     - serious
+     - All eight bank SRAMs are cleared together after every core reset, and
+       no tile starts before the clear ends.
+     - bench run ``test=reset_min`` (two tiles after a reset) and the
+       sign-off gate simulation from random and all-ones start states
+   * - 6
+     - Turned by 90 degrees, the SRAMs' met4 supply bars run parallel to the
+       met5 straps and never connect.
+     - serious
+     - The macros stand unturned in two columns of five in a tall outline, so
+       met5 straps cross the bars.
+     - the CI check for unconnected supplies at global placement, and the
+       sign-off grid and macro checks
+   * - 7
+     - About 232 long nets cross the cut east of the lanes against 189 met3
+       tracks.
+     - serious
+     - Long runs go north to south in the central channel on met2 and met4,
+       and the nets across every channel cut are counted against 60% of its
+       tracks.
+     - global-route overflow and congestion map of the placed floorplan, in
+       runs/
+   * - 8
+     - The decoder units needed 126% of their strip and the lanes 117% of
+       theirs.
+     - serious
+     - A region table with every region at 65% or less.
+     - placement density map and worst paths at global placement, in runs/
+   * - 9
+     - The core was sized before scan replacement, which puts the placed
+       design at 52 to 54% on a frozen outline.
+     - serious
+     - The core is sized from the area after scan replacement, and
+       utilization is measured at global placement.
+     - the floorplan check script in CI
+   * - 10
+     - The decision-loop budget counted 0.7 ns of flop overhead where a scan
+       flop takes 1.0 to 1.35 ns at ss.
+     - minor
+     - Budget restated as about 11 ns of logic and wire.
+     - slow-corner timing of the loop at placement, in runs/
+   * - 11
+     - A 17 um edge strip leaves rows with no room for taps.
+     - minor
+     - Outer strips of 20 um, north and south strips of 30 um.
+     - the tap check of ``signoff run --early`` in CI
+   * - 12
+     - The 512-cycle clear before the first tile brings eight tiles of 8,000
+       decisions to 96.8 decisions in 100 cycles.
+     - minor
+     - The decision rate counts from the first decision of the run to its
+       last.
+     - ``FIGURE decision_rate_pct``, held by the goal on
+       ``bench_decision_rate_pct``
+   * - 13
+     - Three lanes cannot reach 2,600 cycles, because levels 3 and 2 are bound
+       by bank 0's ports.
+     - minor
+     - Estimate corrected, lane count 2 or 3.
+     - cell count and ``FIGURE transform_cycles`` at the chosen lane count, in
+       runs/
+   * - 14
+     - Swapping the lists every pass would reread the old list and lose every
+       set appended.
+     - minor
+     - The lists swap once per plane, at the end of the set pass.
+     - every bench run against the model, with tiles of three or more planes
+
+Cases from the second reading
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - A core reset in mid-tile leaves the streams with no rule for the next
+       tile. A decoder that restarts on word 101 of a 200-word tile decodes
+       garbage, and one that drops words up to ``tlast`` loses the first good
+       tile when ingest was reset too.
+     - serious
+     - The interface specification states that ``rst_n`` also resets the
+       ingest block and the frame-buffer writer, so the first word after a
+       core reset is a header and the writer expects a new tile.
+     - bench run ``test=core_reset`` (reset in mid-tile on both streams)
+   * - 16
+     - A clock-tree pin at 1.2 ns of slew passes the base figure of 1.5 ns,
+       but the production revision allows 1.0 ns and may not touch the tree.
+     - serious
+     - Both clock trees are built to stay under 1.0 ns, with margin, at every
+       clock-tree pin at the slow corner, and this is measured before the base
+       database is frozen.
+     - not built yet: the clock tree comes with the first full pass
