@@ -179,6 +179,9 @@ high, followed by at least one cycle with ``ring_in_valid`` low.
      - 7
      - ``WRITE``: 1 writes, 0 reads
    * - 1
+     - 6
+     - ignored
+   * - 1
      - 5:0
      - ``ADDR``: register address
    * - 2 to 5
@@ -191,7 +194,9 @@ forwards byte 0 with ``DONE`` set. The node that takes a read replaces bytes 2
 to 5 with the register's value, read when byte 1 arrives. The node that takes a
 write forwards the frame unchanged and writes the register after the idle cycle
 that ends the frame, only when the frame had exactly six bytes. A frame of any
-other length is forwarded with byte 0 changed as usual and never writes.
+other length is forwarded with byte 0 changed as usual and never writes. A
+read frame of the wrong length has its data bytes replaced as far as it
+reaches.
 
 After ``ring_rst_n`` the node neither forwards nor parses until it has seen
 ``ring_in_valid`` low for one cycle.
@@ -221,8 +226,9 @@ Registers
      - ``STATUS``
      - RO
      -
-     - bit 0 ``CORE_RESET``, bit 1 ``READY``, bit 2 ``DECODING``, bit 3
-       ``TRANSFORMING``, bit 4 ``OUTPUT``
+     - bit 0 ``CORE_RESET``, bit 1 ``READY`` (the bank clear after the core
+       reset has ended and the configuration has arrived), bit 2
+       ``DECODING``, bit 3 ``TRANSFORMING``, bit 4 ``OUTPUT``
    * - 0x03
      - ``ERRORS``
      - RO

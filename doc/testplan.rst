@@ -1,0 +1,290 @@
+Test plan
+=========
+
+The top-level testbench (``tb/hawaiite_dec_tb.sv``) is written from the
+specification and the interface specification. It drives the block at its
+ports only, plays the tiles that the reference model wrote into
+``tests/cases``, compares every output beat with the model's pixels and reads
+the results back through the register ring. It never looks inside the design.
+
+We run it in Verilator (``--binary --timing``) as sign-off does, and in the
+four-state simulator. Each run is one plusargs entry and ends with
+``BENCH PASS`` or ``BENCH FAIL``. Every mismatch is reported with ``$error``,
+the simulation time and the expected and received values.
+
+Bench structure
+---------------
+
+- ``clk`` runs at ``+period_ns`` (13.333 ns by default). ``ring_clk`` runs at
+  40 ns and starts 7.37 ns late, so its edges have no fixed phase to ``clk``.
+  Because 40 ns is almost exactly three ``clk`` periods, the phase drifts very
+  slowly. The reset sweep therefore stretches one ``ring_clk`` low phase by
+  3.1 ns at each step to move the phase on purpose.
+- The source plays a list of tiles from a case, with optional random
+  ``s_axis_tvalid`` gaps, and never drops ``s_axis_tvalid`` before a word is
+  taken. Lists may repeat tiles or start at any tile, so that a run can
+  restart at a header after a core reset.
+- The sink checks each beat that it accepts against the list and checks
+  ``m_axis_tlast`` on beat 2,047 of every tile. It can drive a random
+  ``m_axis_tready`` and hold ``m_axis_tready`` low for four cycles while the
+  last beat of each tile is offered.
+- The ring is a chain of four nodes. The block takes one position (0 to 3)
+  and the bench models the other three (``tb/ring_node_model.sv``) from the
+  frame rules. A ring master sends each frame from the head of the chain and
+  checks the frame that comes back from its end.
+- A watchdog ends each run after a fixed simulation time.
+
+Checks in every run
+-------------------
+
+These checks run throughout, whatever the run does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Every accepted ``m_axis`` beat equals the model's, and ``m_axis_tlast``
+       is high on beat 2,047 of each tile and only there
+     - Interface specification, Streams; specification, Pixels
+   * - A beat offered while ``m_axis_tready`` is low stays unchanged until it
+       is taken
+     - AXI4-Stream
+   * - ``s_axis_tready`` is low while ``rst_n`` is low and for the first 512
+       ``clk`` cycles after it rises; ``m_axis_tvalid`` is low while ``rst_n``
+       is low
+     - Interface specification, Streams; specification, Register ring unit
+   * - ``ring_out_valid`` is low while ``ring_rst_n`` is low, and
+       ``ring_out_data`` is 0 whenever ``ring_out_valid`` is low
+     - Specification, Register ring unit
+   * - ``s_axis_tready``, ``m_axis_tvalid`` and ``ring_out_valid`` are never
+       unknown once the reset has acted
+     - Four-state runs
+   * - Every returned frame has the length sent, byte 0 with ``DONE`` and
+       ``HOP`` as the chain gives them, read data from the target node (as far
+       as the frame reaches) and every other byte unchanged
+     - Interface specification, Register ring
+   * - ``XFORM_MAX`` is printed as ``FIGURE transform_cycles`` and is at most
+       4,095
+     - Design review, finding 2
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Run
+     - What it checks
+     - Covers
+   * - ``+test=workload``
+     - The eight ``workload`` tiles with the input always valid and the output
+       always ready. At the end ``DECISIONS``, ``TILES``, ``ERRORS`` and the
+       idle ``STATUS`` are checked against the case, and ``DECODE_CYCLES`` is
+       at least ``DECISIONS``. Prints ``FIGURE decision_rate_pct`` (``100 *
+       DECISIONS / DECODE_CYCLES``) and fails below 97.
+     - Requirements, throughput; design review, findings 2 and 12
+   * - ``+test=backpressure``
+     - The two ``planes`` tiles (planes 12 to 0) with 30% input gaps and 55%
+       output ready, every tile-last beat held for four cycles. ``STATUS`` is
+       polled while the tiles pass and must show ``READY``, ``DECODING``,
+       ``TRANSFORMING`` and ``OUTPUT``, and never ``CORE_RESET``. Counters as
+       in ``workload``.
+     - Design review, finding 14
+   * - ``+test=faults``
+     - The ``faults`` case: bad ``SYNC``, ``TOP`` 13, ``STOP`` above ``TOP``,
+       a short, a long and an empty tile between good ones. Every beat of the
+       nine tiles that give pixels, every input word taken, and ``ERRORS``,
+       ``TILES`` and ``DECISIONS`` against the case.
+     - Interface specification, Tile faults
+   * - ``+test=hazard``
+     - The ``hazard`` tile, which holds a significance, a sign and the
+       ``x + 1`` neighbour on one bank word in consecutive decisions in every
+       quadrant.
+     - Design review, finding 1
+   * - ``+test=ring``
+     - The whole register map at reset, ``CTRL`` keeping bit 0 only,
+       ``SCRATCH`` patterns, writes of all ones to every read-only and unused
+       address (0x00 to 0x3F). Then, with the block at each chain position 0
+       to 3, ``SCRATCH`` in every node, ``HOP`` 0 to 5, 126 and 127 (past the
+       chain the frame returns with ``DONE`` clear and ``HOP`` less four),
+       writes past the chain, frames with ``DONE`` set, and read and write
+       frames of 1 to 5, 7, 8, 11 and 16 bytes at and behind the block, which
+       must never execute. Two frames one idle cycle apart (a read after a
+       write returns the new value). ``ENABLE`` cleared while tile 0 decodes:
+       tile 0 finishes, tile 1 waits 3,000 cycles with ``DECISIONS`` still, and
+       goes when ``ENABLE`` is set again. Counters ignore writes of 0.
+     - Interface specification, Register ring and Registers
+   * - ``+test=core_reset``
+     - ``rst_n`` inside an input tile before any output, then inside an input
+       tile and an output tile at once. After each the source restarts at a
+       header, offered in the first cycle after the reset, and the sink
+       expects a tile from its first beat. A ``STATUS`` read is taken on the
+       first ``ring_clk`` edge after the release. A long reset while idle: the
+       ring answers, ``STATUS`` shows the last value with ``CORE_RESET``, the
+       counters keep their values, ``SCRATCH`` can be written. After it the
+       counters read 0 and a tile decodes.
+     - Design review, finding 3 and case 15; interface specification, Streams
+   * - ``+test=ring_reset``
+     - ``CTRL`` written 0 holds a tile, and a ring reset restores ``ENABLE``
+       in the core. Ring resets inside frames: a long frame with ``DONE`` set
+       whose last six bytes form a write to the block (nine positions), and a
+       six-byte write to the next node (five positions). Frames at edge 4 after
+       the release (taken) and at edge 3 (lost, no reply). Ring resets at ten
+       points of a ``CTRL`` write. Three ``workload`` tiles stream through all
+       of it with input gaps and output back-pressure. A last ring reset with
+       the block idle: the counters are back in the ring before edge 11.
+     - Design review, finding 4; specification, Register ring unit
+   * - ``+test=reset_min``
+     - A sweep of 282 steps. Each step writes ``CTRL`` = 0 (twice for the
+       other request parity) and asserts ``rst_n``, ``ring_rst_n`` or
+       both at their minimum lengths, at a point from 3 cycles before to 20
+       cycles after the node takes the frame, in half-cycle steps. After it
+       ``CTRL`` must read 0 (core reset alone) or 1 (ring reset), and the core
+       must act on that value: it decodes the ``small`` tile when ``CTRL`` is
+       1 and not when it is 0. Then a reset while a second ``workload`` tile
+       is decoding into buffer set B, and two other tiles after it.
+     - Design review, findings 3 and 5; specification, Register ring unit
+   * - ``+test=backpressure +case=faults +seed=2``
+     - The ``faults`` case with input gaps and output back-pressure.
+     - Interface specification, Tile faults
+   * - ``+test=backpressure +case=hazard +repeat=3 +seed=3``
+     - The ``hazard`` tile three times under back-pressure, so that it decodes
+       while the one before it is read out.
+     - Design review, finding 1
+
+Figures from the specification
+------------------------------
+
+The bench uses these figures. They are given in the specification section
+Register ring unit, except the last two, which are the requirements' targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - minimum ``rst_n`` low time
+     - 200 ns
+   * - minimum ``ring_rst_n`` low time
+     - 80 ns
+   * - first edge that may sample byte 0 after ``ring_rst_n`` rises
+     - edge 4
+   * - bank clear after a core reset (``s_axis_tready`` low)
+     - 512 cycles
+   * - status back in the ring after a ring reset
+     - 400 ns
+   * - status refresh latency (the bench waits 12 ``ring_clk`` periods)
+     - 440 ns
+   * - decision rate
+     - at least 97 in 100 cycles
+   * - inverse transform time
+     - at most 4,095 cycles
+
+Results
+-------
+
+All ten runs pass on the current RTL in Verilator and in the four-state
+simulator. The four-state runs were repeated from three random start states
+of the block for ``workload``, ``core_reset``, ``ring_reset`` and
+``reset_min``. The ten Verilator runs take about 6 s together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Beats checked
+     - Ring frames
+     - Simulated time
+   * - ``workload``
+     - 16,384
+     - 7
+     - 1,035 us
+   * - ``backpressure``
+     - 4,096
+     - 395
+     - 939 us
+   * - ``faults``
+     - 18,432
+     - 7
+     - 544 us
+   * - ``hazard``
+     - 2,048
+     - 7
+     - 137 us
+   * - ``ring``
+     - 4,096
+     - 708
+     - 797 us
+   * - ``core_reset``
+     - 8,893
+     - 45
+     - 932 us
+   * - ``ring_reset``
+     - 6,144
+     - 99
+     - 453 us
+   * - ``reset_min``
+     - 6,144
+     - 1,006
+     - 3,191 us
+   * - ``backpressure`` on ``faults``
+     - 18,432
+     - 270
+     - 629 us
+   * - ``backpressure`` on ``hazard``
+     - 6,144
+     - 142
+     - 311 us
+
+.. list-table:: Figures
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Target
+   * - ``decision_rate_pct``
+     - 99.71
+     - at least 97
+   * - ``transform_cycles``
+     - 3,484
+     - at most 4,095
+
+Before the RTL existed, the bench was run against a behavioural stand-in of
+the top with faults placed in it one at a time: a node that parses before an
+idle cycle, a node that writes long frames, a node that forwards ``HOP``
+unchanged, ``s_axis_tready`` high before the clear has ended, ``ENABLE``
+ignored, a core that keeps its default configuration after a reset, an early
+``m_axis_tlast``, a beat that changes while held, and counters cleared while
+the core is in reset. Each was caught by at least one run. A corrupted expected
+beat, a wrong error count in a case's info file and a flipped payload bit
+were each caught on the RTL.
+
+Not covered
+-----------
+
+- Saturation of the error counts at 255 and the wrap of the tile counts need
+  hundreds of tiles. The unit testbench of the register ring covers them.
+- The simulator has no metastability, and the two clocks keep a nearly fixed
+  phase except where the reset sweep moves it, so the crossings are exercised
+  at the phases that the bench produces and no others.
+- That ``STATUS`` to ``TILES`` come from one snapshot is not checked at this
+  level, because each register is a separate frame.
+- Scan is not exercised. ``scan_en`` and ``test_mode`` are held low.
+
+Open questions on the specification
+-----------------------------------
+
+- The interface specification lists ``READY`` in ``STATUS`` without saying
+  what it means. The bench takes it as "the bank clear has ended and the
+  configuration has arrived", which is when ``s_axis_tready`` may rise.
+- The interface specification gives neither the minimum reset lengths nor
+  the earliest legal frame after ``ring_rst_n``. Both are in the specification
+  section Register ring unit, which the bench follows. The length of the bank
+  clear (512 cycles) is stated there only in passing.
+- Bit 6 of frame byte 1 is not defined. The bench always sends it as 0.
+- For a read frame of the wrong length, the interface specification does not
+  say whether bytes 2 to 5 are replaced. The bench follows the specification
+  section Register ring unit, where they are replaced as far as the frame
+  reaches and later bytes are kept.

@@ -1,0 +1,57 @@
+include = "signoff/hawaiite_dec.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/synth/hawaiite_dec.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MEMORIES
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[timing.macro_pin]]
+name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*", "*/u_macro/csb0", "*/u_macro/csb1", "*/u_macro/web0", "*/u_macro/din0*"]
+reason = "The SRAM view limits these pins to 0.04 ns of slew, which no cell of the kit can drive; each pin is driven from a register beside the macro and held to the design's 1.5 ns limit."
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "Both resets are asserted asynchronously and released through a two-stage synchronizer in their own domain."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "In scan shift test_mode bypasses the reset synchronizers, so both resets come straight from their pins."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_core_link.core_up", "u_ring.u_link.ring_up", "u_ring.u_link.cfg_req", "u_ring.u_core_link.cfg_ack", "u_ring.u_core_link.status_req", "u_ring.u_link.status_ack"]
+reason = "Out-of-reset levels and the request and acknowledge toggles of the two ring handshakes, each into a sync_2ff."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_link.cfg_hold", "u_ring.u_core_link.status_hold"]
+reason = "Held configuration and status words, stable while their request toggle crosses and taken only when the synchronized request differs from the acknowledge."
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops are swapped in after the floorplan and the chains are stitched after global placement."
