@@ -366,3 +366,54 @@ Units
 
 The wrappers ``sram_512x32``, ``clock_gate`` and ``sync_2ff`` hold every SRAM,
 clock gate and synchronizer.
+
+Clocking and modes
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional
+     - Scan shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - ``clk``
+     - 13.333 ns
+     - 40 ns
+     - 0.40 ns
+     - 0.04 ns
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 40 ns
+     - 40 ns
+     - 1.00 ns
+     - 0.04 ns
+
+The two clocks are asynchronous. Every path between them is bounded by
+``set_max_delay`` of 13.3 ns and has no hold check, and only the crossings
+listed in the ring section exist.
+
+The modes are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift``
+(both high). ``test_mode`` bypasses both reset synchronizers. Scan chains 0
+to 6 hold the ``clk`` flops and chain 7 the ``ring_clk`` flops.
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``clock_gate``,
+with ``scan_en`` on their test enable. The gated groups are the context
+flops, the rows of the state array, each lane, the SRAM read registers and
+the pixel output register.
+
+Both clock trees are built so that the slew at every pin of the tree (buffers,
+gates and clock pins of registers and SRAMs) stays under 0.9 ns at the slow
+corner. The production revision lowers the transition limit to 1.0 ns and may
+not change the tree, so the base tree must already meet it with margin. The
+slew at every tree pin is measured on the routed base design before its
+database is frozen.
+
+.. include:: spec_decoder.rst
+
+.. include:: spec_transform.rst
+
+.. include:: spec_ring.rst

@@ -273,18 +273,24 @@ Not covered
   level, because each register is a separate frame.
 - Scan is not exercised. ``scan_en`` and ``test_mode`` are held low.
 
-Open questions on the specification
------------------------------------
+Checks on the layout
+--------------------
 
-- The interface specification lists ``READY`` in ``STATUS`` without saying
-  what it means. The bench takes it as "the bank clear has ended and the
-  configuration has arrived", which is when ``s_axis_tready`` may rise.
-- The interface specification gives neither the minimum reset lengths nor
-  the earliest legal frame after ``ring_rst_n``. Both are in the specification
-  section Register ring unit, which the bench follows. The length of the bank
-  clear (512 cycles) is stated there only in passing.
-- Bit 6 of frame byte 1 is not defined. The bench always sends it as 0.
-- For a read frame of the wrong length, the interface specification does not
-  say whether bytes 2 to 5 are replaced. The bench follows the specification
-  section Register ring unit, where they are replaced as far as the frame
-  reaches and later bytes are kept.
+Some rules of the specification are met in the layout, not in simulation.
+They are listed here with the check that holds each one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Check
+     - State
+   * - Slew under 0.9 ns at every clock-tree pin at the slow corner, so that
+       the production revision's 1.0 ns limit holds without touching the tree
+       (design review case 16)
+     - a measurement of every tree pin on the routed base design, in each mode
+     - not built yet: the clock tree comes with the first full pass
+   * - Scan shift through every chain
+     - a shift simulation of the final netlist
+     - not built yet: the chains are stitched at placement, and their
+       simulation comes with the first full pass
