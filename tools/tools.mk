@@ -1,0 +1,50 @@
+# TOOLS
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= /usr/local/bin/laypnr
+EQUIV_EXE ?= eqcheck
+SIM_EXE ?= poppy
+
+# SYNTHESIS
+# Slow-corner cells, and the SRAM's run-time view without its pin slew limit.
+export SYNTH_TOP = hawaiite_dec
+export SYNTH_SLOW_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export SYNTH_MACRO_LIB = $(abspath $(SRAM_LIB_RUN))
+export SYNTH_TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+export SYNTH_CELL_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(SRAM_LEF_RUN))
+export SYNTH_DONT_USE = sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow*
+export SYNTH_SDC = $(abspath constraints/func.sdc)
+export SYNTH_SDC_DIR = $(abspath constraints)
+export SYNTH_THREADS = $(NUM_CORES)
+
+synth_command = $(SYNTH_EXE) tools/synth.tcl
+
+# LAYOUT
+# The stock flow runs on the place-and-route tool through its OpenROAD interface.
+FLOW_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE)
+pnr_command = $(PNR_EXE) -exit
+
+# PLACED-DESIGN CHECK
+# One mode's constraints against the placed design. Besides the script's own
+# faults, a warning of the timer that a name in the constraints matched
+# nothing fails the check.
+UNMATCHED_NAME_CODES = STA-0349|STA-0351|STA-0354|STA-0361|STA-0363|STA-0366|STA-0471
+CHECK_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(abspath $(SRAM_LIB_RUN))
+
+define check_placed
+PLACED_DB=$(abspath $(PLACED_DB)) CHECK_SDC=constraints/$(1).sdc CHECK_REPORT=$(BUILD)/check_$(1).rpt \
+  SLOW_LIB_FILES='$(CHECK_LIBS)' $(2) $(pnr_command) flow/check_place.tcl > $(BUILD)/check_$(1).log 2>&1 \
+  || { grep -E 'FAULT|ERROR' $(BUILD)/check_$(1).log; exit 1; }
+@if grep -E '$(UNMATCHED_NAME_CODES)' $(BUILD)/check_$(1).log; then echo "$(1): constraints name what the design lacks"; exit 1; fi
+endef
+
+# EQUIVALENCE
+# Only a proof passes: no difference found, no answer and a refused input
+# all fail the target.
+LEC_DIR = $(BUILD)/lec
+LEC_BUDGET_S = 1200
+
+define equivalence_check
+LEC_DIR=$(LEC_DIR) PLACED_DB=$(abspath $(PLACED_DB)) SYNTH_STAGES=$(abspath $(BUILD)/synth/stages) \
+  SYNTH_SOURCES='$(DESIGN_FILES)' SYNTH_INCLUDE_FLAGS='$(addprefix -I ,$(DESIGN_INCLUDES))' \
+  LEC_BUDGET_S=$(LEC_BUDGET_S) PNR_EXE=$(PNR_EXE) tools/equivalence.sh
+endef
