@@ -4,8 +4,7 @@ patience = 4
 
 [files]
 synth = "build/flow/synth/hawaiite_dec.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/flow/placed.def"
 
 # MODES
 [[mode]]
@@ -23,8 +22,71 @@ lef = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[timing.macro_pin]]
-name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*", "*/u_macro/csb0", "*/u_macro/csb1", "*/u_macro/web0", "*/u_macro/din0*"]
+name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
 reason = "The SRAM view limits these pins to 0.04 ns of slew, which no cell of the kit can drive; each pin is driven from a register beside the macro and held to the design's 1.5 ns limit."
+
+# PORTS OUTSIDE THE LOCKED BUDGETS
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 6.0]
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 6.0]
+load_ff = 10
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 6.7]
+output_ns = [0.0, 6.7]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+load_ff = 10
+
+[[timing.port]]
+name = "clk"
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "ring_clk"
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "rst_n"
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "ring_rst_n"
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "scan_en"
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sky130_fd_sc_hd__buf_2"
 
 # CROSSINGS
 [[crossing]]

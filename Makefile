@@ -1,0 +1,136 @@
+BUILD ?= build/flow
+NUM_CORES ?= 4
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME NUM_CORES
+
+SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_LIB_RUN = $(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LEF_RUN = $(BUILD)/kit/$(SRAM).lef
+
+include tools/tools.mk
+
+DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+DESIGN_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"] or []))' 2>/dev/null)
+
+RESULTS = $(BUILD)/results/sky130hd/hawaiite_dec/base
+LOGS = $(BUILD)/logs/sky130hd/hawaiite_dec/base
+NETLIST = $(BUILD)/synth/hawaiite_dec.v
+FLOORPLAN_DB = $(RESULTS)/2_floorplan.odb
+PLACED_DB = $(RESULTS)/3_3_place_gp.odb
+PLACED_DEF = $(BUILD)/placed.def
+STAMPS = $(BUILD)/stamps
+
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) FLOW_BUILD=$(abspath $(BUILD)) \
+  WORK_HOME=$(abspath $(BUILD)) NUM_CORES=$(NUM_CORES) $(FLOW_TOOL_ARGS)
+
+.PHONY: all synth floorplan place check-place check-floorplan early equivalence ci test model image clean FORCE
+all: place
+
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs changes, not their dates:
+# each stamp holds a hash of the inputs and is rewritten only when it differs.
+define stamp
+@mkdir -p $(STAMPS)
+@{ echo '$(2)'; cat $(1); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# RUN-TIME SRAM VIEWS
+# The Liberty copy drops the 0.04 ns slew limit of the address and mask
+# pins, which no cell meets; the SDC's limit holds there instead. The LEF
+# copy gives each input pin a gate area, so that antenna repair sees it.
+$(STAMPS)/kit.sum: FORCE
+	$(call stamp,$(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(SRAM).lef Makefile)
+
+$(SRAM_LIB_RUN) $(SRAM_LEF_RUN) &: $(STAMPS)/kit.sum
+	mkdir -p $(BUILD)/kit
+	sed '/max_transition *: *0\.04 *;/d' $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib > $(SRAM_LIB_RUN)
+	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $(SRAM_KIT)/lef/$(SRAM).lef > $(SRAM_LEF_RUN)
+
+# SYNTHESIS
+SYNTH_INPUTS = $(DESIGN_FILES) design.json constraints/func.sdc tools/synth.tcl tools/tools.mk $(SRAM_LIB_RUN)
+
+$(STAMPS)/synth.sum: FORCE $(SRAM_LIB_RUN)
+	$(call stamp,$(SYNTH_INPUTS),$(DESIGN_FILES) $(DESIGN_INCLUDES))
+
+$(NETLIST): $(STAMPS)/synth.sum
+	mkdir -p $(BUILD)/synth
+	SYNTH_SOURCES='$(DESIGN_FILES)' SYNTH_INCLUDES='$(DESIGN_INCLUDES)' SYNTH_OUT_DIR=$(abspath $(BUILD)/synth) \
+	  $(synth_command) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	python3 scripts/count_cells.py $@ > $(BUILD)/synth/units.rst
+	cat $(BUILD)/synth/units.rst
+
+synth: $(NETLIST)
+
+# FLOORPLAN
+# Outline, scan replacement, macros, taps and power grid.
+FLOORPLAN_INPUTS = $(NETLIST) flow/config.mk constraints/func.sdc flow/outline.tcl flow/scan_replace.tcl \
+  flow/sram_slots.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/pdn_pins.tcl tools/tools.mk $(SRAM_LEF_RUN)
+
+$(STAMPS)/floorplan.sum: FORCE $(NETLIST)
+	$(call stamp,$(FLOORPLAN_INPUTS))
+
+$(FLOORPLAN_DB): $(STAMPS)/floorplan.sum
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth do-floorplan
+
+floorplan: $(FLOORPLAN_DB)
+
+# PLACEMENT
+# A first global placement, the scan stitch by location, pins by edge and the
+# global placement that CI judges.
+PLACE_INPUTS = $(STAMPS)/floorplan.sum flow/config.mk flow/scan_stitch.tcl flow/sram_slots.tcl flow/pins.tcl
+
+$(STAMPS)/place.sum: FORCE $(FLOORPLAN_DB)
+	$(call stamp,$(PLACE_INPUTS))
+
+$(PLACED_DB): $(STAMPS)/place.sum
+	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place: $(PLACED_DB)
+
+# CHECKS OF THE PLACED DESIGN
+# Both modes' sign-off constraints against the placed netlist, the macros and
+# the supplies; the placed DEF is written for the other checks.
+$(PLACED_DEF): $(PLACED_DB) constraints/func.sdc constraints/shift.sdc flow/check_place.tcl
+	$(call check_placed,func,PLACED_DEF=$(abspath $@))
+	$(call check_placed,shift)
+
+check-place: $(PLACED_DEF)
+
+check-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF_RUN) --netlist $(NETLIST)
+
+early: $(PLACED_DEF)
+	signoff run signoff/hawaiite_dec.toml --early $(PLACED_DEF)
+
+image: doc/placed.png
+
+# The picture is drawn from the placed DEF and cut to 32 colours.
+doc/placed.png: $(PLACED_DEF) scripts/placed_image.tcl
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(abspath $(PLACED_DEF)) IMAGE=$(abspath $(BUILD)/placed.png) \
+	  SRAM_LEF=$(abspath $(SRAM_LEF_RUN)) openroad -no_init -exit scripts/placed_image.tcl
+	convert $(BUILD)/placed.png -colors 32 $@
+
+# EQUIVALENCE
+equivalence: $(PLACED_DB) $(NETLIST)
+	$(equivalence_check)
+
+# CI AND TESTS
+ci: check-place check-floorplan early equivalence
+
+test:
+	signoff run signoff/hawaiite_dec.toml --only lock,design,bench
+	$(MAKE) ci
+
+model:
+	python3 model/make_cases.py
+
+clean:
+	rm -rf $(BUILD)/*

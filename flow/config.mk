@@ -1,0 +1,65 @@
+PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+FLOW_DIR = $(PROJECT_DIR)/flow
+
+# DESIGN
+export DESIGN_NAME = hawaiite_dec
+export DESIGN_NICKNAME = hawaiite_dec
+export PLATFORM = sky130hd
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/hawaiite_dec.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# The flow times one mode with the test pins free, so that repair covers
+# the shift paths too. Sign-off holds them in each mode by case analysis.
+export FLOW_TEST_PINS_FREE = 1
+
+# CORNERS
+# Run-time copies of the SRAM views are made by the Makefile (see the
+# floorplan document for why).
+export SRAM_LEF = $(FLOW_BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+export SRAM_LIB = $(FLOW_BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+SC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export ADDITIONAL_LEFS = $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
+export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+
+# FLOORPLAN
+# The outline is sized from the synthesized area by flow/outline.tcl until
+# the RTL is frozen; its figures are then written here as DIE_AREA and
+# CORE_AREA, which the hook keeps.
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export TARGET_UTILIZATION = 0.48
+export CORE_ASPECT = 1.6
+export RING_SPACE = 13
+export MACRO_EDGE_SPACE = 20
+export MACRO_STRIP = 30
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_HALO = 4 4
+# Halos are kept by cutting the rows. A halo for the macro placer makes it
+# lay soft blockages over the channels between rows, where the logic goes.
+export MACRO_PLACE_HALO = 0 0
+export MOUTH_DENSITY = 40
+export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
+export TAP_DISTANCE = 14
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_pins.tcl
+
+# Signals stay on met1 to met4, so nothing routes over a macro.
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+
+# PLACEMENT
+export PLACE_DENSITY = 0.65
+export SCAN_CORE_CHAINS = 7
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+
+# REPAIR
+export HOLD_SLACK_MARGIN = 0.1

@@ -1,0 +1,8 @@
+# Rows are cut under the macros and their halos, so every row segment that
+# is left gets its own taps.
+lassign $::env(MACRO_HALO) halo_x halo_y
+tapcell \
+  -distance $::env(TAP_DISTANCE) \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $halo_x \
+  -halo_width_y $halo_y
