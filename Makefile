@@ -26,7 +26,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) FLOW_BUILD=$(abspath $(BUILD)) \
   WORK_HOME=$(abspath $(BUILD)) NUM_CORES=$(NUM_CORES) $(FLOW_TOOL_ARGS)
 
-.PHONY: all synth floorplan place check-place check-floorplan early equivalence ci test model image clean FORCE
+.PHONY: all synth floorplan place detail-place check-place check-floorplan early equivalence ci test model image clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -94,6 +94,19 @@ $(PLACED_DB): $(STAMPS)/place.sum
 
 place: $(PLACED_DB)
 
+# DETAILED PLACEMENT
+# Repair of slew and load, legalization, and the timing and congestion of
+# the result at the slow corner with ideal clocks.
+DETAILED_DB = $(RESULTS)/3_5_place_dp.odb
+
+$(DETAILED_DB): $(PLACED_DB) flow/detail_place.tcl
+	$(FLOW) do-3_4_place_resized do-3_5_place_dp
+
+detail-place: $(DETAILED_DB)
+	PLACED_DB=$(abspath $(DETAILED_DB)) CHECK_SDC=constraints/func.sdc CONGESTION_REPORT=$(abspath $(BUILD))/congestion_dp.rpt \
+	  SLOW_LIB_FILES='$(CHECK_LIBS)' $(pnr_command) flow/report_place.tcl > $(BUILD)/report_place.log 2>&1
+	grep -E '^worst slack|^tns|Total wirelength|die asks|GRT-0096' -A0 $(BUILD)/report_place.log
+
 # CHECKS OF THE PLACED DESIGN
 # Both modes' sign-off constraints against the placed netlist, the macros and
 # the supplies; the placed DEF is written for the other checks.
@@ -126,7 +139,7 @@ equivalence: $(PLACED_DB) $(NETLIST)
 ci: check-place check-floorplan early equivalence
 
 test:
-	signoff run signoff/hawaiite_dec.toml --only lock,design,bench
+	signoff run signoff/hawaiite_dec.toml --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) ci
 
 model:

@@ -61,5 +61,7 @@ export SCAN_CORE_CHAINS = 7
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
+
 # REPAIR
 export HOLD_SLACK_MARGIN = 0.1
