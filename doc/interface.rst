@@ -2,7 +2,7 @@ Hawaiite-DEC interface
 ======================
 
 This is what a user of the block sees at its ports and registers. The
-decoding itself is defined in the specification (``doc/spec.rst``).
+decoding itself is defined in the Hawaiite-DEC specification.
 
 Ports
 -----

@@ -15,8 +15,7 @@ at the fast corner.
 
 This document is the reference for the RTL, the reference model and the
 testbench. Port-level behaviour that a user of the block sees is in the
-interface specification (``doc/interface.rst``), and the physical plan is at
-the end of this document.
+Hawaiite-DEC interface, and the physical plan in the Hawaiite-DEC floorplan.
 
 Tile format
 -----------
