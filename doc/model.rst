@@ -123,9 +123,9 @@ is the same on every run.
      - 3,868
      - same-word hazard in all four quadrants
    * - ``faults``
-     - 9 decoded
-     - 11,494
-     - three bad headers, one short, one long and one empty tile, with good
+     - 12 decoded
+     - 11,975
+     - three bad headers, two short, two long and one empty tile, with good
        tiles between them
 
 Each workload tile has its noise deviation bisected until its payload is 256
@@ -143,7 +143,10 @@ The fault case runs, in order: good, bad ``SYNC`` (its dropped words hold a
 word that looks like a good header), good, ``TOP`` 13, ``STOP`` above ``TOP``,
 good, short (``s_axis_tlast`` after 138 of 277 payload words), good, long
 (three extra words, one of them a good-looking header), good, ``LENGTH`` 0
-(``TOP`` 9, ``STOP`` 3) and good.
+(``TOP`` 9, ``STOP`` 3), good, ``s_axis_tlast`` on a good header with
+``LENGTH`` 40 (short, decoded from zero bits), good, ``LENGTH`` 0 without
+``s_axis_tlast`` (long, three words dropped, one of them a good-looking
+header) and good.
 
 Case files
 ----------

@@ -50,10 +50,12 @@ These checks run throughout, whatever the run does.
    * - A beat offered while ``m_axis_tready`` is low stays unchanged until it
        is taken
      - AXI4-Stream
-   * - ``s_axis_tready`` is low while ``rst_n`` is low and for the first 512
-       ``clk`` cycles after it rises; ``m_axis_tvalid`` is low while ``rst_n``
-       is low
-     - Interface specification, Streams; specification, Register ring unit
+   * - ``s_axis_tready`` and ``m_axis_tvalid`` are low while ``rst_n`` is
+       low. After ``rst_n`` rises, ``s_axis_tready`` is low after ``clk``
+       edges 1 to 514 and high after edge 515, wherever ``ring_rst_n`` has
+       been high for 400 ns before edge 515
+     - Interface specification, Streams and Resets; specification, Register
+       ring unit
    * - ``ring_out_valid`` is low while ``ring_rst_n`` is low, and
        ``ring_out_data`` is 0 whenever ``ring_out_valid`` is low
      - Specification, Register ring unit
@@ -67,6 +69,16 @@ These checks run throughout, whatever the run does.
    * - ``XFORM_MAX`` is printed as ``FIGURE transform_cycles`` and is at most
        4,095
      - Design review, finding 2
+
+The edges after a core reset are counted from the rise of ``rst_n``, and
+``s_axis_tready`` is sampled at the falling edge of ``clk`` after each one.
+The bench places every rise of ``rst_n`` at least 1 ns from a ``clk`` edge, and
+a rise closer than that fails the run, because its edge count would then
+depend on the order of events in the simulator. The configuration reaches the
+core within 400 ns of the later of the two resets, so the rise on edge 515 is
+checked after power-on as well, where both resets rise together. A run fails
+when it has checked no rise, and ``core_reset`` and ``reset_min`` also count
+theirs.
 
 Runs
 ----
@@ -94,9 +106,11 @@ Runs
      - Design review, finding 14
    * - ``+test=faults``
      - The ``faults`` case: bad ``SYNC``, ``TOP`` 13, ``STOP`` above ``TOP``,
-       a short, a long and an empty tile between good ones. Every beat of the
-       nine tiles that give pixels, every input word taken, and ``ERRORS``,
-       ``TILES`` and ``DECISIONS`` against the case.
+       a short, a long and an empty tile, ``s_axis_tlast`` on a header with
+       ``LENGTH`` 40 (a short tile without payload) and a ``LENGTH`` 0 header
+       without ``s_axis_tlast`` (a long tile), between good ones. Every beat
+       of the twelve tiles that give pixels, every input word taken, and
+       ``ERRORS``, ``TILES`` and ``DECISIONS`` against the case.
      - Interface specification, Tile faults
    * - ``+test=hazard``
      - The ``hazard`` tile, which holds a significance, a sign and the
@@ -124,8 +138,10 @@ Runs
        first ``ring_clk`` edge after the release. A long reset while idle: the
        ring answers, ``STATUS`` shows the last value with ``CORE_RESET``, the
        counters keep their values, ``SCRATCH`` can be written. After it the
-       counters read 0 and a tile decodes.
-     - Design review, finding 3 and case 15; interface specification, Streams
+       counters read 0 and a tile decodes. ``s_axis_tready`` must rise on
+       edge 515 after power-on and after each of the three resets.
+     - Design review, finding 3 and case 15; interface specification,
+       Streams and Resets
    * - ``+test=ring_reset``
      - ``CTRL`` written 0 holds a tile, and a ring reset restores ``ENABLE``
        in the core. Ring resets inside frames: a long frame with ``DONE`` set
@@ -145,7 +161,10 @@ Runs
        must act on that value: it decodes the ``small`` tile when ``CTRL`` is
        1 and not when it is 0. Then a reset while a second ``workload`` tile
        is decoding into buffer set B, and two other tiles after it.
-     - Design review, findings 3 and 5; specification, Register ring unit
+       ``s_axis_tready`` must rise on edge 515 after power-on and all 190
+       core resets.
+     - Design review, findings 3 and 5; specification, Register ring unit;
+       interface specification, Resets
    * - ``+test=backpressure +case=faults +seed=2``
      - The ``faults`` case with input gaps and output back-pressure.
      - Interface specification, Tile faults
@@ -158,7 +177,8 @@ Figures from the specification
 ------------------------------
 
 The bench uses these figures. They are given in the specification section
-Register ring unit, except the last two, which are the requirements' targets.
+Register ring unit and the interface specification section Resets, except the
+last two, which are the requirements' targets.
 
 .. list-table::
    :header-rows: 1
@@ -171,8 +191,11 @@ Register ring unit, except the last two, which are the requirements' targets.
      - 80 ns
    * - first edge that may sample byte 0 after ``ring_rst_n`` rises
      - edge 4
-   * - bank clear after a core reset (``s_axis_tready`` low)
-     - 512 cycles
+   * - ``clk`` edge after the rise of ``rst_n`` on which ``s_axis_tready``
+       rises
+     - 515
+   * - configuration in the core after the later of the two resets rises
+     - 400 ns
    * - status back in the ring after a ring reset
      - 400 ns
    * - status refresh latency (the bench waits 12 ``ring_clk`` periods)
@@ -188,7 +211,7 @@ Results
 All ten runs pass on the current RTL in Verilator and in the four-state
 simulator. The four-state runs were repeated from three random start states
 of the block for ``workload``, ``core_reset``, ``ring_reset`` and
-``reset_min``. The ten Verilator runs take about 6 s together.
+``reset_min``. The ten Verilator runs take about 8 s together.
 
 .. list-table::
    :header-rows: 1
@@ -206,9 +229,9 @@ of the block for ``workload``, ``core_reset``, ``ring_reset`` and
      - 395
      - 939 us
    * - ``faults``
-     - 18,432
+     - 24,576
      - 7
-     - 544 us
+     - 683 us
    * - ``hazard``
      - 2,048
      - 7
@@ -230,9 +253,9 @@ of the block for ``workload``, ``core_reset``, ``ring_reset`` and
      - 1,006
      - 3,191 us
    * - ``backpressure`` on ``faults``
-     - 18,432
-     - 270
-     - 629 us
+     - 24,576
+     - 330
+     - 778 us
    * - ``backpressure`` on ``hazard``
      - 6,144
      - 142
@@ -259,7 +282,17 @@ ignored, a core that keeps its default configuration after a reset, an early
 ``m_axis_tlast``, a beat that changes while held, and counters cleared while
 the core is in reset. Each was caught by at least one run. A corrupted expected
 beat, a wrong error count in a case's info file and a flipped payload bit
-were each caught on the RTL.
+were each caught on the RTL. The edge check of ``s_axis_tready`` failed with
+its expected edge moved to 514 and to 516, and with ``rst_n`` released on a
+``clk`` edge.
+
+The sign-off mutant check catches all 30 mutants of its whole-design draw and
+19 of the 20 in its control draw. A reset synchronizer that releases the core
+one edge early is caught by the edge check after power-on, and a block that
+misses ``s_axis_tlast`` on a good header by the ``faults`` case. The survivor
+loads a lane's pair-order flag (``pair_b_first`` of ``u_lane1``) in every
+cycle instead of only with the high word. It was neither caught nor proved
+equivalent.
 
 Not covered
 -----------
@@ -272,6 +305,9 @@ Not covered
 - That ``STATUS`` to ``TILES`` come from one snapshot is not checked at this
   level, because each register is a separate frame.
 - Scan is not exercised. ``scan_en`` and ``test_mode`` are held low.
+- ``reset_min`` runs only at ``clk`` periods up to about 14 ns. At longer
+  periods the first points of its sweep fall before the frame has been sent,
+  and Verilator stops on the negative delay.
 
 Checks on the layout
 --------------------

@@ -184,6 +184,17 @@ def faults():
     result += [(1, stream.header(9, 3, 0))]
     notes.append("LENGTH 0 with TOP 9, STOP 3")
 
+    # The good tile after it would be taken as payload if tlast on the header were missed.
+    result += [(1, stream.header(11, 7, 40))]
+    notes.append("short tile, tlast on a header with LENGTH 40, TOP 11, STOP 7")
+
+    result += good[1].stream()
+
+    # A block that takes the next word as a header would decode one tile more.
+    result += [(0, stream.header(12, 10, 0)),
+               (0, stream.header(8, 4, 1)), (0, 0x0F1E2D3C), (1, 0x4B5A6978)]
+    notes.append("long tile, LENGTH 0 without tlast, TOP 12, STOP 10, three extra words")
+
     result += good[0].stream()
     return result, good + [body], notes
 

@@ -29,6 +29,8 @@ module hawaiite_dec_tb;
   localparam real CORE_RESET_MIN_NS = 200.0;
   localparam real RING_RESET_MIN_NS = 80.0;
   localparam int  CLEAR_CYCLES      = 512;
+  localparam int  READY_EDGE        = 515;     // synchronizer, clear and ready register
+  localparam real CONFIG_NS         = 400.0;   // configuration arrival after the later reset
   // Byte 0 of the earliest legal frame is sampled on edge 4 after ring_rst_n
   // rises, so the bench keeps ring_in_valid low for three edges.
   localparam int  RING_IDLE_EDGES   = 3;
@@ -316,33 +318,19 @@ module hawaiite_dec_tb;
   int          src_gap_pct = 0;
   bit          src_hold = 1'b1;
   int          words_taken = 0;
-  int          after_reset = -1;    // clk edges since rst_n rose
-  bit          source_reset_seen = 1'b0;
   bit          sink_reset_seen = 1'b0;
   logic [31:0] source_random = 32'h2545f491;
 
-  always @(negedge rst_n) begin
-    source_reset_seen = 1'b1;
+  always @(negedge rst_n)
     sink_reset_seen = 1'b1;
-  end
 
   always @(posedge clk) begin : source
-    if (!rst_n)
-      after_reset = -1;
-    else if (source_reset_seen && after_reset >= 0)
-      after_reset = 0;
-    else
-      after_reset = after_reset + 1;
-    source_reset_seen = 1'b0;
-
-    // no transfer while the core is in reset, clearing or unconfigured
+    // no transfer while the core is in reset
     if (checking) begin
       if (!rst_n && s_axis_tready !== 1'b0)
         fail("s_axis_tready is not low while rst_n is low");
       else if (rst_n && $isunknown(s_axis_tready))
         fail("s_axis_tready is unknown");
-      else if (rst_n && after_reset < CLEAR_CYCLES && s_axis_tready === 1'b1)
-        fail($sformatf("s_axis_tready is high %0d cycles after rst_n rose, before the clear can have ended", after_reset));
     end
 
     if (s_axis_tvalid && s_axis_tready === 1'b1) begin
@@ -361,6 +349,50 @@ module hawaiite_dec_tb;
       end else begin
         s_axis_tvalid <= 1'b0;
       end
+    end
+  end
+
+  // READY AFTER A CORE RESET
+  // Edges are counted from the rise of rst_n, and s_axis_tready is sampled at
+  // the falling edge after each one. The rise on READY_EDGE is checked only
+  // when ring_rst_n has stayed high for CONFIG_NS before that edge, because
+  // only then must the configuration have reached the core.
+  int          release_edges = -1;  // clk edges since rst_n rose
+  realtime     ring_up_at = -1.0;
+  int          ready_rises = 0;
+
+  always @(negedge ring_rst_n)
+    ring_up_at = -1.0;
+
+  always @(posedge ring_rst_n)
+    ring_up_at = $realtime;
+
+  always @(negedge rst_n)
+    release_edges = -1;
+
+  always @(posedge rst_n) begin
+    real phase;
+    phase = $realtime - last_clk_rise;
+    if (checking && (phase < 1.0 || phase > period_ns - 1.0))
+      fail($sformatf("rst_n rose %0.3f ns after a clk edge, too close to count edges from", phase));
+    release_edges = 0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && release_edges >= 0 && release_edges <= READY_EDGE)
+      release_edges = release_edges + 1;
+  end
+
+  always @(negedge clk) begin : ready_after_reset
+    if (checking && rst_n && release_edges >= 1 && release_edges < READY_EDGE && s_axis_tready !== 1'b0)
+      fail($sformatf("s_axis_tready is %b after edge %0d from the rise of rst_n, expected low until edge %0d",
+                     s_axis_tready, release_edges, READY_EDGE));
+    if (checking && rst_n && release_edges == READY_EDGE && ring_up_at >= 0.0 && last_clk_rise - ring_up_at >= CONFIG_NS) begin
+      if (s_axis_tready !== 1'b1)
+        fail($sformatf("s_axis_tready is %b after edge %0d from the rise of rst_n, expected high",
+                       s_axis_tready, READY_EDGE));
+      else
+        ready_rises++;
     end
   end
 
@@ -1229,6 +1261,8 @@ module hawaiite_dec_tb;
     wait_output(TILE_BEATS, 40000, "tile after a long core reset");
     settle_status();
     ring_expect(ADDR_TILES, 32'h00010001, "TILES after one tile");
+    if (ready_rises != 4)
+      fail($sformatf("s_axis_tready was seen to rise on edge %0d after %0d of 4 core resets", READY_EDGE, ready_rises));
     report_transform();
   endtask
 
@@ -1460,6 +1494,7 @@ module hawaiite_dec_tb;
 
   task automatic test_reset_min();
     logic [31:0] value;
+    int          expected_rises;
 
     watchdog_us = 8000.0;
     load_case("small");
@@ -1492,6 +1527,12 @@ module hawaiite_dec_tb;
     wait_output(2 * TILE_BEATS, 60000, "two tiles after a minimum core reset");
     settle_status();
     ring_expect(ADDR_TILES, 32'h00020002, "TILES after two tiles");
+
+    // power-on, the core and the combined resets of the sweep, and the last two
+    expected_rises = 1 + 4 * ((SWEEP_LAST - SWEEP_FIRST) * SWEEP_STEPS + 1) + 2;
+    if (ready_rises != expected_rises)
+      fail($sformatf("s_axis_tready was seen to rise on edge %0d after %0d of %0d core resets",
+                     READY_EDGE, ready_rises, expected_rises));
     report_transform();
   endtask
 
@@ -1529,9 +1570,11 @@ module hawaiite_dec_tb;
         fail($sformatf("unknown test %s", test));
       end
     endcase
+    if (ready_rises == 0)
+      fail($sformatf("no rise of s_axis_tready was checked against edge %0d", READY_EDGE));
 
-    $display("run %s: %0d beats checked, %0d words taken, %0d ring frames, %0d errors at %0.1f us",
-             test, beats_checked, words_taken, frames_exchanged, errors, $realtime / 1000.0);
+    $display("run %s: %0d beats checked, %0d words taken, %0d ring frames, %0d ready rises, %0d errors at %0.1f us",
+             test, beats_checked, words_taken, frames_exchanged, ready_rises, errors, $realtime / 1000.0);
     if (errors == 0)
       $display("BENCH PASS");
     else
