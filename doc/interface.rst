@@ -304,7 +304,7 @@ inside the 512-cycle clear of the coefficient banks. ``s_axis_tready`` rises
 exactly on the 515th rising edge of ``clk`` after ``rst_n`` rises: two edges
 release the synchronizer, 512 cycles clear the banks and one registers the
 ready. This assumes the configuration has arrived by then, which it always
-has when ``ring_rst_n`` was released at least 400 ns earlier.
+has when ``ring_rst_n`` has been high for at least 400 ns before that edge.
 
 After ``ring_rst_n`` rises, edge 1 is the first ``ring_clk`` edge at least
 13.3 ns later. ``ring_in_valid`` must be low on edge 3, and byte 0 of the
