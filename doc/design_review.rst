@@ -159,3 +159,80 @@ Cases from the second reading
        clock-tree pin at the slow corner, and this is measured before the base
        database is frozen.
      - not built yet: the clock tree comes with the first full pass
+
+Review of the specification's changes to the plan
+-------------------------------------------------
+
+The specification changed parts of the plan: the inverse transform runs its
+passes one after another (3,484 cycles against the plan's overlapped 3,260),
+the contexts are eight decision kinds in each of four quadrants, and the
+frame format, register map, reset lengths, tile faults and bank timing were
+fixed. The documents were reviewed again in the same way, without the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - The decoder section that the specification includes did not exist, so
+       the entry latency of a tile, the bubbles at pass changes and the
+       moments at which ``s_axis_tready`` falls in operation were unstated.
+     - serious
+     - The decoder section states them.
+     - the decoder section of the specification; ``FIGURE
+       decision_rate_pct``
+   * - 18
+     - Node 1 is reset a fraction of a nanosecond before node 2 samples byte
+       5 of a write to node 2. The asynchronous clear of node 1's output
+       flops can leave ``ring_out_valid`` high with the data already cleared,
+       and node 2 then writes a corrupted ``CTRL``.
+     - serious
+     - Only the arming flag, the write strobe and ``ring_out_valid`` clear
+       asynchronously; the forwarded byte and the frame state change only on
+       edges. A reset can drop a byte's valid but never change its bits, so
+       the next node sees a short frame.
+     - ring unit testbench runs ``ring_reset`` and ``both_resets``; bench run
+       ``test=ring_reset`` (reset in mid-frame)
+   * - 19
+     - ``rst_n`` released 0.05 ns before an edge can make the synchronizer
+       release one edge later, so ``s_axis_tready`` rises on edge 516.
+     - minor
+     - The interface defines edge 1 as the first edge at least 1 ns after the
+       release and allows 515 or 516 inside that window.
+     - bench runs ``test=core_reset`` and ``test=reset_min`` (exact edge,
+       releases kept 1 ns from edges)
+   * - 20
+     - With ``ring_rst_n`` released 6.6 us after ``rst_n``, the configuration
+       arrives after edge 515, against the ring section's claim that it
+       never delays the first tile.
+     - minor
+     - The claim is limited to ``ring_rst_n`` rising within about 6.4 us of
+       ``rst_n``; the interface already gave the condition.
+     - bench run ``test=reset_min`` (combined resets)
+   * - 21
+     - During a core reset ``STATUS`` read 0x3, ``READY`` together with
+       ``CORE_RESET``, and kept stale busy flags.
+     - minor
+     - Bits 4:1 of ``STATUS`` read 0 while ``CORE_RESET`` is 1.
+     - bench run ``test=core_reset``; ring unit testbench run ``core_reset``
+   * - 22
+     - The rule that a group is split exactly when one of its state bits is
+       set fails for streams that decode a significant 2 x 2 set with four
+       insignificant coefficients.
+     - minor
+     - The specification limits the rule to conforming encoders and states
+       the outcome for other streams, which the decision order already
+       defines.
+     - not covered by a directed tile; short tiles' zero bits may produce it
+   * - 23
+     - Two status registers read 280 ns apart can come from different
+       snapshots, against the interface's "consistent set".
+     - minor
+     - The interface says that each value comes from one whole snapshot and
+       that separate reads may not.
+     - wording only

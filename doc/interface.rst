@@ -269,9 +269,11 @@ Registers
 
 Writes to read-only registers are ignored. ``STATUS`` to ``TILES`` are copies
 of core counters, all six taken in the same ``clk`` cycle and refreshed
-continuously, so a read returns a consistent set that is a few ``ring_clk``
-cycles old. While the core is held in reset they keep their last values and
-``CORE_RESET`` reads 1. Core counters restart at zero after each core reset.
+continuously. Each read returns a value from one whole snapshot that is a few
+``ring_clk`` cycles old, but two reads can come from different snapshots.
+While the core is held in reset ``ERRORS`` to ``TILES`` keep their last
+values, ``CORE_RESET`` reads 1 and bits 4:1 of ``STATUS`` read 0. Core
+counters restart at zero after each core reset.
 
 ``ENABLE`` is sampled when a tile starts: clearing it lets the tile being
 decoded finish and holds the next one in the input.
@@ -303,7 +305,8 @@ After a core reset the configuration reaches the core within 400 ns, well
 inside the 512-cycle clear of the coefficient banks. ``s_axis_tready`` rises
 exactly on the 515th rising edge of ``clk`` after ``rst_n`` rises: two edges
 release the synchronizer, 512 cycles clear the banks and one registers the
-ready. This assumes the configuration has arrived by then, which it always
+ready. Edge 1 is the first edge that ``rst_n`` precedes by at least 1 ns; a
+release closer to an edge than that can give edge 515 or 516. This assumes the configuration has arrived by then, which it always
 has when ``ring_rst_n`` has been high for at least 400 ns before that edge.
 
 After ``ring_rst_n`` rises, edge 1 is the first ``ring_clk`` edge at least

@@ -163,13 +163,17 @@ For each plane ``p`` from ``TOP`` down to ``STOP``:
 #. The next list becomes the current list and the next list is emptied. The
    lists swap exactly once per plane.
 
-The decoding of a tile ends after the set pass of plane ``STOP``. A 2 x 2
-group has been split exactly when one of its state bits is set, so the state
-array alone tells the single-coefficient pass which groups to visit.
+The decoding of a tile ends after the set pass of plane ``STOP``. In a
+stream from a conforming encoder a significant 2 x 2 set always has a
+significant coefficient, so a group has been split exactly when one of its
+state bits is set, and the state array alone tells the single-coefficient
+pass which groups to visit.
 
-A significant 2 x 2 set always sets at least one state bit. A decision is
-never inferred: a set whose three earlier siblings were insignificant still
-gets its own decision.
+A decision is never inferred: a set whose three earlier siblings were
+insignificant still gets its own decision. Other streams (a short tile's zero
+bits, for example) can decode a significant 2 x 2 set whose four
+coefficients all decode as 0. That group then has no state bit, leaves the
+lists and is never visited again, exactly as the rules above say.
 
 Lists
 -----

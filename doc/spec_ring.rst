@@ -118,7 +118,16 @@ The node forwards each byte through exactly one register. The input pins
 feed the hop logic, the data multiplexer and the read multiplexer directly,
 and the output pins come straight from flops, so both port budgets of 16 ns
 are met without further registers. ``ring_out_data`` is 0 while
-``ring_out_valid`` is low.
+``ring_out_valid`` is low, except in the cycle in which the ring reset is
+asserted.
+
+Only the arming flag, the write strobe and ``ring_out_valid`` are cleared
+asynchronously by the ring reset. The frame state and the forwarded byte
+change only on clock edges and are cleared by the idle cycle that arms the
+node again. A reset asserted close to an edge can therefore drop the valid of
+a forwarded byte but never change its bits, so the next node sees a frame cut
+on a byte boundary, which is short and never executes. The byte count of a
+frame saturates at seven.
 
 - Byte 0 is sampled on some edge of ``ring_clk``. The node forwards it with
   ``DONE`` set when ``HOP`` was 0, with ``HOP - 1`` when ``HOP`` was above 0,
@@ -152,8 +161,8 @@ interface specification, with these details:
   counters in the snapshot.
 - ``CORE_RESET`` reads 1 from the ring reset, or from the point where the
   ring sees the core in reset, until the first snapshot taken after that reset
-  has arrived. Until then the other fields keep the last snapshot, which is
-  all zero after a ring reset.
+  has arrived. Until then bits 4:1 of ``STATUS`` read 0 and the other
+  registers keep the last snapshot, which is all zero after a ring reset.
 
 Clock crossings
 ~~~~~~~~~~~~~~~
@@ -283,7 +292,8 @@ After the later of the two resets rises, the configuration reaches the core
 and the first snapshot reaches the ring within 400 ns (ten ``ring_clk``
 periods), counting one cycle of metastability in each synchronizer and the
 13.3 ns bound on each crossing path. The 512-cycle bank clear that follows a
-core reset takes longer, so the configuration never delays the first tile.
+core reset takes longer, so the configuration does not delay the first tile
+when ``ring_rst_n`` rises no later than about 6.4 us after ``rst_n``.
 
 Earliest frame after a ring reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -136,7 +136,7 @@ Runs
        header, offered in the first cycle after the reset, and the sink
        expects a tile from its first beat. A ``STATUS`` read is taken on the
        first ``ring_clk`` edge after the release. A long reset while idle: the
-       ring answers, ``STATUS`` shows the last value with ``CORE_RESET``, the
+       ring answers, ``STATUS`` shows ``CORE_RESET`` alone, the
        counters keep their values, ``SCRATCH`` can be written. After it the
        counters read 0 and a tile decodes. ``s_axis_tready`` must rise on
        edge 515 after power-on and after each of the three resets.

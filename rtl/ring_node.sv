@@ -60,39 +60,43 @@ module ring_node (
 
   assign frame_end = in_frame && taken && frame_write && (count == 3'd6);
 
-  // FRAME STATE
+  // ARMING AND STROBES
+  // Only these flops clear at once when the reset is asserted. The frame
+  // state and the forwarded byte keep going until the next edge, so a reset
+  // close to an edge can drop a byte's valid but never change its bits.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       armed       <= 1'b0;
-      in_frame    <= 1'b0;
-      count       <= 3'd0;
-      taken       <= 1'b0;
-      frame_write <= 1'b0;
       write_valid <= 1'b0;
       out_valid   <= 1'b0;
-      out_data    <= 8'h00;
     end else begin
-      write_valid <= 1'b0;
       out_valid   <= in_valid && armed;
-      out_data    <= 8'h00;
-
+      write_valid <= !in_valid && armed && frame_end;
       if (!in_valid) begin
-        armed       <= 1'b1;
-        in_frame    <= 1'b0;
-        write_valid <= frame_end;
-      end else if (armed) begin
-        out_data <= next_byte;
-        if (!in_frame) begin
-          in_frame <= 1'b1;
-          count    <= 3'd1;
-          taken    <= take;
-        end else begin
-          if (count != 3'd7) begin
-            count <= count + 3'd1;
-          end
-          if (count == 3'd1) begin
-            frame_write <= in_data[7];
-          end
+        armed <= 1'b1;
+      end
+    end
+  end
+
+  // FRAME STATE
+  // The idle cycle that arms the node also clears the frame, so these
+  // flops need no reset.
+  always_ff @(posedge ring_clk) begin
+    out_data <= 8'h00;
+    if (!in_valid) begin
+      in_frame <= 1'b0;
+    end else if (armed) begin
+      out_data <= next_byte;
+      if (!in_frame) begin
+        in_frame <= 1'b1;
+        count    <= 3'd1;
+        taken    <= take;
+      end else begin
+        if (count != 3'd7) begin
+          count <= count + 3'd1;
+        end
+        if (count == 3'd1) begin
+          frame_write <= in_data[7];
         end
       end
     end

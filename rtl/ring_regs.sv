@@ -41,7 +41,7 @@ module ring_regs (
     case (read_addr)
       6'h00:   read_data = ID_VALUE;
       6'h01:   read_data = {31'h0, ctrl_enable};
-      6'h02:   read_data = {27'h0, status_copy[135:132], !status_current};
+      6'h02:   read_data = {27'h0, status_current ? status_copy[135:132] : 4'h0, !status_current};
       6'h03:   read_data = {8'h0, status_copy[131:108]};
       6'h04:   read_data = status_copy[107:76];
       6'h05:   read_data = status_copy[75:44];

@@ -1235,8 +1235,8 @@ module hawaiite_dec_tb;
     core_reset_assert();
     ring_cycles(12);
     ring_read(ADDR_STATUS, value);
-    if (value !== (saved[0] | 32'h1))
-      fail($sformatf("STATUS %08h during core reset, expected %08h (last value and CORE_RESET)", value, saved[0] | 32'h1));
+    if (value !== 32'h1)
+      fail($sformatf("STATUS %08h during core reset, expected 00000001 (CORE_RESET alone)", value));
     foreach (kept[i])
       ring_expect(kept[i], saved[i + 1], "register during core reset");
     ring_expect(ADDR_ID, BLOCK_ID, "ID during core reset");

@@ -468,12 +468,13 @@ module ring_tb;
     rx_queue.delete();
   endtask
 
-  // A read in the first ring cycle after a core reset ends returns either the
-  // last status, with CORE_RESET set, or the first one after the reset.
+  // A read in the first ring cycle after a core reset ends returns either
+  // CORE_RESET alone, with the other flags cleared, or the first status after
+  // the reset.
   task automatic first_access_after_core_reset(int k, logic [3:0] last_flags);
     logic [31:0] data;
     read_reg(k, A_STATUS, data);
-    check(data == {27'h0, last_flags, 1'b1} || data == {27'h0, flags[k], 1'b0},
+    check(data == 32'h1 || data == {27'h0, flags[k], 1'b0},
           $sformatf("node %0d STATUS right after core reset is 0x%08h", k, data));
   endtask
 
@@ -765,7 +766,7 @@ module ring_tb;
       f = make_frame(8'(target), 1'b1, A_SCRATCH, 32'hbadbad00 + target, 6);
       send_at_edge(3, f);
       repeat (2 * NODES + 20) @(posedge ring_clk);
-      check(rx_queue.size() == 0, "frame one cycle last_flags the earliest came back");
+      check(rx_queue.size() == 0, "frame one cycle before the earliest came back");
       write_reg(target, A_SCRATCH, 32'h33333333 * (target + 1));
       exp_scratch[target] = 32'h33333333 * (target + 1);
       for (int k = 0; k < NODES; k++) begin
