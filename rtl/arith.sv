@@ -15,8 +15,9 @@ module arith
 
   // DECISIONS
   input  logic        dec_valid,       // a decision waits in the current registers
-  input  logic [4:0]  next_context0,   // context after this decision if it gives 0
-  input  logic [4:0]  next_context1,   // context after this decision if it gives 1
+  input  logic [3:0][4:0] next_options,  // contexts that the next decision can use
+  input  logic [1:0]  next_choice0,    // option taken if this decision gives 0
+  input  logic [1:0]  next_choice1,    // option taken if this decision gives 1
   output logic        dec_fire,
   output logic        dec_bit
 );
@@ -57,7 +58,7 @@ module arith
     lps_next = LPS_NEXT_TABLE[6 * state +: 6];
   endfunction
 
-  // Bits needed to bring an LPS range of 6 to 255 back above 255
+  // Shift that brings an LPS range of 6 to 255 back to 256 or more
   function automatic logic [2:0] lps_shift_of(input logic [7:0] value);
     casez (value)
       8'b1???????: lps_shift_of = 3'd1;
@@ -96,15 +97,19 @@ module arith
     sum_plus_one = (partial ^ carry) ^ {generate_bits[8:0], 1'b0};
   endfunction
 
-  logic [3:0][9:0] lps_sum;
+  // Both registered candidate rows get their sums, so that the candidate
+  // pick, like the quarter, selects after the adders.
+  logic [1:0][3:0][9:0] lps_sum;
 
-  for (genvar q = 0; q < 4; q++) begin : g_quarter
-    assign lps_sum[q] = sum_plus_one(offset_q, {1'b0, row[8 * q +: 8]}, ~range_q);
+  for (genvar b = 0; b < 2; b++) begin : g_row
+    for (genvar q = 0; q < 4; q++) begin : g_quarter
+      assign lps_sum[b][q] = sum_plus_one(offset_q, {1'b0, row_q[b][8 * q +: 8]}, ~range_q);
+    end
   end
 
   assign lps_range  = row[8 * range_q[7:6] +: 8];
   assign mps_range  = range_q - {1'b0, lps_range};
-  assign difference = lps_sum[range_q[7:6]];
+  assign difference = lps_sum[row_pick_q][range_q[7:6]];
   assign lps        = difference[9];
   assign dec_bit    = mps_q ^ lps;
 
@@ -176,25 +181,36 @@ module arith
   end
 
   // NEXT DECISION CANDIDATES
-  // Each candidate takes its state from the context flops, or from the update
-  // of this decision when it uses the same context. Which update applies is
-  // fixed by the candidate's own bit, so no compare result is needed here.
+  // The context flops are read for every option at the start of the cycle,
+  // and each candidate then takes one of the four reads. A read takes the
+  // update of this decision instead when it names the same context. Which
+  // update applies is fixed by the candidate's own bit, so no compare result
+  // is needed here.
+  logic [3:0][6:0]  option_stored;
+  logic [3:0]       option_forward;
+  logic [1:0][1:0]  candidate_choice;
   logic [1:0][4:0]  candidate_context;
   logic [1:0][5:0]  candidate_state;
   logic [1:0]       candidate_mps;
   logic [1:0][31:0] candidate_row;
 
-  assign candidate_context[0] = next_context0;
-  assign candidate_context[1] = next_context1;
+  for (genvar o = 0; o < 4; o++) begin : g_option
+    assign option_stored[o]  = contexts_q[next_options[o]];
+    assign option_forward[o] = dec_fire & (next_options[o] == context_q);
+  end
+
+  assign candidate_choice[0] = next_choice0;
+  assign candidate_choice[1] = next_choice1;
 
   for (genvar b = 0; b < 2; b++) begin : g_candidate
     logic       forward;
     logic       would_be_lps;
     logic [6:0] stored;
 
-    assign forward      = dec_fire & (candidate_context[b] == context_q);
-    assign would_be_lps = mps_q ^ 1'(b);
-    assign stored       = contexts_q[candidate_context[b]];
+    assign candidate_context[b] = next_options[candidate_choice[b]];
+    assign forward              = option_forward[candidate_choice[b]];
+    assign stored               = option_stored[candidate_choice[b]];
+    assign would_be_lps         = mps_q ^ 1'(b);
 
     always_comb begin
       if (forward && would_be_lps) begin

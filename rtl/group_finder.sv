@@ -21,11 +21,14 @@ module group_finder (
 );
 
   localparam logic [1:0] SEARCH_IDLE = 2'd0;
-  localparam logic [1:0] SEARCH_ROW  = 2'd1;
-  localparam logic [1:0] SEARCH_COL  = 2'd2;
+  localparam logic [1:0] SEARCH_WAIT = 2'd1;   // first row target being found
+  localparam logic [1:0] SEARCH_READ = 2'd2;   // load the target row
+  localparam logic [1:0] SEARCH_COL  = 2'd3;   // find a group in the loaded row
 
   logic [1:0]   search_q;
-  logic [4:0]   from_row_q;
+  logic [4:0]   base_row_q;          // rows from here on are still to search
+  logic [4:0]   target_row_q;        // first row at or after base_row_q with a set bit
+  logic         target_none_q;
   logic [4:0]   from_column_q;
   logic [4:0]   row_q;
   logic [127:0] row_bits_q;
@@ -39,13 +42,19 @@ module group_finder (
     end
   endfunction
 
-  // ROW STAGE
+  // ROW TARGET
+  // The next row to load is looked up every cycle, one cycle ahead of its use,
+  // so a row load never waits for the priority encoder.
   logic [31:0] rows_left;
-  logic [4:0]  next_row;
 
-  assign rows_left = row_any & (32'hFFFF_FFFF << from_row_q);
-  assign next_row  = lowest(rows_left);
-  assign read_row  = next_row;
+  assign rows_left = row_any & (32'hFFFF_FFFF << base_row_q);
+
+  always_ff @(posedge clk) begin
+    target_row_q  <= lowest(rows_left);
+    target_none_q <= (rows_left == 32'd0);
+  end
+
+  assign read_row = target_row_q;
 
   // COLUMN STAGE
   logic [31:0] group_any;
@@ -64,9 +73,9 @@ module group_finder (
                         row_bits_q[2 * next_column + 1], row_bits_q[2 * next_column]};
 
   always_ff @(posedge clk) begin
-    if (search_q == SEARCH_ROW) begin
+    if (search_q == SEARCH_READ) begin
       row_bits_q <= read_bits;
-      row_q      <= next_row;
+      row_q      <= target_row_q;
     end
     if (search_q == SEARCH_COL) begin
       found_column  <= next_column;
@@ -75,61 +84,93 @@ module group_finder (
     end
   end
 
+  // SEARCH CONTROL
+  // The step without a take and the step after a take are formed apart and
+  // chosen last, since take follows the decoded bit.
+  logic [1:0] held_search;
+  logic [4:0] held_base;
+  logic       held_valid;
+  logic       held_none;
+  logic [1:0] taken_search;
+  logic [4:0] taken_column;
+  logic       taken_valid;
+  logic       taken_none;
+
+  always_comb begin
+    held_search = search_q;
+    held_base   = base_row_q;
+    held_valid  = found_valid;
+    held_none   = found_none;
+    case (search_q)
+      SEARCH_WAIT: begin
+        held_search = SEARCH_READ;
+      end
+      SEARCH_READ: begin
+        if (target_none_q) begin
+          held_search = SEARCH_IDLE;
+          held_valid  = 1'b1;
+          held_none   = 1'b1;
+        end else begin
+          held_search = SEARCH_COL;
+          held_base   = target_row_q + 5'd1;
+        end
+      end
+      SEARCH_COL: begin
+        if (groups_left != 32'd0) begin
+          held_search = SEARCH_IDLE;
+          held_valid  = 1'b1;
+          held_none   = 1'b0;
+        end else if (row_q == 5'd31) begin
+          held_search = SEARCH_IDLE;
+          held_valid  = 1'b1;
+          held_none   = 1'b1;
+        end else begin
+          held_search = SEARCH_READ;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // A taken result leaves the finder idle, so the row target is settled
+  always_comb begin
+    taken_search = SEARCH_COL;
+    taken_column = found_column + 5'd1;
+    taken_valid  = 1'b0;
+    taken_none   = 1'b0;
+    if (found_column == 5'd31) begin
+      taken_column = 5'd0;
+      if (row_q == 5'd31) begin
+        taken_search = SEARCH_IDLE;
+        taken_valid  = 1'b1;
+        taken_none   = 1'b1;
+      end else begin
+        taken_search = SEARCH_READ;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       search_q      <= SEARCH_IDLE;
-      from_row_q    <= 5'd0;
+      base_row_q    <= 5'd0;
       from_column_q <= 5'd0;
       found_valid   <= 1'b0;
       found_none    <= 1'b0;
+    end else if (start) begin
+      search_q    <= SEARCH_WAIT;
+      base_row_q  <= 5'd0;
+      found_valid <= 1'b0;
     end else begin
-      if (start) begin
-        search_q    <= SEARCH_ROW;
-        from_row_q  <= 5'd0;
-        found_valid <= 1'b0;
-      end else if (take) begin
-        found_valid <= 1'b0;
-        if (found_column == 5'd31) begin
-          if (row_q == 5'd31) begin
-            found_valid <= 1'b1;
-            found_none  <= 1'b1;
-          end else begin
-            search_q   <= SEARCH_ROW;
-            from_row_q <= row_q + 5'd1;
-          end
-        end else begin
-          search_q      <= SEARCH_COL;
-          from_column_q <= found_column + 5'd1;
-        end
-      end else begin
-        case (search_q)
-          SEARCH_ROW: begin
-            if (rows_left == 32'd0) begin
-              search_q    <= SEARCH_IDLE;
-              found_valid <= 1'b1;
-              found_none  <= 1'b1;
-            end else begin
-              search_q      <= SEARCH_COL;
-              from_column_q <= 5'd0;
-            end
-          end
-          SEARCH_COL: begin
-            if (groups_left != 32'd0) begin
-              search_q    <= SEARCH_IDLE;
-              found_valid <= 1'b1;
-              found_none  <= 1'b0;
-            end else if (row_q == 5'd31) begin
-              search_q    <= SEARCH_IDLE;
-              found_valid <= 1'b1;
-              found_none  <= 1'b1;
-            end else begin
-              search_q   <= SEARCH_ROW;
-              from_row_q <= row_q + 5'd1;
-            end
-          end
-          default: begin
-          end
-        endcase
+      search_q    <= take ? taken_search : held_search;
+      base_row_q  <= take ? base_row_q : held_base;
+      found_valid <= take ? taken_valid : held_valid;
+      found_none  <= take ? taken_none : held_none;
+      if (take) begin
+        from_column_q <= taken_column;
+      end else if (search_q == SEARCH_READ) begin
+        from_column_q <= 5'd0;
       end
     end
   end

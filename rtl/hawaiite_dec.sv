@@ -71,8 +71,9 @@ module hawaiite_dec (
 
   logic        arith_init;
   logic        dec_valid;
-  logic [4:0]  next_context0;
-  logic [4:0]  next_context1;
+  logic [3:0][4:0] next_options;
+  logic [1:0]  next_choice0;
+  logic [1:0]  next_choice1;
   logic        dec_fire;
   logic        dec_bit;
 
@@ -164,8 +165,9 @@ module hawaiite_dec (
     .win_valid     (win_valid),
     .win_take      (win_take),
     .dec_valid     (dec_valid),
-    .next_context0 (next_context0),
-    .next_context1 (next_context1),
+    .next_options  (next_options),
+    .next_choice0  (next_choice0),
+    .next_choice1  (next_choice1),
     .dec_fire      (dec_fire),
     .dec_bit       (dec_bit)
   );
@@ -188,8 +190,9 @@ module hawaiite_dec (
     .st_decoding     (st_decoding),
     .arith_init      (arith_init),
     .dec_valid       (dec_valid),
-    .next_context0   (next_context0),
-    .next_context1   (next_context1),
+    .next_options    (next_options),
+    .next_choice0    (next_choice0),
+    .next_choice1    (next_choice1),
     .dec_fire        (dec_fire),
     .dec_bit         (dec_bit),
     .current_sel     (current_sel),

@@ -131,6 +131,17 @@ module list_reader (
   assign following_last  = (slot_q + 2'd1 == fifo_entries_q[fifo_read_q]);
   assign take            = (pop || !head_valid) && following_valid;
 
+  // Pop follows the decoded bit, so the pointer steps are formed before it
+  logic [2:0] count_held;
+  logic [2:0] count_taken;
+  logic [1:0] read_taken;
+  logic [1:0] slot_taken;
+
+  assign count_held  = fifo_count_q + {2'b00, push};
+  assign count_taken = following_last ? count_held - 3'd1 : count_held;
+  assign read_taken  = following_last ? fifo_read_q + 2'd1 : fifo_read_q;
+  assign slot_taken  = following_last ? 2'd0 : slot_q + 2'd1;
+
   always_ff @(posedge clk) begin
     if (tile_init) begin
       fifo_data_q[0]    <= {10'd2, 10'd1, 10'd0};
@@ -158,17 +169,11 @@ module list_reader (
       fifo_write_q <= 2'd2;
       slot_q       <= 2'd0;
     end else begin
-      fifo_count_q <= fifo_count_q + {2'b00, push} - {2'b00, take && following_last};
+      fifo_count_q <= take ? count_taken : count_held;
+      fifo_read_q  <= take ? read_taken : fifo_read_q;
+      slot_q       <= take ? slot_taken : slot_q;
       if (push) begin
         fifo_write_q <= fifo_write_q + 2'd1;
-      end
-      if (take) begin
-        if (following_last) begin
-          fifo_read_q <= fifo_read_q + 2'd1;
-          slot_q      <= 2'd0;
-        end else begin
-          slot_q <= slot_q + 2'd1;
-        end
       end
     end
   end

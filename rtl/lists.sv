@@ -46,7 +46,7 @@ module lists (
       din_q[m]  <= write_data;
     end
 
-    sram_512x32 u_sram (
+    sram_512x32 #(.READ1(1'b0)) u_sram (
       .clk     (clk),
       .rst_n   (rst_n),
       .scan_en (scan_en),

@@ -23,8 +23,9 @@ module setpart (
   // ARITHMETIC DECODER
   output logic        arith_init,
   output logic        dec_valid,
-  output logic [4:0]  next_context0,
-  output logic [4:0]  next_context1,
+  output logic [3:0][4:0] next_options,
+  output logic [1:0]  next_choice0,
+  output logic [1:0]  next_choice1,
   input  logic        dec_fire,
   input  logic        dec_bit,
 
@@ -213,8 +214,8 @@ module setpart (
     advance_root     = root_q;
     advance_mode     = MODE_SIG;
     advance_group    = group_q;
-    advance_take     = 1'b0;
-    advance_pop      = 1'b0;
+    advance_take       = 1'b0;
+    advance_pop        = 1'b0;
     advance_step_found = 1'b0;
     advance_step_kind  = sibling_kind;
 
@@ -279,8 +280,8 @@ module setpart (
     one_root     = advance_root;
     one_mode     = advance_mode;
     one_group    = advance_group;
-    one_take     = advance_take;
-    one_pop      = advance_pop;
+    one_take       = advance_take;
+    one_pop        = advance_pop;
     one_step_found = advance_step_found;
     one_step_kind  = advance_step_kind;
     if (opens) begin
@@ -401,21 +402,21 @@ module setpart (
 
   always_ff @(posedge clk) begin
     if (dec_fire) begin
-      x_q     <= dec_bit ? one_x : advance_x;
-      y_q     <= dec_bit ? one_y : advance_y;
-      level_q <= dec_bit ? one_level : advance_level;
-      root_q  <= dec_bit ? one_root : advance_root;
-      mode_q  <= dec_bit ? one_mode : advance_mode;
-      group_q <= dec_bit ? one_group : advance_group;
+      x_q          <= dec_bit ? one_x : advance_x;
+      y_q          <= dec_bit ? one_y : advance_y;
+      level_q      <= dec_bit ? one_level : advance_level;
+      root_q       <= dec_bit ? one_root : advance_root;
+      mode_q       <= dec_bit ? one_mode : advance_mode;
+      group_q      <= dec_bit ? one_group : advance_group;
       step_found_q <= dec_bit ? one_step_found : advance_step_found;
       step_kind_q  <= dec_bit ? one_step_kind : advance_step_kind;
     end else if (!valid_q) begin
-      x_q     <= start_x;
-      y_q     <= start_y;
-      level_q <= start_level;
-      root_q  <= start_level;
-      mode_q  <= start_mode;
-      group_q <= start_group;
+      x_q          <= start_x;
+      y_q          <= start_y;
+      level_q      <= start_level;
+      root_q       <= start_level;
+      mode_q       <= start_mode;
+      group_q      <= start_group;
       step_found_q <= 1'b0;
       step_kind_q  <= 3'd0;
     end
@@ -432,24 +433,23 @@ module setpart (
   end
 
   // NEXT CONTEXTS
-  // These repeat the choices of the candidates above from registered fields
-  // only, so that the context array read in the arithmetic decoder starts
-  // early in the cycle. Where a candidate is not valid its context is unused.
-  logic [4:0] advance_context;
-  logic [4:0] start_context;
-  logic [4:0] open_context;
+  // Four options cover every candidate: the next coefficient of the group or
+  // the next sibling set, the group found, the list head and the first child
+  // or sign. Each option comes from registered fields only, so the context
+  // array read starts early in the cycle, and the choices only need the
+  // registered control. An unused choice has no effect.
+  localparam logic [1:0] OPTION_LOCAL = 2'd0;
+  localparam logic [1:0] OPTION_GROUP = 2'd1;
+  localparam logic [1:0] OPTION_HEAD  = 2'd2;
+  localparam logic [1:0] OPTION_OPEN  = 2'd3;
 
-  always_comb begin
-    if (!set_pass_q && coefficient != 2'd3) begin
-      advance_context = {group_q[coefficient_next] ? 3'd7 : 3'd5, y_q[5], x_q[5]};
-    end else if (!set_pass_q && !found_none) begin
-      advance_context = found_context;
-    end else if (set_pass_q && step_found_q) begin
-      advance_context = {step_kind_q, y_q[5], x_q[5]};
-    end else begin
-      advance_context = head_context;
-    end
-  end
+  logic [4:0] local_context;
+  logic [4:0] open_context;
+  logic [1:0] advance_choice;
+  logic [1:0] start_choice;
+
+  assign local_context = set_pass_q ? {step_kind_q, y_q[5], x_q[5]}
+                                    : {group_q[coefficient_next] ? 3'd7 : 3'd5, y_q[5], x_q[5]};
 
   always_comb begin
     if (level_q == 3'd0) begin
@@ -461,10 +461,25 @@ module setpart (
     end
   end
 
-  assign start_context = (wait_q == WAIT_GROUP && group_valid) ? found_context : head_context;
+  always_comb begin
+    if (set_pass_q ? step_found_q : (coefficient != 2'd3)) begin
+      advance_choice = OPTION_LOCAL;
+    end else if (!set_pass_q && !found_none) begin
+      advance_choice = OPTION_GROUP;
+    end else begin
+      advance_choice = OPTION_HEAD;
+    end
+  end
 
-  assign next_context0 = valid_q ? advance_context : start_context;
-  assign next_context1 = opens ? open_context : advance_context;
+  assign start_choice = (wait_q == WAIT_GROUP && group_valid) ? OPTION_GROUP : OPTION_HEAD;
+
+  assign next_options[OPTION_LOCAL] = local_context;
+  assign next_options[OPTION_GROUP] = found_context;
+  assign next_options[OPTION_HEAD]  = head_context;
+  assign next_options[OPTION_OPEN]  = open_context;
+
+  assign next_choice0 = valid_q ? advance_choice : start_choice;
+  assign next_choice1 = opens ? OPTION_OPEN : advance_choice;
 
   assign dec_valid  = valid_q;
   assign arith_init = (wait_q == WAIT_INIT) && !valid_q;
