@@ -25,13 +25,13 @@ Figures come from commit `COMMIT` unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 13.333 ns at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | +0.24 ns worst setup slack, 0 TNS, ideal clocks | `make detail-place`, runs/first-placement.rst |
-| Decision rate | at least 97 decisions in 100 cycles | 99.71 | bench run `test=workload` (sign-off bench check) |
+| Core clock | 13.333 ns at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | +0.58 ns worst setup slack, 0 TNS, ideal clocks | `make detail-place`, runs/detail-placement.rst |
+| Decision rate | at least 97 decisions in 100 cycles | 99.64 | bench run `test=workload` (sign-off bench check) |
 | Inverse transform | under 4,096 cycles a tile | 3,484 | bench run `test=workload` |
-| Cells as placed | about 37,000 | 36,483 plus 11,808 taps, two lanes | `make detail-place` |
+| Cells as placed | about 37,000 | 36,528 plus 11,923 taps, two lanes | `make detail-place`, runs/detail-placement.rst |
 | Utilization at global placement | 48% | 47.9% | `make check-floorplan` |
 | Outline | 1.6:1 | 1,543.30 x 2,469.76 um core (1.600) | `make floorplan` |
-| Global routing | no overflow | 15% of the die over capacity | `make detail-place` (open) |
+| Global routing | no overflow | 9% of the die over capacity | `make detail-place` (open) |
 | Hold, max transition, IR drop, DRC, LVS | specification's limits | not yet measured | needs the routed design |
 
 ## Closed and open
