@@ -291,8 +291,12 @@ The sign-off mutant check catches all 30 mutants of its whole-design draw and
 one edge early is caught by the edge check after power-on, and a block that
 misses ``s_axis_tlast`` on a good header by the ``faults`` case. The survivor
 loads a lane's pair-order flag (``pair_b_first`` of ``u_lane1``) in every
-cycle instead of only with the high word. It was neither caught nor proved
-equivalent.
+cycle instead of only with the high word. The sign-off tool neither caught it
+nor finished its proof. By reading the lane, it cannot change an output: the
+flag is read only in the cycle after a high word, the extra loads fall in
+later cycles, and the next high word overwrites them before the flag is read
+again. It stands as an equivalent mutant that no test can catch, and the
+control draw's bar (14 of 20) is met without it.
 
 Not covered
 -----------
