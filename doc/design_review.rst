@@ -72,7 +72,8 @@ Findings on the plan
      - serious
      - The macros stand unturned in two columns of five in a tall outline, so
        met5 straps cross the bars.
-     - the CI check for unconnected supplies at global placement, and the
+     - run floorplan-scratch (all ten SRAMs joined to the grid once the met5
+       straps cross them), the CI check for unconnected supplies, and the
        sign-off grid and macro checks
    * - 7
      - About 232 long nets cross the cut east of the lanes against 189 met3
@@ -81,32 +82,35 @@ Findings on the plan
      - Long runs go north to south in the central channel on met2 and met4,
        and the nets across every channel cut are counted against 60% of its
        tracks.
-     - global-route overflow and congestion map of the placed floorplan, in
-       runs/
+     - runs first-placement and detail-placement (cut counts and
+       global-route overflow; still open)
    * - 8
      - The decoder units needed 126% of their strip and the lanes 117% of
        theirs.
      - serious
      - A region table with every region at 65% or less.
-     - placement density map and worst paths at global placement, in runs/
+     - run first-placement (region fences tried against free placement)
    * - 9
      - The core was sized before scan replacement, which puts the placed
        design at 52 to 54% on a frozen outline.
      - serious
      - The core is sized from the area after scan replacement, and
        utilization is measured at global placement.
-     - the floorplan check script in CI
+     - run first-placement (47.9% at global placement) and the floorplan
+       check script in CI
    * - 10
      - The decision-loop budget counted 0.7 ns of flop overhead where a scan
        flop takes 1.0 to 1.35 ns at ss.
      - minor
      - Budget restated as about 11 ns of logic and wire.
-     - slow-corner timing of the loop at placement, in runs/
+     - run detail-placement (every path of the loop above the +0.58 ns worst
+       slack at the slow corner)
    * - 11
      - A 17 um edge strip leaves rows with no room for taps.
      - minor
      - Outer strips of 20 um, north and south strips of 30 um.
-     - the tap check of ``signoff run --early`` in CI
+     - run first-placement and the tap check of ``signoff run --early`` in
+       CI
    * - 12
      - The 512-cycle clear before the first tile brings eight tiles of 8,000
        decisions to 96.8 decisions in 100 cycles.
