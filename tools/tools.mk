@@ -48,3 +48,27 @@ LEC_DIR=$(LEC_DIR) PLACED_DB=$(abspath $(PLACED_DB)) SYNTH_STAGES=$(abspath $(BU
   SYNTH_SOURCES='$(DESIGN_FILES)' SYNTH_INCLUDE_FLAGS='$(addprefix -I ,$(DESIGN_INCLUDES))' \
   LEC_BUDGET_S=$(LEC_BUDGET_S) PNR_EXE=$(PNR_EXE) tools/equivalence.sh
 endef
+
+# NETLIST OF A DATABASE
+# Only the place-and-route tool reads its own databases, so it writes the
+# Verilog for the simulations. Tap cells are left out.
+define write_db_netlist
+rm -f $(2)
+echo 'write_verilog -remove_cells {sky130_fd_sc_hd__tapvpwrvgnd_1} $(abspath $(2))' \
+  | $(PNR_EXE) -no_splash -db $(abspath $(1)) -exit /dev/stdin > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
+@test -s $(2) || { echo "no netlist written from $(1)"; exit 1; }
+endef
+
+# FOUR-STATE SIMULATION
+# Top, sources, a file of plusargs (may be empty) and the log. The kit's cell
+# models run without timing, and every register starts unknown. An $error
+# ends the run with status 1.
+SIM_THREADS = $(NUM_CORES)
+SIM_CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+
+define simulate
+$(SIM_EXE) sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+  --top $(1) $(if $(3),-f $(3)) $(SIM_CELL_MODELS) $(2) > $(4) 2>&1 \
+  || { grep -E '^ERROR|: error:' $(4) | head -20; echo "$(1): failed, see $(4)"; exit 1; }
+endef
