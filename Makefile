@@ -26,7 +26,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) FLOW_BUILD=$(abspath $(BUILD)) \
   WORK_HOME=$(abspath $(BUILD)) NUM_CORES=$(NUM_CORES) $(FLOW_TOOL_ARGS)
 
-.PHONY: all synth floorplan place detail-place check-place check-floorplan early equivalence ci test model image clean FORCE
+.PHONY: all synth floorplan place detail-place cts route gds check-place check-floorplan early equivalence ci test model image clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -107,6 +107,50 @@ detail-place: $(DETAILED_DB)
 	  SLOW_LIB_FILES='$(CHECK_LIBS)' $(pnr_command) flow/report_place.tcl > $(BUILD)/report_place.log 2>&1
 	grep -E '^worst slack|^tns|Total wirelength|die asks|GRT-0096' -A0 $(BUILD)/report_place.log
 
+# CLOCK TREE
+# Both clock trees, then repair of setup and hold at both corners against
+# the port budgets that the built tree gives.
+CTS_DB = $(RESULTS)/4_cts.odb
+CTS_INPUTS = $(DETAILED_DB) flow/config.mk constraints/func.sdc flow/cts_setup.tcl flow/cts_repair.tcl
+
+$(STAMPS)/cts.sum: FORCE $(DETAILED_DB)
+	$(call stamp,$(CTS_INPUTS))
+
+$(CTS_DB): $(STAMPS)/cts.sum
+	$(FLOW) do-3_place do-3_place.sdc do-cts
+
+cts: $(CTS_DB)
+
+# ROUTING
+# Global routing with its repair, antenna diodes, detailed routing and
+# filler cells.
+ROUTE_DB = $(RESULTS)/5_route.odb
+CHECK_FAST_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(abspath $(SRAM_LIB_RUN))
+ROUTE_INPUTS = $(CTS_DB) flow/config.mk flow/route_setup.tcl flow/antennas.tcl flow/route_finish.tcl
+
+$(STAMPS)/route.sum: FORCE $(CTS_DB)
+	$(call stamp,$(ROUTE_INPUTS))
+
+$(ROUTE_DB): $(STAMPS)/route.sum
+	$(FLOW) do-route
+
+route: $(ROUTE_DB)
+	ROUTED_DB=$(abspath $(ROUTE_DB)) CHECK_SDC=constraints/func.sdc SLOW_LIB_FILES='$(CHECK_LIBS)' FAST_LIB_FILES='$(CHECK_FAST_LIBS)' \
+	  $(pnr_command) flow/report_route.tcl > $(BUILD)/report_route.log 2>&1
+	grep -E '^worst slack|^tns|^clock pin slew|^cells|^Parasitics' $(BUILD)/report_route.log
+
+# GDS
+# Metal fill, the final reports and the merged GDS.
+GDS = $(RESULTS)/6_final.gds
+
+$(STAMPS)/gds.sum: FORCE $(ROUTE_DB)
+	$(call stamp,$(ROUTE_DB) flow/config.mk)
+
+$(GDS): $(STAMPS)/gds.sum
+	$(FLOW) do-finish do-gds
+
+gds: $(GDS)
+
 # CHECKS OF THE PLACED DESIGN
 # Both modes' sign-off constraints against the placed netlist, the macros and
 # the supplies; the placed DEF is written for the other checks.
@@ -131,12 +175,43 @@ doc/placed.png: $(PLACED_DEF) scripts/placed_image.tcl
 	  SRAM_LEF=$(abspath $(SRAM_LEF_RUN)) openroad -no_init -exit scripts/placed_image.tcl
 	convert $(BUILD)/placed.png -colors 32 $@
 
+# SCAN SHIFT AND UNKNOWN OUTPUTS
+# The shift simulation runs on the netlist of the global placement, or of a
+# later stage given as SCAN_DB, with each chain traced from scan_in to
+# scan_out. The unknown-output run starts the RTL and the synthesized netlist
+# from an unknown state.
+.PHONY: scan-sim xsim
+CHECKS ?= $(BUILD)/checks
+SCAN_DB ?= $(PLACED_DB)
+SCAN_NETLIST = $(CHECKS)/scan/$(basename $(notdir $(SCAN_DB))).v
+SCAN_CLOCKS = clk,clk,clk,clk,clk,clk,clk,ring_clk
+SIM_SRAM_MODEL = tb/models/$(SRAM).v
+
+$(SCAN_NETLIST): $(SCAN_DB)
+	mkdir -p $(dir $@)
+	$(call write_db_netlist,$(SCAN_DB),$@)
+
+scan-sim: $(SCAN_NETLIST)
+	python3 scripts/scan_chains.py --netlist $(SCAN_NETLIST) --clocks $(SCAN_CLOCKS) \
+	  --stitch-log $(LOGS)/3_1_place_gp_skip_io.log --plusargs $(CHECKS)/scan/chains.args
+	$(call simulate,scan_shift_tb,$(SIM_SRAM_MODEL) $(SCAN_NETLIST) tb/scan_shift_tb.sv,$(CHECKS)/scan/chains.args,$(CHECKS)/scan/shift.log)
+	grep -E '^(chain|SCAN)' $(CHECKS)/scan/shift.log
+	grep -q '^SCAN PASS' $(CHECKS)/scan/shift.log
+
+xsim: $(NETLIST)
+	mkdir -p $(CHECKS)/xsim
+	$(call simulate,reset_x_tb,$(SIM_SRAM_MODEL) $(DESIGN_FILES) tb/reset_x_tb.sv,,$(CHECKS)/xsim/rtl.log)
+	$(call simulate,reset_x_tb,$(SIM_SRAM_MODEL) $(NETLIST) tb/reset_x_tb.sv,,$(CHECKS)/xsim/netlist.log)
+	grep -E '^(core|ring|XSIM)' $(CHECKS)/xsim/rtl.log $(CHECKS)/xsim/netlist.log
+	grep -q '^XSIM PASS' $(CHECKS)/xsim/rtl.log
+	grep -q '^XSIM PASS' $(CHECKS)/xsim/netlist.log
+
 # EQUIVALENCE
 equivalence: $(PLACED_DB) $(NETLIST)
 	$(equivalence_check)
 
 # CI AND TESTS
-ci: check-place check-floorplan early equivalence
+ci: check-place check-floorplan early equivalence scan-sim xsim
 
 test:
 	signoff run signoff/hawaiite_dec.toml --only lock,design,bench,coverage,mutants -j 8

@@ -4,16 +4,16 @@ Floorplan
 The block is one flat level. Its ten SRAMs stand unturned in two columns of
 five, and the logic lives in the channels between them: a central channel
 running north to south, four channels between the macro rows, 20 um strips
-along the west and east edges and 30 um strips along the north and south
-edges. Signals use met1 to met4 only, so nothing is routed over a macro, and
+along the west and east edges (not beside the list row, whose macros stand
+at the core edges) and 30 um strips along the north and south edges. Signals use met1 to met4 only, so nothing is routed over a macro, and
 met5 is kept for the power grid.
 
 .. image:: placed.png
    :width: 300
 
 The picture shows the placement density at global placement: macros are
-solid, the channels carry the cells, and the four squares where the channels
-between rows meet the central channel are held at a lower density.
+solid, the channels carry the cells, and the mouths where the channels
+between rows open into the central channel are held at a lower density.
 
 Outline
 -------
@@ -114,38 +114,59 @@ Channels
      - Width (um)
      - Reason
    * - west and east strips
-     - 20
+     - 21.8 and 19.8
      - port 1 control pins; rows of 16 um after the halo still get taps
+   * - beside the list row
+     - 0.9 and 3.7
+     - within the halo, since the list memories leave port 1 idle
    * - north and south strips
-     - 30
+     - 35.0 and 27.2
      - port 1 data of the outer rows
    * - central channel
-     - 137.1
+     - 135.9, and 173.0 beside the list row
      - what the outline leaves across
    * - channels between rows
-     - 81.2 to 83.9
+     - 81.2, 73.1, 86.7, 86.7
      - what the outline leaves upright, in whole rows
    * - halo around each macro
      - 4
      - pin access; rows are cut there, not placed around
 
+The figures are those of the second complete netlist (core 1,543.76 x
+2,472.48 um). The plan's strips are 20 and 30 um and its channels equal.
+The macros then move onto the grid of global routing, which takes them a
+few microns off those figures:
+
+- Global routing counts capacity in gcells of 6.9 um from the die origin,
+  and a gcell that a macro edge cuts deep into is mostly lost to the channel
+  beside it. Each macro moves by whole sites or rows, as little as it can,
+  until the edges that face channels lie within 0.3 to 2.0 um of a gcell
+  line on the macro's side. A column may narrow its outer strip by 2 um at
+  most, so that the rows there keep their taps.
+- The list memories never use port 1, whose control pins face the outer
+  strips, so the list row stands within its halo of the core edges. The
+  central channel beside it, where the decoder's nets cross the list row,
+  gains 37 um. Its port 1 pins are tied off through the gap between the
+  macro and the ring.
+
 Row segments are cut under every macro and its halo, so a cell can never be
 legalized there, and taps are placed in every segment at a 14 um distance.
-The four squares where the channels between rows open into the central
-channel carry a partial placement blockage of 40%, because upright and level
-runs cross there. The macro placer is given no halo: with one, it lays soft
+Where the channels between rows open into the central channel, the level
+runs of a whole channel half converge. The square where the channels cross,
+and the last 150 um of each channel before it, carry a partial placement
+blockage of 30%. The macro placer is given no halo: with one, it lays soft
 blockages over the channels between rows, where the logic is planned.
 
 Regions and cuts
 ----------------
 
-We do not fence the units into regions. Placed freely, the decoder settles
-around the list row, the logic of banks 1 to 3 beside its own macros and the
-lanes in the south half. Bank 0's logic and the ring node are drawn to the
-middle of the block, about 500 um from the north row. Fencing the units into
-the regions of the plan lengthened the wiring by a quarter and more than
-doubled the share of the die over capacity at global routing, and fencing the
-decoder alone did not help either (see the run records).
+We do not fence the units into regions. Placed freely, the decoder spans
+the rows of quadrant 0 and the lists, from the channel below the list row
+to the north strip. The logic of each bank sits where its buses to the
+lanes and the pixel reader pull it, between quadrants 1 and 3, and bank 0's
+logic is about 900 um south of its macros. Fencing the units into the plan's
+regions, fencing the decoder, and holding each bank's logic beside its own
+row all made congestion worse (see the run records).
 
 Nets across a cut are counted from the bounding boxes of the placed nets. A
 cut across the central channel or a strip counts upright runs on met2 and
@@ -153,7 +174,7 @@ met4; a cut across a channel between rows counts level runs on met3 and half
 of met1, since cell pins and rails take the rest of met1. Straps are taken off
 the met4 tracks. ``scripts/channel_cuts.py`` prints the table.
 
-.. list-table:: Cuts of the first placed netlist
+.. list-table:: Cuts of the final placement (second complete netlist)
    :header-rows: 1
 
    * - Cut
@@ -161,35 +182,38 @@ the met4 tracks. ``scripts/channel_cuts.py`` prints the table.
      - Tracks
      - Share
    * - central channel beside rows 1 to 5
-     - 301, 456, 360, 427, 204
-     - 429
-     - 70, 106, 84, 100, 48%
-   * - west strip beside rows 1 to 5
-     - 113, 65, 123, 41, 100
-     - 65
-     - 173, 100, 189, 63, 153%
-   * - east strip beside rows 1 to 5
-     - 17, 54, 3, 31, 64
-     - 66
-     - 26, 82, 5, 47, 97%
+     - 321, 441, 310, 430, 264
+     - 436, 554 beside the list row
+     - 74, 80, 71, 99, 61%
+   * - west strip beside the bank rows
+     - 89, 125, 39, 99
+     - 71
+     - 55 to 176%
+   * - east strip beside the bank rows
+     - 39, 115, 34, 95
+     - 64
+     - 53 to 178%
    * - channels between rows, west
-     - 184, 220, 275, 232
-     - 239 to 247
-     - 77, 89, 115, 97%
+     - 207, 180, 260, 198
+     - 215 to 255
+     - 87, 84, 102, 78%
    * - channels between rows, east
-     - 183, 170, 181, 122
-     - 239 to 247
-     - 77, 69, 76, 51%
+     - 200, 181, 135, 90
+     - 215 to 255
+     - 84, 84, 53, 35%
    * - north and south strips
-     - 55, 53, 75, 74
-     - 87, 88
-     - 61 to 85%
+     - 87, 94, 104, 78
+     - 103, 80
+     - 85 to 130%
 
-Most cuts are above the 60% that the plan allows. The count by bounding box
-overstates the load of a cut, but global routing of the same placement also
-finds 16% of the die over its capacity, with the worst spots at the corners
-where the central channel meets the channels between rows. This is the main
-open risk of the floorplan.
+Most cuts stay above the 60% that the plan allows. The count by bounding box
+overstates the load of a cut, and detailed routing closes on this placement,
+but only just: the same settings with another seed of global placement left
+3,191 violations. The rows carry 350 to 490 nets each, against about 420
+upright tracks at the flow's layer adjustments. That is the main open risk
+of the floorplan, and it is set by the decoder, which cannot sit between
+two rows, and by the three 32-bit buses that every bank brings to the
+middle of the block.
 
 Power grid
 ----------
@@ -198,8 +222,11 @@ Power grid
   2 um spacing, 2 um outside the core. The ring's shapes are the block's only
   supply pins, where the chip joins it.
 - met1 rails on every row, extended to the ring.
-- met4 straps upright, 1.6 um at a 27.14 um pitch, in the channels and
-  strips only, since the macros obstruct met4.
+- met4 straps upright, 1.6 um at a 54.28 um pitch, in the channels and
+  strips only, since the macros obstruct met4. Each strap carries a via
+  stack down to every rail it crosses, and the stacks block met2 and met3
+  tracks along the whole strap, so the straps stand at twice the met5 pitch
+  and each stack takes one cut, on the tracks.
 - met5 straps level, 1.6 um at a 27.2 um pitch, across rows and macros. Each
   crosses the SRAM's met4 supply bars (``vccd1``, ``vssd1``) on both short
   sides and drops a via onto each.

@@ -298,6 +298,52 @@ later cycles, and the next high word overwrites them before the flag is read
 again. It stands as an equivalent mutant that no test can catch, and the
 control draw's bar (14 of 20) is met without it.
 
+Unknown outputs after reset
+---------------------------
+
+``make xsim`` runs ``tb/reset_x_tb.sv`` in the four-state simulator, once on
+the RTL and once on the synthesized netlist with the kit's cell models. Every
+register starts unknown. Both resets fall together and each rises after its
+minimum low time, 200 ns for ``rst_n`` and 80 ns for ``ring_rst_n``. The
+inputs stay idle with ``m_axis_tready`` high, and one read of ``STATUS`` goes
+round the ring 1,500 cycles after the release.
+
+From its reset's release on, ``s_axis_tready``, ``m_axis_tvalid`` and
+``m_axis_tlast`` are sampled at every falling edge of ``clk`` for 4,000
+cycles, and ``ring_out_valid`` and ``ring_out_data`` at every falling edge
+of ``ring_clk``, since the data is 0 while the valid is low. ``m_axis_tdata``
+is sampled while ``m_axis_tvalid`` is high.
+An unknown bit fails the run. A run also fails when every control output was
+already known before the reset, because the start was then not unknown, and
+when the read does not return ``STATUS`` as 0x00000002.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - ``clk`` cycles
+     - ``ring_clk`` cycles
+     - Unknown
+     - ``s_axis_tready`` rises on edge
+     - ``STATUS``
+   * - RTL
+     - 3,999
+     - 1,336
+     - 0
+     - 515
+     - 0x00000002
+   * - synthesized netlist
+     - 3,999
+     - 1,336
+     - 0
+     - 515
+     - 0x00000002
+
+Both runs take under 2 s together. With the asynchronous reset of the 42
+registers of the output unit cut in the netlist, ``m_axis_tvalid`` and
+``m_axis_tlast`` stayed unknown after every edge and ``STATUS`` came back with
+bit 4 unknown, and the check failed.
+
 Not covered
 -----------
 
@@ -308,7 +354,8 @@ Not covered
   at the phases that the bench produces and no others.
 - That ``STATUS`` to ``TILES`` come from one snapshot is not checked at this
   level, because each register is a separate frame.
-- Scan is not exercised. ``scan_en`` and ``test_mode`` are held low.
+- The bench holds ``scan_en`` and ``test_mode`` low. Scan shift is checked
+  on the netlist instead (Checks on the layout).
 - ``reset_min`` runs only at ``clk`` periods up to about 14 ns. At longer
   periods the first points of its sweep fall before the frame has been sent,
   and Verilator stops on the negative delay.
@@ -331,6 +378,56 @@ They are listed here with the check that holds each one.
      - a measurement of every tree pin on the routed base design, in each mode
      - not built yet: the clock tree comes with the first full pass
    * - Scan shift through every chain
-     - a shift simulation of the final netlist
-     - not built yet: the chains are stitched at placement, and their
-       simulation comes with the first full pass
+     - ``make scan-sim``, a shift simulation of the netlist written from the
+       placed design (below)
+     - passes at global placement, 10,686 flops in eight chains
+
+``make scan-sim`` writes the netlist of the global placement, or of the stage
+given as ``SCAN_DB``, and ``scripts/scan_chains.py`` follows each chain from
+``scan_in`` to ``scan_out`` through the scan data pins, buffers, inverters and
+delay cells. It fails when a chain breaks, branches or ends elsewhere, when a
+scan flop is on no chain or a flop is not a scan flop, when a flop of a chain
+is clocked from another port or on the falling edge, and when the lengths
+differ from those that the stitch recorded. The lengths and the number of
+inversions of each chain go to ``tb/scan_shift_tb.sv``.
+
+The testbench holds ``scan_en``, ``test_mode`` and both resets high and
+starts every register unknown. ``clk`` runs at 40 ns and ``ring_clk`` at
+48 ns, 8 ns late, so that a chain that crosses the clocks loses its pattern.
+Each chain takes a pseudo-random pattern for two chain lengths and 64 cycles
+more. After edge ``n`` its ``scan_out`` must equal the bit that was on its
+``scan_in`` before edge ``n - L + 1``, where ``L`` is the traced length, from
+edge ``L`` on. Every bit is compared in four states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Bits compared
+     - Mismatches
+   * - 0 to 5
+     - ``clk``
+     - 1,488 each
+     - 1,553 each
+     - 0
+   * - 6
+     - ``clk``
+     - 1,487
+     - 1,552
+     - 0
+   * - 7
+     - ``ring_clk``
+     - 271
+     - 336
+     - 0
+
+The netlist and the run take about 3 s. A netlist of a routed trial of the
+same flow, with its clock trees and hold buffers, passed as well. The check
+failed on three faults placed in the netlist. A flop of chain 2 clocked from
+``ring_clk`` was found by the trace, and the simulation alone gave 640
+mismatches on that chain. A flop of chain 2 with its scan enable tied low
+passed the trace and failed in simulation. A scan data pin cut from the chain
+was found by the trace.
+

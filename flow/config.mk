@@ -42,10 +42,14 @@ export MACRO_HALO = 4 4
 # Halos are kept by cutting the rows. A halo for the macro placer makes it
 # lay soft blockages over the channels between rows, where the logic goes.
 export MACRO_PLACE_HALO = 0 0
-export MOUTH_DENSITY = 40
+export MOUTH_DENSITY = 30
+export MOUTH_REACH = 150
 export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
 export TAP_DISTANCE = 14
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+# Each met4 strap and the via stacks under it take met2 to met4 tracks from
+# the channels, so the straps stand at twice the met5 pitch.
+export MET4_STRAP_PITCH = 54.28
 export POST_PDN_TCL = $(FLOW_DIR)/pdn_pins.tcl
 
 # Signals stay on met1 to met4, so nothing routes over a macro.
@@ -65,3 +69,35 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 
 # REPAIR
 export HOLD_SLACK_MARGIN = 0.1
+
+# CLOCK TREE
+# The tree aims at 0.25 ns of slew at the register clock pins at the slow
+# corner, and the hook before it bounds the tree's other nets. Repair waits
+# for the hook after it, which reads the constraints again once the tree
+# stands (FLOW_SDC).
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export FLOW_SDC := $(SDC_FILE)
+export CTS_ARGS = -max_slew 0.25 -apply_ndr root_only
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
+export ROUTE_ADJUST_MET1 = 0.45
+export ROUTE_ADJUST_MET2 = 0.35
+export ROUTE_ADJUST_MET3 = 0.1
+export ROUTE_ADJUST_MET4 = 0.1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -verbose -allow_congestion
+# Antennas are repaired by the hook, with a margin, in place of the stock step.
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+
+# DETAILED ROUTE
+# New starts of the router while violations remain, then repair of timing
+# on the routed wires.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_finish.tcl
+export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ROUTE_RCX_RULES = $(RCX_RULES)
+
+# FILL
+export USE_FILL = 1

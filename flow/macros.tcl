@@ -29,6 +29,32 @@ if {$central < 100 || $between < 60} {
   utl::error FLW 902 "The core is too small for the channels"
 }
 
+# GCELL ALIGNMENT
+# Global routing counts its capacity in gcells of 6.9 um from the die
+# origin, and a gcell that a macro edge cuts deep into is mostly lost to the
+# channel beside it. Each macro therefore moves by whole sites or rows, as
+# little as it can, until its edges facing the channels lie just inside a
+# gcell: the west column's east edge and every row's top edge up to 1.5 and
+# 2.0 um past a gcell line, the east column's west edge 0.3 to 1.5 um short
+# of one. A column may narrow its outer strip by 2 um at most, so that the
+# rows there keep their taps.
+# Returns the value nearest to start, in steps of step between least and
+# most, whose edge at offset from it lies between low and high in its gcell
+# (across the gcell line where low is above high).
+proc on_gcell_phase {start step least most offset low high} {
+  set gcell 6.9
+  for {set k 0} {$k < 32} {incr k} {
+    foreach value [list [expr {$start + $k * $step}] [expr {$start - $k * $step}]] {
+      set phase [expr {fmod($value + $offset, $gcell)}]
+      set inside [expr {$low <= $high ? $phase >= $low && $phase <= $high : $phase >= $low || $phase <= $high}]
+      if {$value >= $least && $value <= $most && $inside} {
+        return $value
+      }
+    }
+  }
+  utl::error FLW 903 "No place near $start puts the macro edge on the gcell grid"
+}
+
 # PLACEMENT
 # The west column is mirrored, so that port 0's address and control pins
 # face the central channel on both sides. The north row keeps port 1 facing
@@ -36,13 +62,30 @@ if {$central < 100 || $between < 60} {
 set site_width 0.46
 set row_height 2.72
 set west_x [expr {$core_x0 + $edge_space}]
+set west_x [on_gcell_phase $west_x $site_width [expr {$west_x - 2}] $core_x1 $macro_width 0.3 1.5]
 set east_x [expr {$core_x1 - $edge_space - $macro_width}]
 set east_x [expr {$core_x0 + floor(($east_x - $core_x0) / $site_width) * $site_width}]
+set east_x [on_gcell_phase $east_x $site_width $core_x0 [expr {$east_x + 2}] 0 5.4 6.6]
+
+# LIST ROW
+# The list memories never use port 1, whose control pins face the outer
+# strips, so the list row stands within its halo of the core edges and the
+# central channel beside it, where the decoder's runs cross the row, is
+# wider. Its columns move inwards only, and the east column's west edge may
+# also lie just past a gcell line.
+lassign $::env(MACRO_HALO) halo_x halo_y
+set list_west_x [on_gcell_phase $core_x0 $site_width $core_x0 [expr {$core_x0 + $halo_x}] $macro_width 0.3 1.5]
+set list_east_x [expr {$core_x0 + floor(($core_x1 - $macro_width - $core_x0) / $site_width) * $site_width}]
+set list_east_x [on_gcell_phase $list_east_x $site_width [expr {$list_east_x - $halo_x}] $list_east_x 0 5.4 1.0]
+
+set row_bottoms {}
 for {set row 0} {$row < $row_count} {incr row} {
   set unit [lindex $rows $row]
   set top [expr {$core_y1 - $strip - $row * ($macro_height + $between)}]
   set y [expr {$top - $macro_height}]
   set y [expr {$core_y0 + round(($y - $core_y0) / $row_height) * $row_height}]
+  set y [on_gcell_phase $y $row_height $core_y0 $core_y1 $macro_height 0.5 2.0]
+  lappend row_bottoms $y
   if {$row == $row_count - 1} {
     set west_orient R180
     set east_orient MX
@@ -50,7 +93,8 @@ for {set row 0} {$row < $row_count} {incr row} {
     set west_orient MY
     set east_orient R0
   }
-  foreach side {west east} x [list $west_x $east_x] orient [list $west_orient $east_orient] {
+  set columns [expr {$unit eq "u_lists" ? [list $list_west_x $list_east_x] : [list $west_x $east_x]}]
+  foreach side {west east} x $columns orient [list $west_orient $east_orient] {
     set inst [dict get $slots [list $unit $side]]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
@@ -59,14 +103,16 @@ for {set row 0} {$row < $row_count} {incr row} {
 }
 
 # CHANNEL MOUTHS
-# Where the channels between rows open into the central channel, the upright
-# and level runs cross. Partial blockages there keep the placer from filling
-# these squares as densely as the rest.
+# Where the channels between rows open into the central channel, the level
+# runs of a whole channel half converge. Partial blockages over the square
+# where the channels cross and MOUTH_REACH into each channel keep the placer
+# from filling these places as densely as the rest.
 set central_x0 [expr {$west_x + $macro_width}]
 set central_x1 $east_x
+set reach $::env(MOUTH_REACH)
 for {set row 0} {$row < $row_count - 1} {incr row} {
-  set channel_top [expr {$core_y1 - $strip - $row * ($macro_height + $between) - $macro_height}]
-  set channel_bottom [expr {$channel_top - $between}]
-  create_blockage -region [list $central_x0 $channel_bottom $central_x1 $channel_top] \
+  set channel_top [lindex $row_bottoms $row]
+  set channel_bottom [expr {[lindex $row_bottoms [expr {$row + 1}]] + $macro_height}]
+  create_blockage -region [list [expr {$central_x0 - $reach}] $channel_bottom [expr {$central_x1 + $reach}] $channel_top] \
     -max_density $::env(MOUTH_DENSITY)
 }

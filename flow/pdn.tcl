@@ -14,9 +14,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {met4 met5}
 add_pdn_ring -grid core -layers {met4 met5} -widths 4.0 -spacings 2.0 -core_offsets 2.0
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57 -extend_to_core_ring
+add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch $::env(MET4_STRAP_PITCH) \
+  -offset [expr {$::env(MET4_STRAP_PITCH) / 2}] -extend_to_core_ring
 add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 27.2 -offset 13.6 -extend_to_core_ring
-add_pdn_connect -grid core -layers {met1 met4}
+# The via stacks from the rails up to the met4 straps take one cut each,
+# on the tracks, so that they block as few met2 and met3 tracks as they can.
+add_pdn_connect -grid core -layers {met1 met4} -max_columns 1 -ongrid {met2 met3}
 add_pdn_connect -grid core -layers {met4 met5}
 
 # SRAM GRID

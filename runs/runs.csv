@@ -7,3 +7,16 @@ regions-plan,first complete RTL,global placement,-0.07,-0.07,,0.0986 (global rou
 regions-decoder,first complete RTL,global placement,-15.14,-4500.35,,0.10 (global route: 23% of die over),,,decoder units fenced; wire 4.48 m
 timing-driven-off,first complete RTL,global placement,-21.81,-1592.19,,0.0999 (global route: 17% of die over),,,placement without timing; wire 4.20 m
 density-55,first complete RTL,global placement,-0.28,-0.28,,0.0996 (global route: 13% of die over),,,placement density 0.55 for 0.65; wire 4.43 m
+route-before,second complete RTL,detailed placement,0.51,0.00,0.50,global route: 11% of die over (9280 level / 17378 upright),,491231,floorplan of the first placement; baseline of the congestion changes
+route-align,second complete RTL,detailed placement,0.26,0.00,0.59,global route: 10% of die over (3471 / 20142),,492242,macros on the gcell grid; mouth blockages 150 um at 30%
+route-straps,second complete RTL,detailed placement,0.20,0.00,0.58,global route: 9% of die over (3452 / 11786),,492307,and met4 straps at 54.28 um
+route-vias,second complete RTL,detailed placement,-0.40,-3.53,0.59,global route: 10% of die over (3751 / 10724),,492388,and one-cut via stacks; seed 2: +0.91 ns and 5878 / 12283
+route-first-flow,first complete RTL,detailed route,0.77,0.00,0.10,global route: 19% of die over,51718 (stopped after 12 rounds),,floorplan of the first placement; timing after the clock tree
+route-straps-flow,second complete RTL,detailed route,,,,global route: 15% of die over,10944,,router rests; no extraction with shorts
+route-list-row-flow,second complete RTL,detailed route,0.50,0.00,-0.07,global route: 13% of die over,30 (0 after a new start),522311,list row at the core edges; no repair on the routed wires; seed 2 left 3191
+route-final,second complete RTL,detailed placement,-0.24,-0.93,0.59,global route: 9% of die over (3999 / 5435),,492819,list row at the core edges; ideal clocks before repair; lane adder chain
+route-final,second complete RTL,clock tree,0.77,0.00,0.10,,,510154,both corners after repair; clk 1360 tree cells; skew 0.16 ns
+route-final,second complete RTL,global route,,,,13% of die over (37478 tracks),,519272,1139 hold buffers; 215 diodes
+route-final,second complete RTL,detailed route,0.21,0.00,0.10,,0,522770,extracted; both corners; clock pin slew 0.753 ns; 51577 cells
+route-final,second complete RTL,gds,,,,,0,522770,metal fill; 0 violations and 0 antennas after fill
+route-clock-aim,second complete RTL,detailed route,0.66,0.00,0.10,global route: 14% of die over (44299 tracks),about 2700 (stopped after two new starts),,tree aimed at 0.16 ns for 0.15 ns at typical; 2419 tree cells; timing after the clock tree

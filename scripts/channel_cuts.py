@@ -13,7 +13,7 @@ SHARE = 0.60
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--strap-width", type=float, default=1.6)
-parser.add_argument("--strap-pitch", type=float, default=27.14)
+parser.add_argument("--strap-pitch", type=float, default=54.28)
 args = parser.parse_args()
 
 text = open(args.def_file).read()
@@ -56,10 +56,10 @@ for entry in section.split(";"):
         boxes.append((min(xs), min(ys), max(xs), max(ys)))
 
 macro_width, macro_height = 683.10, 416.54
-columns = sorted({round(x, 2) for x, y in macros})
 levels = sorted({round(y, 2) for x, y in macros}, reverse=True)
-west_edge = columns[0] + macro_width
-east_edge = columns[1]
+# Columns of each row, west and east; the list row may stand wider apart.
+row_columns = {level: sorted(x for x, y in macros if round(y, 2) == level) for level in levels}
+columns = [sorted(round(row_columns[level][side], 2) for level in levels)[len(levels) // 2] for side in (0, 1)]
 
 
 def strap_tracks(width):
@@ -71,8 +71,11 @@ cuts = []
 # channel and the east strip carry every upright run at that height.
 for number, y in enumerate(levels):
     middle = y + macro_height / 2
-    for label, x0, x1 in (("west strip", core_x0, columns[0]), ("central channel", west_edge, east_edge),
-                          ("east strip", columns[1] + macro_width, core_x1)):
+    west_x, east_x = row_columns[y]
+    west_edge = west_x + macro_width
+    east_edge = east_x
+    for label, x0, x1 in (("west strip", core_x0, west_x), ("central channel", west_edge, east_edge),
+                          ("east strip", east_x + macro_width, core_x1)):
         crossing = 0
         for bx0, by0, bx1, by1 in boxes:
             if by0 < middle < by1:

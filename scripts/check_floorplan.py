@@ -12,6 +12,8 @@ UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.6
 EDGE_SPACE = 20.0
 STRIP = 30.0
+# Macros move onto the global router's grid by up to one gcell and a row
+GCELL = 6.9
 TAP_REACH = 15.0
 TAPPED_ROW = 14.0
 
@@ -135,7 +137,7 @@ if float(config.get("TARGET_UTILIZATION", 0)) * 100 != TARGET_UTILIZATION:
 # MACROS
 # Two columns of five, in the plan's row order, with the west column mirrored
 # and the south row flipped; columns and outer rows keep their distance from
-# the core edges.
+# the core edges, but for the list row.
 if len(macros) != 10:
     fault(f"{len(macros)} SRAMs placed, 10 expected")
 
@@ -154,6 +156,7 @@ def slot(name):
 slots = {slot(name): name for name in macros}
 if None in slots:
     fault(f"SRAM {slots[None]} belongs to no planned row")
+halo_x, halo_y = (float(v) for v in config["MACRO_HALO"].split())
 row_tops = {}
 for row, unit in enumerate(ROWS):
     for side in ("west", "east"):
@@ -168,19 +171,21 @@ for row, unit in enumerate(ROWS):
             fault(f"{name} is not fixed")
         if placed_orient != orient:
             fault(f"{name} stands {placed_orient}, expected {orient}")
-        if side == "west" and abs(x - core_x0 - EDGE_SPACE) > 0.5:
-            fault(f"{name} is {x - core_x0:.2f} um off the west core edge, expected {EDGE_SPACE}")
-        if side == "east" and abs(core_x1 - x - macro_width - EDGE_SPACE) > 0.5:
-            fault(f"{name} is {core_x1 - x - macro_width:.2f} um off the east core edge, expected {EDGE_SPACE}")
+        space = x - core_x0 if side == "west" else core_x1 - x - macro_width
+        # The list row, whose port 1 is idle, stands within its halo of the core edge
+        least, most = (0.0, halo_x) if unit == "u_lists" else (EDGE_SPACE - 2.0, EDGE_SPACE + GCELL)
+        if not least <= space <= most:
+            fault(f"{name} is {space:.2f} um off the {side} core edge, expected {least} to {most}")
         row_tops.setdefault(row, []).append(y + macro_height)
 for row, tops in row_tops.items():
     if max(tops) - min(tops) > 0.01:
         fault(f"row {row} is not level")
 if len(row_tops) == len(ROWS):
-    if abs(core_y1 - max(row_tops[0]) - STRIP) > row_height:
-        fault(f"north strip is {core_y1 - max(row_tops[0]):.2f} um, expected {STRIP}")
-    if abs(min(row_tops[len(ROWS) - 1]) - macro_height - core_y0 - STRIP) > row_height:
-        fault(f"south strip is {min(row_tops[len(ROWS) - 1]) - macro_height - core_y0:.2f} um, expected {STRIP}")
+    strips = {"north": core_y1 - max(row_tops[0]),
+              "south": min(row_tops[len(ROWS) - 1]) - macro_height - core_y0}
+    for side, width in strips.items():
+        if abs(width - STRIP) > GCELL + row_height:
+            fault(f"{side} strip is {width:.2f} um, expected {STRIP} within {GCELL + row_height:.2f}")
     for row in range(len(ROWS) - 1):
         print(f"channel below row {row}: {min(row_tops[row]) - macro_height - max(row_tops[row + 1]):.2f} um")
 
@@ -188,7 +193,6 @@ if len(row_tops) == len(ROWS):
 # Rows are cut under every macro and its halo, so no cell can be legalized
 # there; row segments beside the macros stay long enough for taps. Cells of
 # the global placement may still overlap a macro, which is only reported.
-halo_x, halo_y = (float(v) for v in config["MACRO_HALO"].split())
 site_width = sizes["sky130_fd_sc_hd__tapvpwrvgnd_1"][0]
 boxes = [(c[2] - halo_x, c[3] - halo_y, c[2] + macro_width + halo_x, c[3] + macro_height + halo_y)
          for c in macros.values()]
@@ -212,7 +216,7 @@ for name, (master, status, x, y, orient) in components.items():
     if any(x0 + halo_x < centre_x < x1 - halo_x and y0 + halo_y < centre_y < y1 - halo_y for x0, y0, x1, y1 in boxes):
         overlaps += 1
 print(f"{overlaps} cells of the global placement lie over macros, for legalization to move")
-if EDGE_SPACE - halo_x < TAPPED_ROW:
+if EDGE_SPACE - 2.0 - halo_x < TAPPED_ROW:
     fault("the outer strips leave rows too short for taps")
 if float(config["TAP_DISTANCE"]) >= TAP_REACH:
     fault(f"TAP_DISTANCE {config['TAP_DISTANCE']} leaves cells beyond {TAP_REACH} um of a tap")

@@ -1,0 +1,79 @@
+# TIMING, CLOCKS AND AREA OF A ROUTED OR BUFFERED DESIGN
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ROUTED_DB)
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+
+# Routed wires are extracted. Where shorts are left the extraction may
+# refuse, and the global routes stand in.
+if {[catch {extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules}]} {
+  puts "Parasitics: estimated from the global routes"
+  estimate_parasitics -global_routing
+} else {
+  puts "Parasitics: extracted"
+}
+
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -group_path_count 5 -format end
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -format end
+}
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 2
+
+# CLOCK PINS
+# The largest slew at the slow corner on any pin of the clock nets, from the
+# clock ports through the tree to the register and macro clock pins.
+set worst 0.0
+set worst_pin ""
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+}
+puts [format "clock pin slew max %.3f ns at %s" $worst $worst_pin]
+report_clock_skew
+
+# CELLS AND AREA
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cells 0
+set area 0.0
+set hold_area 0.0
+set fill_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isFiller] || [string match *decap* [$master getName]] || [string match *fill* [$master getName]]} {
+    set fill_area [expr {$fill_area + $size}]
+    continue
+  }
+  incr cells
+  set area [expr {$area + $size}]
+  if {[string match hold* [$inst getName]]} {
+    set hold_area [expr {$hold_area + $size}]
+  }
+}
+puts [format "cells %d, area %.0f um2, hold buffers %.0f um2 (%.2f%%), filler %.0f um2" \
+  $cells $area $hold_area [expr {100 * $hold_area / $area}] $fill_area]

@@ -1,0 +1,37 @@
+# Returns the number of violations in a report of the router.
+proc violation_count {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set stream [open $report]
+  set count [regexp -all -line {^violation type} [read $stream]]
+  close $stream
+  return $count
+}
+
+# The router rests once two starts in a row leave as many violations, and
+# goes on from its wires only with a new seed. Up to three seeds are tried
+# while violations remain.
+proc route_again {report} {
+  foreach seed {3 5 7} {
+    set count [violation_count $report]
+    puts "Route: $count violations"
+    if {$count == 0} {
+      return
+    }
+    detailed_route -or_seed $seed -droute_end_iter 64 -verbose 1 -output_drc $report
+  }
+}
+
+# NEW STARTS
+set report $::env(REPORTS_DIR)/5_route_drc.rpt
+route_again $report
+
+# TIMING ON THE ROUTED WIRES
+# Setup and hold at both corners on extracted parasitics, with the hold
+# margin of the earlier repairs; each round is routed and kept only if it
+# gains.
+repair_routed_timing -hold_margin $::env(ROUTE_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $::env(ROUTE_RCX_RULES)] \
+  -route_args [list -output_drc $report]
+route_again $report
