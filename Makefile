@@ -26,7 +26,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) FLOW_BUILD=$(abspath $(BUILD)) \
   WORK_HOME=$(abspath $(BUILD)) NUM_CORES=$(NUM_CORES) $(FLOW_TOOL_ARGS)
 
-.PHONY: all synth floorplan place detail-place cts route gds check-place check-floorplan early equivalence ci test model image clean FORCE
+.PHONY: all synth floorplan place detail-place cts route gds check-route views signoff check-place check-floorplan early equivalence ci test model image clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -150,6 +150,39 @@ $(GDS): $(STAMPS)/gds.sum
 	$(FLOW) do-finish do-gds
 
 gds: $(GDS)
+
+# CHECKS OF THE ROUTED DESIGN
+# The project's own checks of what sign-off does not measure: hold-buffer
+# area and the slew at every clock-tree pin, from the routed report.
+check-route: route
+	python3 scripts/check_route.py $(BUILD)/report_route.log
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, Liberty and SPEF for each corner, netlist and
+# constraints. The constraints lose their driving cells first.
+VIEWS = $(BUILD)/views
+KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+views: gds
+	mkdir -p $(VIEWS)
+	grep -v set_driving_cell constraints/func.sdc > $(VIEWS)/func_no_drivers.sdc
+	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	  VIEW_CORNER=$$corner VIEW_LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(abspath $(SRAM_LIB_RUN))" \
+	    ROUTED_DB=$(abspath $(RESULTS))/6_final.odb VIEW_SDC=$(abspath $(VIEWS))/func_no_drivers.sdc VIEW_DIR=$(abspath $(VIEWS)) \
+	    $(pnr_command) flow/write_views.tcl > $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
+	done
+	cp $(GDS) $(VIEWS)/hawaiite_dec.gds
+	ls -l $(VIEWS)
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the sign-off command on the
+# final layout, and the project's own checks.
+SIGNOFF_OUT ?= build/signoff/hawaiite_dec
+
+signoff: gds check-route check-floorplan
+	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(abspath $(RESULTS))/6_final.odb
+	$(MAKE) --no-print-directory xsim
+	signoff run signoff/hawaiite_dec.toml --out $(SIGNOFF_OUT)
 
 # CHECKS OF THE PLACED DESIGN
 # Both modes' sign-off constraints against the placed netlist, the macros and

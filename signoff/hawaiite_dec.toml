@@ -4,7 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/synth/hawaiite_dec.v"
-def = "build/flow/placed.def"
+def = "build/flow/results/sky130hd/hawaiite_dec/base/6_final.def"
+gds = "build/flow/results/sky130hd/hawaiite_dec/base/6_final.gds"
 
 # MODES
 [[mode]]

@@ -1,0 +1,25 @@
+# HAND-OFF VIEWS OF THE ROUTED BLOCK
+# One session for each corner, so that each Liberty view gets only its own
+# corner's delays. The constraints are read without the driving cells, which
+# would otherwise be counted into every arc.
+set corner $::env(VIEW_CORNER)
+foreach lib $::env(VIEW_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(ROUTED_DB)
+set ::clock_tree_built 1
+source $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+
+set views $::env(VIEW_DIR)
+write_timing_model -library_name hawaiite_dec_$corner $views/hawaiite_dec_$corner.lib
+write_spef $views/hawaiite_dec_$corner.spef
+
+# Corner-free views, written once with the slow corner
+if {$corner eq "ss_100C_1v60"} {
+  write_abstract_lef -bloat_occupied_layers $views/hawaiite_dec.lef
+  write_verilog $views/hawaiite_dec.v
+  write_sdc -no_timestamp $views/hawaiite_dec.sdc
+}

@@ -1,0 +1,37 @@
+#!/usr/bin/env python3
+"""Holds the routed design's own report to the targets that sign-off does not measure."""
+import argparse
+import re
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("report", help="log of flow/report_route.tcl")
+parser.add_argument("--hold-area-pct", type=float, default=8.0)
+parser.add_argument("--clock-slew-ns", type=float, default=0.9)
+args = parser.parse_args()
+
+text = open(args.report).read()
+failures = []
+
+hold = re.search(r"^cells (\d+), area (\d+) um2, hold buffers (\d+) um2 \(([\d.]+)%\)", text, re.M)
+if not hold:
+    failures.append("no cell and hold-buffer area line in the report")
+else:
+    share = float(hold.group(4))
+    print(f"hold buffers {share:.2f}% of cell area (limit {args.hold_area_pct}%)")
+    if share >= args.hold_area_pct:
+        failures.append(f"hold buffers take {share:.2f}% of cell area")
+
+slew = re.search(r"^clock pin slew max ([\d.]+) ns at (\S+)", text, re.M)
+if not slew:
+    failures.append("no clock-pin slew line in the report")
+else:
+    worst = float(slew.group(1))
+    print(f"clock-tree pin slew {worst:.3f} ns at {slew.group(2)} (limit {args.clock_slew_ns} ns)")
+    if worst >= args.clock_slew_ns:
+        failures.append(f"clock-tree pin slew {worst:.3f} ns")
+
+for failure in failures:
+    print("FAIL:", failure)
+print("ROUTE CHECK", "FAIL" if failures else "PASS")
+sys.exit(1 if failures else 0)
