@@ -20,3 +20,4 @@ route-final,second complete RTL,global route,,,,13% of die over (37478 tracks),,
 route-final,second complete RTL,detailed route,0.21,0.00,0.10,,0,522770,extracted; both corners; clock pin slew 0.753 ns; 51577 cells
 route-final,second complete RTL,gds,,,,,0,522770,metal fill; 0 violations and 0 antennas after fill
 route-clock-aim,second complete RTL,detailed route,0.66,0.00,0.10,global route: 14% of die over (44299 tracks),about 2700 (stopped after two new starts),,tree aimed at 0.16 ns for 0.15 ns at typical; 2419 tree cells; timing after the clock tree
+bank-bus,second complete RTL with shared bank buses,detailed placement,-0.24 to +0.58,,,global route: 12.6% of die over (mean of 5 seeds; 12.8% before),,,shared read and write buses through the banks; not kept
