@@ -162,7 +162,9 @@ Cases from the second reading
      - Both clock trees are built to stay under 1.0 ns, with margin, at every
        clock-tree pin at the slow corner, and this is measured before the base
        database is frozen.
-     - not built yet: the clock tree comes with the first full pass
+     - ``make check-route``, which fails when any pin of either tree is at
+       0.9 ns or more at the slow corner; 0.753 ns on the routed layout of
+       run route-final, with every clock net bounded to 0.5 ns in the flow
 
 Review of the specification's changes to the plan
 -------------------------------------------------

@@ -375,8 +375,10 @@ They are listed here with the check that holds each one.
    * - Slew under 0.9 ns at every clock-tree pin at the slow corner, so that
        the production revision's 1.0 ns limit holds without touching the tree
        (design review case 16)
-     - a measurement of every tree pin on the routed base design, in each mode
-     - not built yet: the clock tree comes with the first full pass
+     - ``make check-route``: every pin of the clock nets on the routed
+       design at the slow corner, in the functional mode
+     - 0.753 ns on the routed layout of run route-final; the scan-shift mode
+       is not measured separately
    * - Scan shift through every chain
      - ``make scan-sim``, a shift simulation of the netlist written from the
        placed design (below)

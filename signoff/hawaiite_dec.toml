@@ -2,10 +2,14 @@ include = "signoff/hawaiite_dec.limits.toml"
 design = "design.json"
 patience = 4
 
+# Build folder of the layout; -D layout=FOLDER judges another build
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth/hawaiite_dec.v"
-def = "build/flow/results/sky130hd/hawaiite_dec/base/6_final.def"
-gds = "build/flow/results/sky130hd/hawaiite_dec/base/6_final.gds"
+synth = "$layout/synth/hawaiite_dec.v"
+def = "$layout/results/sky130hd/hawaiite_dec/base/6_final.def"
+gds = "$layout/results/sky130hd/hawaiite_dec/base/6_final.gds"
 
 # MODES
 [[mode]]
@@ -19,7 +23,7 @@ sdc = ["constraints/shift.sdc"]
 # MEMORIES
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$layout/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[timing.macro_pin]]
