@@ -100,4 +100,7 @@ export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ROUTE_RCX_RULES = $(RCX_RULES)
 
 # FILL
-export USE_FILL = 1
+# No metal fill: the stock stream-out writes the fill shapes to layers that
+# are not the fill layers, which breaks the GDS against the database, and no
+# density rule is asked for.
+export USE_FILL = 0

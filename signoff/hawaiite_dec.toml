@@ -93,6 +93,15 @@ driver = "sky130_fd_sc_hd__buf_2"
 name = "test_mode"
 driver = "sky130_fd_sc_hd__buf_2"
 
+# POWER FEED
+# The chip joins the block all round its ring, so every side of the ring
+# feeds the grid, at 32 points a net; the block pins alone are only the
+# met5 sides. The points follow the outline and are set again when it is
+# frozen.
+[power]
+sources.VDD = [["met5", 60.00, 2496.08], ["met5", 301.67, 2496.08], ["met5", 543.33, 2496.08], ["met5", 785.00, 2496.08], ["met5", 1026.67, 2496.08], ["met5", 1268.33, 2496.08], ["met5", 1510.00, 2496.08], ["met5", 60.00, 3.60], ["met5", 301.67, 3.60], ["met5", 543.33, 3.60], ["met5", 785.00, 3.60], ["met5", 1026.67, 3.60], ["met5", 1268.33, 3.60], ["met5", 1510.00, 3.60], ["met4", 3.34, 60.00], ["met4", 3.34, 357.50], ["met4", 3.34, 655.00], ["met4", 3.34, 952.50], ["met4", 3.34, 1250.00], ["met4", 3.34, 1547.50], ["met4", 3.34, 1845.00], ["met4", 3.34, 2142.50], ["met4", 3.34, 2440.00], ["met4", 1567.10, 60.00], ["met4", 1567.10, 357.50], ["met4", 1567.10, 655.00], ["met4", 1567.10, 952.50], ["met4", 1567.10, 1250.00], ["met4", 1567.10, 1547.50], ["met4", 1567.10, 1845.00], ["met4", 1567.10, 2142.50], ["met4", 1567.10, 2440.00]]
+sources.VSS = [["met5", 60.00, 2490.08], ["met5", 301.67, 2490.08], ["met5", 543.33, 2490.08], ["met5", 785.00, 2490.08], ["met5", 1026.67, 2490.08], ["met5", 1268.33, 2490.08], ["met5", 1510.00, 2490.08], ["met5", 60.00, 9.60], ["met5", 301.67, 9.60], ["met5", 543.33, 9.60], ["met5", 785.00, 9.60], ["met5", 1026.67, 9.60], ["met5", 1268.33, 9.60], ["met5", 1510.00, 9.60], ["met4", 9.34, 60.00], ["met4", 9.34, 357.50], ["met4", 9.34, 655.00], ["met4", 9.34, 952.50], ["met4", 9.34, 1250.00], ["met4", 9.34, 1547.50], ["met4", 9.34, 1845.00], ["met4", 9.34, 2142.50], ["met4", 9.34, 2440.00], ["met4", 1561.10, 60.00], ["met4", 1561.10, 357.50], ["met4", 1561.10, 655.00], ["met4", 1561.10, 952.50], ["met4", 1561.10, 1250.00], ["met4", 1561.10, 1547.50], ["met4", 1561.10, 1845.00], ["met4", 1561.10, 2142.50], ["met4", 1561.10, 2440.00]]
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
