@@ -26,7 +26,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) FLOW_BUILD=$(abspath $(BUILD)) \
   WORK_HOME=$(abspath $(BUILD)) NUM_CORES=$(NUM_CORES) $(FLOW_TOOL_ARGS)
 
-.PHONY: all synth floorplan place detail-place cts route gds check-route views signoff check-place check-floorplan early equivalence ci test model image clean FORCE
+.PHONY: all synth floorplan place detail-place cts route gds check-route routed-image views signoff check-place check-floorplan early equivalence ci test model image clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -156,6 +156,12 @@ gds: $(GDS)
 # area and the slew at every clock-tree pin, from the routed report.
 check-route: route
 	python3 scripts/check_route.py $(BUILD)/report_route.log
+
+# PICTURE OF THE ROUTED DESIGN
+routed-image: gds
+	QT_QPA_PLATFORM=offscreen ROUTED_DEF=$(abspath $(RESULTS))/6_final.def IMAGE=$(abspath $(BUILD))/routed.png \
+	  SRAM_LEF=$(abspath $(SRAM_LEF_RUN)) openroad -no_init -exit scripts/routed_image.tcl
+	convert $(BUILD)/routed.png -colors 32 doc/routed.png
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty and SPEF for each corner, netlist and
