@@ -1,0 +1,97 @@
+# ROOM FOR THE PRODUCTION ECO
+# Nets that the production revision's 1.0 ns limit would catch, hold
+# endpoints that a 60 ps uncertainty would catch, and the cell density of
+# each region of the floorplan.
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ROUTED_DB)
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+
+# TRANSITION
+set over_10 0
+set over_15 0
+foreach pin [get_pins -hierarchical *] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew eq "INF"} {
+    continue
+  }
+  if {$slew > 1.5} {
+    incr over_15
+  } elseif {$slew > 1.0} {
+    incr over_10
+  }
+}
+puts [format "pins with slew over 1.5 ns: %d" $over_15]
+puts [format "pins with slew from 1.0 to 1.5 ns: %d" $over_10]
+
+# HOLD
+set near 0
+foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.02] {
+  incr near
+}
+puts [format "hold endpoints within 20 ps at the fast corner: %d" $near]
+report_worst_slack -min
+
+# DENSITY BY REGION
+# Windows of 100 um over the core, cells without fill, taps or macros.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set window [expr {100 * $dbu}]
+array set cell_area {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [string match *tap* [$master getName]] || [string match *decap* [$master getName]] || [string match *fill* [$master getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set key "[expr {($x - [$core xMin]) / $window}],[expr {($y - [$core yMin]) / $window}]"
+  set size [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[info exists cell_area($key)]} {
+    set cell_area($key) [expr {$cell_area($key) + $size}]
+  } else {
+    set cell_area($key) $size
+  }
+}
+# Free area of each window: rows minus nothing else, since rows stop at macros.
+array set row_area {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  for {set x [$box xMin]} {$x < [$box xMax]} {set x [expr {$x + $window}]} {
+    set x1 [expr {min($x + $window - (($x - [$core xMin]) % $window), [$box xMax])}]
+    set key "[expr {($x - [$core xMin]) / $window}],[expr {([$box yMin] - [$core yMin]) / $window}]"
+    set size [expr {double($x1 - $x) * ([$box yMax] - [$box yMin])}]
+    if {[info exists row_area($key)]} {
+      set row_area($key) [expr {$row_area($key) + $size}]
+    } else {
+      set row_area($key) $size
+    }
+    set x [expr {$x1 - $window}]
+  }
+}
+set worst 0.0
+set worst_key ""
+set over 0
+foreach key [array names cell_area] {
+  if {![info exists row_area($key)] || $row_area($key) < 0.25 * $window * $window} {
+    continue
+  }
+  set density [expr {$cell_area($key) / $row_area($key)}]
+  if {$density > 0.65} {
+    incr over
+  }
+  if {$density > $worst} {
+    set worst $density
+    set worst_key $key
+  }
+}
+puts [format "windows of 100 um over 65%% cell density: %d; densest %.1f%% at window %s" $over [expr {100 * $worst}] $worst_key]
