@@ -234,6 +234,14 @@ Power grid
 Every supply pin, those of the macros included, is checked to reach the ring
 after the grid is built and again at global placement.
 
+The static drop is analysed with the ring as the only feed, at 32 points a
+net spread over all four of its sides, since the chip joins the block all
+round the ring. With each SRAM at 5 mW and the workload's activity the drop
+is 0.25% on each rail (run signoff-first-pass). Fed only at the met5 sides,
+which are the block pins that the analysis takes by default, it is 3.79%,
+because the rows in the middle lie 1,250 um from both. The feed points
+follow the outline and are set again when it is frozen.
+
 Pins
 ----
 
