@@ -79,6 +79,19 @@ Causes and fixes
   starts, so it could not be judged. Open, with the routing record.
 - record: no recorded figures yet.
 
+Second run
+----------
+
+The whole run was repeated on the same layout after both fixes, with
+``--record``::
+
+  SIGNOFF OPEN hawaiite_dec (not signed off): 26 passed; open: rtl, clocks,
+  electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+drc, lvs and ir now pass, and the three open checks are the rows of
+``signoff/pending``. Its 15 main figures are in ``runs/signoff.csv``, which
+the command wrote.
+
 Not checked
 -----------
 

@@ -19,8 +19,9 @@ central channel beside it.
 
 **State: not signed off.** The RTL is complete and passes its testbench,
 coverage and mutant bars. The block has been routed to GDS with no router
-violation and taken through a whole sign-off run, which fails on the items of
-`signoff/pending`. The layout of the current RTL does not yet route clean.
+violation and taken through a whole sign-off run, which ends SIGNOFF OPEN:
+26 checks pass and rtl, clocks and electrical stand in `signoff/pending`. The
+layout of the current RTL does not yet route clean.
 
 ## Targets and results
 
