@@ -18,7 +18,7 @@ module lane (
   // CONSTANTS
   localparam logic [11:0] ROUND_BELOW = 12'h7ff;
 
-  // HELPERS
+  // FUNCTIONS
   function automatic logic signed [17:0] saturate18(input logic signed [33:0] value);
     if (value > 34'sd131071) begin
       saturate18 = 18'sd131071;

@@ -30,7 +30,7 @@ module pixel_out (
   // read decision to the return of its credit at full rate
   localparam logic [3:0] CREDITS = 4'd8;
 
-  // HELPERS
+  // FUNCTIONS
   // Address in bank 0 of spatial row r and word w after the level-2 row pass
   function automatic logic [8:0] level2_place(input logic [4:0] row, input logic [3:0] word);
     if (!row[0] && !word[0]) begin

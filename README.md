@@ -25,7 +25,7 @@ layout of the current RTL does not yet route clean.
 
 ## Targets and results
 
-Figures come from commit `COMMIT`. Layout figures come from the routed
+Figures come from commit `1a6c4f2`. Layout figures come from the routed
 layout of run route-final (runs/route-flow.rst), whose netlist predates the
 last rework of the decoder's group search; the whole sign-off run on it is in
 runs/signoff-first-pass.rst.
