@@ -76,7 +76,9 @@ Causes and fixes
   1.5 ns after the last routing repair. Open.
 - rtl: the layout is older than the RTL. The current RTL's layout, from the
   same flow, ends detailed routing with 2,668 violations after its new
-  starts, so it could not be judged. Open, with the routing record.
+  starts, so it could not be judged. Three other global-placement seeds left
+  about 13,100, 7,200 and 1,100 before they were stopped, so the routing is
+  not a matter of the seed. Open, with the routing record.
 - record: no recorded figures yet.
 
 Second run
