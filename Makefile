@@ -126,7 +126,7 @@ cts: $(CTS_DB)
 # filler cells.
 ROUTE_DB = $(RESULTS)/5_route.odb
 CHECK_FAST_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(abspath $(SRAM_LIB_RUN))
-ROUTE_INPUTS = $(CTS_DB) flow/config.mk flow/route_setup.tcl flow/antennas.tcl flow/route_finish.tcl
+ROUTE_INPUTS = $(CTS_DB) flow/config.mk flow/route_setup.tcl flow/antennas.tcl tools/route_finish.tcl
 
 $(STAMPS)/route.sum: FORCE $(CTS_DB)
 	$(call stamp,$(ROUTE_INPUTS))

@@ -95,7 +95,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 # DETAILED ROUTE
 # New starts of the router while violations remain, then repair of timing
 # on the routed wires.
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_finish.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/route_finish.tcl
 export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ROUTE_RCX_RULES = $(RCX_RULES)
 

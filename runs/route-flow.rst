@@ -28,7 +28,7 @@ Stages
 - Detailed routing. While violations remain, the router is started again
   with a new seed, up to three times. Setup and hold are then repaired on
   the extracted wires, each round routed and kept only if it gains
-  (``flow/route_finish.tcl``).
+  (``tools/route_finish.tcl``).
 - Filler cells, metal fill on met1 to met4, the final report and the
   merged GDS.
 
