@@ -22,11 +22,14 @@ PLACED_DB = $(RESULTS)/3_3_place_gp.odb
 PLACED_DEF = $(BUILD)/placed.def
 STAMPS = $(BUILD)/stamps
 
+# The layout steps always run on eight threads, since the router's and the
+# placer's results depend on the thread count and must repeat exactly.
+LAYOUT_THREADS = 8
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) FLOW_BUILD=$(abspath $(BUILD)) \
-  WORK_HOME=$(abspath $(BUILD)) NUM_CORES=$(NUM_CORES) $(FLOW_TOOL_ARGS)
+  WORK_HOME=$(abspath $(BUILD)) NUM_CORES=$(LAYOUT_THREADS) $(FLOW_TOOL_ARGS)
 
-.PHONY: all synth floorplan place detail-place cts route gds check-route routed-image views signoff check-place check-floorplan early equivalence ci test model image clean FORCE
+.PHONY: all synth floorplan place detail-place cts route gds check-route routed-image views eco-room signoff check-place check-floorplan early equivalence ci test model image clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -125,8 +128,10 @@ cts: $(CTS_DB)
 # Global routing with its repair, antenna diodes, detailed routing and
 # filler cells.
 ROUTE_DB = $(RESULTS)/5_route.odb
+# The kit's extraction rules for each corner, as sign-off reads them.
+KIT_RCX = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 CHECK_FAST_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(abspath $(SRAM_LIB_RUN))
-ROUTE_INPUTS = $(CTS_DB) flow/config.mk flow/route_setup.tcl flow/antennas.tcl tools/route_finish.tcl
+ROUTE_INPUTS = $(CTS_DB) flow/config.mk flow/route_setup.tcl flow/antennas.tcl tools/route_finish.tcl flow/cut_resistance.tcl
 
 $(STAMPS)/route.sum: FORCE $(CTS_DB)
 	$(call stamp,$(ROUTE_INPUTS))
@@ -136,7 +141,7 @@ $(ROUTE_DB): $(STAMPS)/route.sum
 
 route: $(ROUTE_DB)
 	ROUTED_DB=$(abspath $(ROUTE_DB)) CHECK_SDC=constraints/func.sdc SLOW_LIB_FILES='$(CHECK_LIBS)' FAST_LIB_FILES='$(CHECK_FAST_LIBS)' \
-	  $(pnr_command) flow/report_route.tcl > $(BUILD)/report_route.log 2>&1
+	  RCX_RULES_FILE=$(KIT_RCX).max.calibre $(pnr_command) flow/report_route.tcl > $(BUILD)/report_route.log 2>&1
 	grep -E '^worst slack|^tns|^clock pin slew|^cells|^Parasitics' $(BUILD)/report_route.log
 
 # GDS
@@ -172,13 +177,23 @@ KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 views: gds
 	mkdir -p $(VIEWS)
 	grep -v set_driving_cell constraints/func.sdc > $(VIEWS)/func_no_drivers.sdc
-	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	for view in ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min; do \
+	  corner=$${view%:*}; \
 	  VIEW_CORNER=$$corner VIEW_LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(abspath $(SRAM_LIB_RUN))" \
+	    RCX_RULES_FILE=$(KIT_RCX).$${view#*:}.calibre \
 	    ROUTED_DB=$(abspath $(RESULTS))/6_final.odb VIEW_SDC=$(abspath $(VIEWS))/func_no_drivers.sdc VIEW_DIR=$(abspath $(VIEWS)) \
 	    $(pnr_command) flow/write_views.tcl > $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
 	done
 	cp $(GDS) $(VIEWS)/hawaiite_dec.gds
 	ls -l $(VIEWS)
+
+# ROOM FOR THE PRODUCTION ECO
+# Nets between 1.0 and 1.5 ns of transition, hold endpoints within 20 ps and
+# the cell density of each planned region, on the routed layout.
+eco-room: route
+	ROUTED_DB=$(abspath $(ROUTE_DB)) CHECK_SDC=constraints/func.sdc SLOW_LIB_FILES='$(CHECK_LIBS)' FAST_LIB_FILES='$(CHECK_FAST_LIBS)' \
+	  RCX_RULES_FILE=$(KIT_RCX).max.calibre $(pnr_command) flow/report_eco_room.tcl > $(BUILD)/eco_room.log 2>&1
+	grep -E '^pins|^hold|^region|^worst' $(BUILD)/eco_room.log
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command on the

@@ -242,3 +242,73 @@ fixed. The documents were reviewed again in the same way, without the RTL.
      - The interface says that each value comes from one whole snapshot and
        that separate reads may not.
      - wording only
+
+Review of the floorplan change
+------------------------------
+
+The current RTL did not route on the plan's floorplan (run
+route-floorplan). The floorplan changed in three ways: both macro columns
+stand within their halo of the core edges, the partial blockages at the
+channel mouths are gone, and global placement aims at a density of 0.80.
+The change was reviewed like the plan, with the requirements, the plan and
+the changed floorplan only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - The floorplan put port 1's outer control pins 13 um from the ring.
+       The macro stands 0.9 um (west) and 0.0 um (east) inside the core, so
+       those nets run outside the core, under the met4 ring, in the 14 um
+       between die edge and macro, where no cell can stand. The router also
+       took that margin for other nets: 27 beside quadrant 0's east macro,
+       against about 19 met2 tracks after the flow's adjustment.
+     - minor
+     - The floorplan states the margin as it is. Detailed routing closes
+       there, and the nets' buffers stand in the channels.
+     - sign-off ``routing``, ``drc`` and ``electrical`` on the routed layout
+   * - 25
+     - 37 of the 48 outer port 1 control pins have their driver more than
+       400 um away (``u_bank0`` ``addr1[2:6]`` from about 1,100 um), and the
+       SRAM data inputs of quadrant 0 likewise, against the plan's flops at
+       the macro. Sign-off found 37 pins over 1.5 ns of transition on such
+       nets.
+     - serious
+     - The bank logic stays where its buses pull it (fencing it made
+       congestion worse). The flow now extracts the routed wires with the
+       kit's slow-corner rules and via resistance, repairs them to 1.25 ns,
+       and repairs 30% below the transition limit before routing.
+     - sign-off ``electrical`` (no pin over) and ``slack`` on the routed
+       layout of run route-floorplan
+   * - 26
+     - At a density of 0.80 the placer's routability target rose to 0.99.
+       In 100 um windows, 91 of 154 were over 65% after the clock tree and
+       51 over 80%, so the production ECO's buffers would be legalized into
+       crowded rows.
+     - serious
+     - The plan's regions, which the 65% rule names, stay under it (64.7%
+       at most). The base flow's margins (hold 0.1 ns, transition 1.25 ns on
+       the routed wires) leave the ECO 606 pins between 1.0 and 1.5 ns and
+       no hold endpoint within 20 ps. The window figures are recorded, and
+       the ECO's legalization is judged when it runs.
+     - ``make eco-room``; the production ECO (open)
+   * - 27
+     - With the new track counts the central channel still carries 80% of
+       its tracks beside the list row and 78% beside quadrant 2 by the
+       bounding-box count, over the plan's 60%.
+     - minor
+     - Not met by that count, which overstates a cut's load. The cuts are
+       recounted on the new placement in the floorplan, and detailed
+       routing closes.
+     - ``scripts/channel_cuts.py``; detailed routing
+   * - 28
+     - The floorplan cited a routed result with no run record behind it.
+     - minor
+     - The run record was written.
+     - run route-floorplan

@@ -2,18 +2,17 @@ Floorplan
 =========
 
 The block is one flat level. Its ten SRAMs stand unturned in two columns of
-five, and the logic lives in the channels between them: a central channel
-running north to south, four channels between the macro rows, 20 um strips
-along the west and east edges (not beside the list row, whose macros stand
-at the core edges) and 30 um strips along the north and south edges. Signals use met1 to met4 only, so nothing is routed over a macro, and
-met5 is kept for the power grid.
+five, each column against its core edge, and the logic lives in the
+channels between them: a central channel running north to south, four
+channels between the macro rows and strips along the north and south edges.
+Signals use met1 to met4 only, so nothing is routed over a macro, and met5
+is kept for the power grid.
 
 .. image:: placed.png
    :width: 300
 
 The picture shows the placement density at global placement: macros are
-solid, the channels carry the cells, and the mouths where the channels
-between rows open into the central channel are held at a lower density.
+solid and the channels carry the cells.
 
 Outline
 -------
@@ -35,27 +34,26 @@ hook (``flow/outline.tcl``):
   sites and rows;
 - the ring takes 13.3 um on each side between core and die.
 
-For the first netlist of the complete RTL:
+The outline was derived once more from the netlist of the frozen RTL
+(commit ``c93f4e5``) and is now fixed. Its figures stand in the flow
+settings as ``DIE_AREA`` and ``CORE_AREA``, and the hook only reports the
+utilization that they give.
 
-.. list-table::
+.. list-table:: Frozen outline
    :header-rows: 1
 
    * - Figure
      - Value
    * - cell area after scan replacement
-     - 447,438 um2
+     - 451,876 um2
    * - free core area
-     - 966,196 um2
+     - 980,284 um2
    * - core
-     - 1,543.30 x 2,469.76 um
+     - 1,545.60 x 2,475.20 um (1.601:1), from (13.34, 13.60)
    * - die
-     - 1,569.98 x 2,496.96 um
+     - 1,572.28 x 2,502.40 um
    * - utilization at global placement
-     - 47.9% (50.5% with the buffers that placement adds)
-
-The outline follows the netlist until the RTL is frozen. Its figures are then
-written into the flow settings as ``DIE_AREA`` and ``CORE_AREA``, and the hook
-only reports the utilization that the frozen outline gives.
+     - 47.6% (49.6% with the buffers that placement adds)
 
 Macro rows
 ----------
@@ -95,7 +93,7 @@ quadrant and list memory 0 stand in the west column, buffer B and list memory
 The macro's port 0 address and control pins lie on its west short side and
 its port 1 control pins on the east short side. Mirroring the west column
 turns every port 0 control end towards the central channel, and the port 1
-ends towards the outer strips. Port 0 data is on the south long edge and port
+ends towards the core edges. Port 0 data is on the south long edge and port
 1 data on the north one, so the north row faces port 1 north and the south
 row, flipped, faces it south. Every other data edge faces a channel between
 rows.
@@ -113,68 +111,134 @@ Channels
    * - Space
      - Width (um)
      - Reason
-   * - west and east strips
-     - 21.8 and 19.8
-     - port 1 control pins; rows of 16 um after the halo still get taps
-   * - beside the list row
-     - 0.9 and 3.7
-     - within the halo, since the list memories leave port 1 idle
+   * - beside the columns, at the west and east core edges
+     - 0.9 and 0.0
+     - within the halo; port 1 control pins are reached from the space
+       between macro and ring
    * - north and south strips
-     - 35.0 and 27.2
+     - 24.1 and 27.2
      - port 1 data of the outer rows
    * - central channel
-     - 135.9, and 173.0 beside the list row
+     - 178.5
      - what the outline leaves across
    * - channels between rows
-     - 81.2, 73.1, 86.7, 86.7
+     - 86.7, 81.2, 86.7, 86.7
      - what the outline leaves upright, in whole rows
    * - halo around each macro
      - 4
      - pin access; rows are cut there, not placed around
 
-The figures are those of the second complete netlist (core 1,543.76 x
-2,472.48 um). The plan's strips are 20 and 30 um and its channels equal.
-The macros then move onto the grid of global routing, which takes them a
-few microns off those figures:
-
-- Global routing counts capacity in gcells of 6.9 um from the die origin,
-  and a gcell that a macro edge cuts deep into is mostly lost to the channel
-  beside it. Each macro moves by whole sites or rows, as little as it can,
-  until the edges that face channels lie within 0.3 to 2.0 um of a gcell
-  line on the macro's side. A column may narrow its outer strip by 2 um at
-  most, so that the rows there keep their taps.
-- The list memories never use port 1, whose control pins face the outer
-  strips, so the list row stands within its halo of the core edges. The
-  central channel beside it, where the decoder's nets cross the list row,
-  gains 37 um. Its port 1 pins are tied off through the gap between the
-  macro and the ring.
+The figures are those of the frozen outline (core 1,545.60 x 2,475.20 um).
+The plan's strips are 30 um and its channels equal. The macros then move
+onto the grid of global routing, which takes them a few microns off those
+figures. Global routing counts capacity in gcells of 6.9 um from the die
+origin, and a gcell that a macro edge cuts deep into is mostly lost to the
+channel beside it. Each macro moves by whole sites or rows, as little as it
+can, until the edges that face channels lie within 0.3 to 2.0 um of a gcell
+line on the macro's side. Columns move inwards only, within their halo.
 
 Row segments are cut under every macro and its halo, so a cell can never be
 legalized there, and taps are placed in every segment at a 14 um distance.
-Where the channels between rows open into the central channel, the level
-runs of a whole channel half converge. The square where the channels cross,
-and the last 150 um of each channel before it, carry a partial placement
-blockage of 30%. The macro placer is given no halo: with one, it lays soft
-blockages over the channels between rows, where the logic is planned.
+The macro placer is given no halo: with one, it lays soft blockages over the
+channels between rows, where the logic is planned.
+
+Columns at the core edges
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan stood the bank columns 20 um off the west and east core edges, so
+that port 1's control pins on the outer short sides had a strip of rows.
+Placed with the current RTL, those strips carried 64 to 154 upright nets
+each on 68 to 71 tracks, and the placer filled them with state-array flops
+far from the read multiplexer. Every column now stands within its halo of the core edge, as
+the list row did from the start, and the central channel is 178.5 um wide
+beside every row instead of 136.9 um.
+
+Port 1 has eleven control pins. Five lie on the long edges (``addr1[0:1]``
+and ``clk1`` on the port 1 data edge, ``addr1[7:8]`` on the other), where a
+channel meets them. Six lie on the outer short side: ``addr1[2:6]`` 68 to
+97 um above the port 0 edge and ``csb1`` 20 um below the port 1 edge. The
+macros stand 0.9 um (west) and 0.0 um (east) inside the core, and the core
+ring fills the 13.3 um between core and die on met4 at these sides. The nets
+to those pins therefore run outside the core, under the ring, on met2
+upright and met3 level, from the nearest channel, and no cell can stand
+there. The eight bank macros give 48 such nets, six beside each macro, and
+the router also takes that margin for other nets (up to 27 beside one
+macro, against about 19 met2 tracks at the flow's adjustment).
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+Global placement aims at a density of 0.80, and its routability pass
+spreads the cells of crowded places by inflating them, which raises its
+target to about 0.99 elsewhere. Where the channels between rows open into
+the central channel, the level runs of a whole channel half converge. The
+square where the channels cross, and the last 150 um of each channel
+before it, carry a partial placement blockage that holds them at 90%.
+
+At the plan's 0.65, with the mouths held at 30%, the placer spread the state
+array over the north strip and round quadrant 0, and global routing of the
+current RTL lacked 62,098 tracks. A high target keeps each unit compact:
+with the columns at the edges and the mouths at 90%, global routing lacks
+about 16,000 tracks, the wire is 28% shorter, and detailed routing closes
+with no violation. Without any mouth blockage, detailed routing stalled at
+80 to 120 violations beside the list row's inner corners (run
+route-floorplan). The density of each planned region stays under 65%
+(below).
 
 Regions and cuts
 ----------------
 
-We do not fence the units into regions. Placed freely, the decoder spans
-the rows of quadrant 0 and the lists, from the channel below the list row
-to the north strip. The logic of each bank sits where its buses to the
-lanes and the pixel reader pull it, between quadrants 1 and 3, and bank 0's
-logic is about 900 um south of its macros. Fencing the units into the plan's
-regions, fencing the decoder, and holding each bank's logic beside its own
-row all made congestion worse (see the run records).
+We do not fence the units into regions. Placed freely, the decoder's state
+array and group search fill the central channel beside quadrant 0 and the
+list row and the middle of the channels on both sides of the list row, with
+the arithmetic decoder in the central channel below them. The lanes sit
+round quadrants 2 and 3, and the logic of each bank where its buses to the
+lanes and the pixel reader pull it, between quadrants 1 and 3, so bank 0's
+logic is about 1,000 um south of its macros. The outer ends of the channels
+between rows stay nearly empty. Fencing the units into the plan's regions,
+fencing the decoder, and holding each bank's logic beside its own row all
+made congestion worse (see the run records).
+
+The density of each planned region is its cell area over its row area,
+taps and fillers left out, on the routed layout (``make eco-room``, run
+route-floorplan). The west and east strips of the plan no longer exist.
+
+.. list-table:: Density by planned region, routed layout
+   :header-rows: 1
+
+   * - Region
+     - Cells (um2)
+     - Rows (um2)
+     - Density
+   * - north strip and central channel beside quadrant 0
+     - 65,507
+     - 101,185
+     - 64.7%
+   * - channels above and below the list row, central channel beside it
+     - 177,305
+     - 301,552
+     - 58.8%
+   * - channels from quadrant 1 to quadrant 3, central channel beside
+       quadrants 1 and 2
+     - 202,552
+     - 380,790
+     - 53.2%
+   * - central channel beside quadrant 3, south strip
+     - 55,403
+     - 105,389
+     - 52.6%
+
+Smaller windows are denser: 74 of the 100 um windows are over 65%, the
+densest at 93.3%, inside the state array.
 
 Nets across a cut are counted from the bounding boxes of the placed nets. A
-cut across the central channel or a strip counts upright runs on met2 and
-met4; a cut across a channel between rows counts level runs on met3 and half
-of met1, since cell pins and rails take the rest of met1. Straps are taken off
-the met4 tracks. ``scripts/channel_cuts.py`` prints the table.
+cut across the central channel or a column's edge counts upright runs on
+met2 and met4; outside the core the ring leaves met2 only. A cut across a
+channel between rows counts level runs on met3 and half of met1, since cell
+pins and rails take the rest of met1. Straps are taken off the met4 tracks.
+``scripts/channel_cuts.py`` prints the table.
 
-.. list-table:: Cuts of the final placement (second complete netlist)
+.. list-table:: Cuts of the routed layout (run route-floorplan)
    :header-rows: 1
 
    * - Cut
@@ -182,38 +246,37 @@ the met4 tracks. ``scripts/channel_cuts.py`` prints the table.
      - Tracks
      - Share
    * - central channel beside rows 1 to 5
-     - 321, 441, 310, 430, 264
-     - 436, 554 beside the list row
-     - 74, 80, 71, 99, 61%
-   * - west strip beside the bank rows
-     - 89, 125, 39, 99
-     - 71
-     - 55 to 176%
-   * - east strip beside the bank rows
-     - 39, 115, 34, 95
-     - 64
-     - 53 to 178%
+     - 404, 547, 507, 508, 359
+     - 572
+     - 71, 96, 89, 89, 63%
+   * - west edge beside rows 1 to 5
+     - 38, 19, 47, 34, 14
+     - 32
+     - 44 to 147%
+   * - east edge beside rows 1 to 5
+     - 4, 9, 19, 16, 15
+     - 29
+     - 14 to 66%
    * - channels between rows, west
-     - 207, 180, 260, 198
-     - 215 to 255
-     - 87, 84, 102, 78%
+     - 134, 236, 103, 182
+     - 239 to 255
+     - 53, 99, 40, 71%
    * - channels between rows, east
-     - 200, 181, 135, 90
-     - 215 to 255
-     - 84, 84, 53, 35%
+     - 149, 131, 154, 124
+     - 239 to 255
+     - 58, 55, 60, 49%
    * - north and south strips
-     - 87, 94, 104, 78
-     - 103, 80
-     - 85 to 130%
+     - 34, 34, 56, 35
+     - 71, 80
+     - 44 to 70%
 
-Most cuts stay above the 60% that the plan allows. The count by bounding box
-overstates the load of a cut, and detailed routing closes on this placement,
-but only just: the same settings with another seed of global placement left
-3,191 violations. The rows carry 350 to 490 nets each, against about 420
-upright tracks at the flow's layer adjustments. That is the main open risk
-of the floorplan, and it is set by the decoder, which cannot sit between
-two rows, and by the three 32-bit buses that every bank brings to the
-middle of the block.
+The central channel beside every row but the south one stays above the 60%
+that the plan allows, by this count, and so does the west edge beside three
+rows. The count by bounding box overstates the load of a cut, and detailed
+routing closes on this layout with no violation. The rows carry the decoder's
+runs to the banks, the banks' SRAM nets (bank 0's logic stands four rows
+from its macros) and the three 32-bit buses that every bank brings to the
+lanes.
 
 Power grid
 ----------
@@ -222,8 +285,8 @@ Power grid
   2 um spacing, 2 um outside the core. The ring's shapes are the block's only
   supply pins, where the chip joins it.
 - met1 rails on every row, extended to the ring.
-- met4 straps upright, 1.6 um at a 54.28 um pitch, in the channels and
-  strips only, since the macros obstruct met4. Each strap carries a via
+- met4 straps upright, 1.6 um at a 54.28 um pitch, in the channels only,
+  since the macros obstruct met4. Each strap carries a via
   stack down to every rail it crosses, and the stacks block met2 and met3
   tracks along the whole strap, so the straps stand at twice the met5 pitch
   and each stack takes one cut, on the tracks.
@@ -240,7 +303,7 @@ round the ring. With each SRAM at 5 mW and the workload's activity the drop
 is 0.25% on each rail (run signoff-first-pass). Fed only at the met5 sides,
 which are the block pins that the analysis takes by default, it is 3.79%,
 because the rows in the middle lie 1,250 um from both. The feed points
-follow the outline and are set again when it is frozen.
+lie on the ring of the frozen outline.
 
 Pins
 ----

@@ -377,8 +377,15 @@ They are listed here with the check that holds each one.
        (design review case 16)
      - ``make check-route``: every pin of the clock nets on the routed
        design at the slow corner, in the functional mode
-     - 0.753 ns on the routed layout of run route-final; the scan-shift mode
-       is not measured separately
+     - 0.531 ns on the routed layout of run route-floorplan; the scan-shift
+       mode is not measured separately
+   * - No planned region above 65% cell density after repair, so that the
+       production ECO's buffers can be legalized
+     - ``make eco-room``: cell area over row area in each planned region of
+       the routed layout, with the 100 um windows and the nets and hold
+       endpoints that the ECO would face; it reports and does not fail
+     - 64.7% at most (north strip and central channel beside quadrant 0);
+       74 windows of 100 um over 65%
    * - Scan shift through every chain
      - ``make scan-sim``, a shift simulation of the netlist written from the
        placed design (below)

@@ -27,22 +27,26 @@ export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_L
 export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
 # FLOORPLAN
-# The outline is sized from the synthesized area by flow/outline.tcl until
-# the RTL is frozen; its figures are then written here as DIE_AREA and
-# CORE_AREA, which the hook keeps.
+# The outline was sized from the synthesized area of the frozen RTL by
+# flow/outline.tcl (48% with taps, core 1.6:1) and is now fixed here. The
+# hook keeps these figures and reports the utilization that they give.
+export DIE_AREA = 0 0 1572.28 2502.40
+export CORE_AREA = 13.34 13.60 1558.94 2488.80
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export TARGET_UTILIZATION = 0.48
 export CORE_ASPECT = 1.6
 export RING_SPACE = 13
-export MACRO_EDGE_SPACE = 20
 export MACRO_STRIP = 30
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_HALO = 4 4
 # Halos are kept by cutting the rows. A halo for the macro placer makes it
 # lay soft blockages over the channels between rows, where the logic goes.
 export MACRO_PLACE_HALO = 0 0
-export MOUTH_DENSITY = 30
+# The square where the channels cross and the last 150 um of each channel
+# before it hold at most 90% cell density, below the target that the
+# placer's routability pass raises to 0.99 elsewhere.
+export MOUTH_DENSITY = 90
 export MOUTH_REACH = 150
 export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
 export TAP_DISTANCE = 14
@@ -60,7 +64,11 @@ export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 
 # PLACEMENT
-export PLACE_DENSITY = 0.65
+# The placer's own routability pass spreads whatever global routing finds
+# crowded. Above that, a high target keeps each unit compact: the decoder's
+# state array and its read multiplexer stay in one block, and the wires
+# that cross the macro rows are shorter (see the floorplan document).
+export PLACE_DENSITY = 0.80
 export SCAN_CORE_CHAINS = 7
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
@@ -68,18 +76,25 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 
 # REPAIR
+# Repair aims 30% below the transition limit, so that the extraction of
+# sign-off, which reads longer wires into the SRAM inputs than the flow's,
+# still finds every pin under the limit, and so that few nets lie between
+# the production revision's 1.0 ns and the base 1.5 ns.
 export HOLD_SLACK_MARGIN = 0.1
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 
 # CLOCK TREE
-# The tree aims at 0.25 ns of slew at the register clock pins at the slow
-# corner, and the hook before it bounds the tree's other nets. Repair waits
-# for the hook after it, which reads the constraints again once the tree
-# stands (FLOW_SDC).
+# The tree aims at 0.17 ns of slew at the register clock pins at the slow
+# corner, which keeps them under sign-off's 150 ps at the typical corner
+# once routed (typical slew is about three quarters of slow). The hook
+# before it bounds the tree's other nets. Repair waits for the hook after
+# it, which reads the constraints again once the tree stands (FLOW_SDC).
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export FLOW_SDC := $(SDC_FILE)
-export CTS_ARGS = -max_slew 0.25 -apply_ndr root_only
+export CTS_ARGS = -max_slew 0.17 -apply_ndr root_only
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
@@ -96,8 +111,14 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 # New starts of the router while violations remain, then repair of timing
 # on the routed wires.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/route_finish.tcl
+# Repair on the routed wires extracts with the kit's rules for the slow
+# corner and the kit's via resistance, as sign-off does. Sign-off still read
+# up to a fifth more transition on long nets (1.64 ns where this read
+# 1.42 ns), so the repair there holds transitions to 1.25 ns.
 export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
-export ROUTE_RCX_RULES = $(RCX_RULES)
+export ROUTE_MAX_TRANSITION = 1.25
+export CUT_RESISTANCE_TCL = $(FLOW_DIR)/cut_resistance.tcl
+export ROUTE_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 # FILL
 # No metal fill: the stock stream-out writes the fill shapes to layers that

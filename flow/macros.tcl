@@ -16,13 +16,13 @@ set macro_width [expr {double([$master getWidth]) / $dbu}]
 set macro_height [expr {double([$master getHeight]) / $dbu}]
 
 # CHANNELS
-# The columns stand MACRO_EDGE_SPACE off the west and east core edges and the
-# outer rows MACRO_STRIP off the north and south edges. The central channel
-# and the four channels between rows take the rest.
-set edge_space $::env(MACRO_EDGE_SPACE)
+# Both columns stand within their halo of the west and east core edges, and
+# the outer rows MACRO_STRIP off the north and south edges. The central
+# channel and the four channels between rows take the rest.
+lassign $::env(MACRO_HALO) halo_x halo_y
 set strip $::env(MACRO_STRIP)
 set row_count [llength $rows]
-set central [expr {$core_x1 - $core_x0 - 2 * $macro_width - 2 * $edge_space}]
+set central [expr {$core_x1 - $core_x0 - 2 * $macro_width}]
 set between [expr {($core_y1 - $core_y0 - 2 * $strip - $row_count * $macro_height) / ($row_count - 1)}]
 puts [format "Macros: central channel %.2f um, channels between rows %.2f um" $central $between]
 if {$central < 100 || $between < 60} {
@@ -36,8 +36,7 @@ if {$central < 100 || $between < 60} {
 # little as it can, until its edges facing the channels lie just inside a
 # gcell: the west column's east edge and every row's top edge up to 1.5 and
 # 2.0 um past a gcell line, the east column's west edge 0.3 to 1.5 um short
-# of one. A column may narrow its outer strip by 2 um at most, so that the
-# rows there keep their taps.
+# of one or just past one. Columns move inwards only, within their halo.
 # Returns the value nearest to start, in steps of step between least and
 # most, whose edge at offset from it lies between low and high in its gcell
 # (across the gcell line where low is above high).
@@ -58,25 +57,14 @@ proc on_gcell_phase {start step least most offset low high} {
 # PLACEMENT
 # The west column is mirrored, so that port 0's address and control pins
 # face the central channel on both sides. The north row keeps port 1 facing
-# north, and the south row is flipped so that its port 1 faces south.
+# north, and the south row is flipped so that its port 1 faces south. Port
+# 1's control pins face the core edges and are reached through the space
+# between the macro and the ring, where met2 runs upright and met3 level.
 set site_width 0.46
 set row_height 2.72
-set west_x [expr {$core_x0 + $edge_space}]
-set west_x [on_gcell_phase $west_x $site_width [expr {$west_x - 2}] $core_x1 $macro_width 0.3 1.5]
-set east_x [expr {$core_x1 - $edge_space - $macro_width}]
-set east_x [expr {$core_x0 + floor(($east_x - $core_x0) / $site_width) * $site_width}]
-set east_x [on_gcell_phase $east_x $site_width $core_x0 [expr {$east_x + 2}] 0 5.4 6.6]
-
-# LIST ROW
-# The list memories never use port 1, whose control pins face the outer
-# strips, so the list row stands within its halo of the core edges and the
-# central channel beside it, where the decoder's runs cross the row, is
-# wider. Its columns move inwards only, and the east column's west edge may
-# also lie just past a gcell line.
-lassign $::env(MACRO_HALO) halo_x halo_y
-set list_west_x [on_gcell_phase $core_x0 $site_width $core_x0 [expr {$core_x0 + $halo_x}] $macro_width 0.3 1.5]
-set list_east_x [expr {$core_x0 + floor(($core_x1 - $macro_width - $core_x0) / $site_width) * $site_width}]
-set list_east_x [on_gcell_phase $list_east_x $site_width [expr {$list_east_x - $halo_x}] $list_east_x 0 5.4 1.0]
+set west_x [on_gcell_phase $core_x0 $site_width $core_x0 [expr {$core_x0 + $halo_x}] $macro_width 0.3 1.5]
+set east_x [expr {$core_x0 + floor(($core_x1 - $macro_width - $core_x0) / $site_width) * $site_width}]
+set east_x [on_gcell_phase $east_x $site_width [expr {$east_x - $halo_x}] $east_x 0 5.4 1.0]
 
 set row_bottoms {}
 for {set row 0} {$row < $row_count} {incr row} {
@@ -93,8 +81,7 @@ for {set row 0} {$row < $row_count} {incr row} {
     set west_orient MY
     set east_orient R0
   }
-  set columns [expr {$unit eq "u_lists" ? [list $list_west_x $list_east_x] : [list $west_x $east_x]}]
-  foreach side {west east} x $columns orient [list $west_orient $east_orient] {
+  foreach side {west east} x [list $west_x $east_x] orient [list $west_orient $east_orient] {
     set inst [dict get $slots [list $unit $side]]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
@@ -106,7 +93,7 @@ for {set row 0} {$row < $row_count} {incr row} {
 # Where the channels between rows open into the central channel, the level
 # runs of a whole channel half converge. Partial blockages over the square
 # where the channels cross and MOUTH_REACH into each channel keep the placer
-# from filling these places as densely as the rest.
+# there below the target that its routability pass raises elsewhere.
 set central_x0 [expr {$west_x + $macro_width}]
 set central_x1 $east_x
 set reach $::env(MOUTH_REACH)

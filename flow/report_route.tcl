@@ -14,7 +14,8 @@ source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
 # Routed wires are extracted. Where shorts are left the extraction may
 # refuse, and the global routes stand in.
-if {[catch {extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules}]} {
+source [file join [file dirname [info script]] cut_resistance.tcl]
+if {[catch {extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES_FILE)}]} {
   puts "Parasitics: estimated from the global routes"
   estimate_parasitics -global_routing
 } else {

@@ -11,7 +11,8 @@ set ::clock_tree_built 1
 source $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+source [file join [file dirname [info script]] cut_resistance.tcl]
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES_FILE)
 
 set views $::env(VIEW_DIR)
 write_timing_model -library_name hawaiite_dec_$corner $views/hawaiite_dec_$corner.lib

@@ -23,3 +23,9 @@ route-clock-aim,second complete RTL,detailed route,0.66,0.00,0.10,global route: 
 bank-bus,second complete RTL with shared bank buses,detailed placement,-0.24 to +0.58,,,global route: 12.6% of die over (mean of 5 seeds; 12.8% before),,,shared read and write buses through the banks; not kept
 signoff-first-pass,second complete RTL (route-final layout),sign-off,0.380,0.00,0.087,,0 router / 0 DRC after refinish,507923,whole run: 23 passed; rtl (older layout), clocks (190 ps at typical), electrical (8 pins over 1.5 ns) open; ir 3.79% fed at the met5 pins, 0.25% fed all round the ring
 route-current-rtl,current RTL,detailed route,,,,,2668 (after new starts; stopped),,seed 1 of the committed flow; placement seeds 2 3 and 4 left 13112 / 7236 / about 1100 and were stopped
+route-floorplan-trials,current RTL,global route,+0.36 to +0.88 (legalized),,,"62,098 tracks (committed flow) to 15,487 (columns at the edges, mouths at 90%, density 0.80)",,,thirteen floorplan and placement trials; see runs/route-floorplan.rst
+route-floorplan-d072,current RTL,detailed route,,,,"26,143 tracks",183 (stopped after 18 iterations),,columns at the edges; mouths at 90%; density 0.72
+route-floorplan-d080,current RTL,detailed route,0.61,0.00,0.09,"15,487 tracks",0,509810,columns at the edges; mouths at 90%; density 0.80; six threads
+route-floorplan-c017,current RTL,detailed route,0.76,0.00,0.10,"17,232 tracks",0,515935,and tree aimed at 0.17 ns; slew margin 30%; sign-off found 37 pins over 1.5 ns
+route-floorplan-nomouth,current RTL,detailed route,,,,"19,297 tracks",about 87 (stopped after three new starts),,no mouth blockage; capacitance margin 20%; eight threads
+route-floorplan,frozen RTL,detailed route,0.41,0.00,0.09,"16,210 tracks",0,516174,mouths at 90%; routed repair on the kit's rules and via resistance to 1.25 ns; 51101 cells

@@ -67,27 +67,33 @@ def strap_tracks(width):
 
 
 cuts = []
-# Horizontal cuts through each macro row: the west strip, the central
-# channel and the east strip carry every upright run at that height.
+# Horizontal cuts through each macro row: the west edge, the central
+# channel and the east edge carry every upright run at that height. The
+# edges reach from the die boundary to the macro, and outside the core the
+# ring leaves them met2 only.
 for number, y in enumerate(levels):
     middle = y + macro_height / 2
     west_x, east_x = row_columns[y]
     west_edge = west_x + macro_width
     east_edge = east_x
-    for label, x0, x1 in (("west strip", core_x0, west_x), ("central channel", west_edge, east_edge),
-                          ("east strip", east_x + macro_width, core_x1)):
+    for label, x0, x1 in (("west edge", die[0], west_x), ("central channel", west_edge, east_edge),
+                          ("east edge", east_x + macro_width, die[2])):
         crossing = 0
         for bx0, by0, bx1, by1 in boxes:
             if by0 < middle < by1:
                 if bx1 >= west_edge and bx0 <= east_edge:
                     side = "central channel"
                 elif bx1 < west_edge:
-                    side = "west strip"
+                    side = "west edge"
                 else:
-                    side = "east strip"
+                    side = "east edge"
                 crossing += side == label
         width = x1 - x0
-        tracks = width * UPRIGHT_TRACKS - strap_tracks(width)
+        if label == "central channel":
+            tracks = width * UPRIGHT_TRACKS - strap_tracks(width)
+        else:
+            inside = max(0.0, min(x1, core_x1) - max(x0, core_x0))
+            tracks = width / 0.46 + inside / 0.92
         cuts.append((f"{label} beside row {number}", width, crossing, tracks))
 
 # Upright cuts through the middle of each column in the strips and channels

@@ -10,7 +10,6 @@ OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "LO", "HI"}
 TARGET_UTILIZATION = 48.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.6
-EDGE_SPACE = 20.0
 STRIP = 30.0
 # Macros move onto the global router's grid by up to one gcell and a row
 GCELL = 6.9
@@ -136,8 +135,8 @@ if float(config.get("TARGET_UTILIZATION", 0)) * 100 != TARGET_UTILIZATION:
 
 # MACROS
 # Two columns of five, in the plan's row order, with the west column mirrored
-# and the south row flipped; columns and outer rows keep their distance from
-# the core edges, but for the list row.
+# and the south row flipped; the columns stand within their halo of the west
+# and east core edges and the outer rows keep their strips.
 if len(macros) != 10:
     fault(f"{len(macros)} SRAMs placed, 10 expected")
 
@@ -172,10 +171,9 @@ for row, unit in enumerate(ROWS):
         if placed_orient != orient:
             fault(f"{name} stands {placed_orient}, expected {orient}")
         space = x - core_x0 if side == "west" else core_x1 - x - macro_width
-        # The list row, whose port 1 is idle, stands within its halo of the core edge
-        least, most = (0.0, halo_x) if unit == "u_lists" else (EDGE_SPACE - 2.0, EDGE_SPACE + GCELL)
-        if not least <= space <= most:
-            fault(f"{name} is {space:.2f} um off the {side} core edge, expected {least} to {most}")
+        # Every column stands within its halo of the core edge
+        if not 0.0 <= space <= halo_x:
+            fault(f"{name} is {space:.2f} um off the {side} core edge, expected 0 to {halo_x}")
         row_tops.setdefault(row, []).append(y + macro_height)
 for row, tops in row_tops.items():
     if max(tops) - min(tops) > 0.01:
@@ -216,8 +214,6 @@ for name, (master, status, x, y, orient) in components.items():
     if any(x0 + halo_x < centre_x < x1 - halo_x and y0 + halo_y < centre_y < y1 - halo_y for x0, y0, x1, y1 in boxes):
         overlaps += 1
 print(f"{overlaps} cells of the global placement lie over macros, for legalization to move")
-if EDGE_SPACE - 2.0 - halo_x < TAPPED_ROW:
-    fault("the outer strips leave rows too short for taps")
 if float(config["TAP_DISTANCE"]) >= TAP_REACH:
     fault(f"TAP_DISTANCE {config['TAP_DISTANCE']} leaves cells beyond {TAP_REACH} um of a tap")
 
