@@ -30,7 +30,11 @@ route_again $report
 # TIMING ON THE ROUTED WIRES
 # Setup and hold at both corners on extracted parasitics, with the hold
 # margin of the earlier repairs; each round is routed and kept only if it
-# gains.
+# gains. The vias get the kit's resistance, and transitions are held to
+# ROUTE_MAX_TRANSITION: on long routed nets sign-off's extraction reads up
+# to a fifth more than this one.
+source $::env(CUT_RESISTANCE_TCL)
+set_max_transition $::env(ROUTE_MAX_TRANSITION) [current_design]
 repair_routed_timing -hold_margin $::env(ROUTE_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(ROUTE_RCX_RULES)] \
   -route_args [list -output_drc $report]
