@@ -415,6 +415,14 @@ not change the tree, so the base tree must already meet it with margin. The
 slew at every tree pin is measured on the routed base design before its
 database is frozen.
 
+RTL freeze
+----------
+
+The RTL was frozen at commit ``c93f4e5``, the last change to ``rtl/`` before
+the outline was fixed from its synthesized area. Any later change to
+``rtl/`` needs a reason from a report, a review finding or a failing test,
+named in its commit message, and the floorplan's outline does not follow it.
+
 .. include:: spec_decoder.rst
 
 .. include:: spec_transform.rst
