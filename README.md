@@ -12,43 +12,41 @@ the double-buffered coefficient banks.
 
 <img src="doc/routed.png" alt="Routed design" width="260">
 
-The picture is the routed layout of run route-final: the ten SRAMs in two
-columns of five, the logic and its wires in the channels between them, with
-the list row (second from the north) set against the core edges to widen the
-central channel beside it.
+The picture is the routed layout of run route-floorplan: the ten SRAMs in two
+columns of five against the west and east core edges, and the logic and its
+wires in the central channel and the channels between the rows.
 
-**State: not signed off.** The RTL is complete and passes its testbench,
-coverage and mutant bars. The block has been routed to GDS with no router
-violation and taken through a whole sign-off run, which ends SIGNOFF OPEN:
-26 checks pass and rtl, clocks and electrical stand in `signoff/pending`. The
-layout of the current RTL does not yet route clean.
+**State: the base revision is signed off.** The RTL is frozen at commit
+`c93f4e5` and the outline with it. Its layout routes with no violation, and
+the whole sign-off command on it ends SIGNOFF PASS (29 checks passed, none
+pending). The production revision's ECO has not been written.
 
 ## Targets and results
 
-Figures come from commit `1a6c4f2`. Layout figures come from the routed
-layout of run route-final (runs/route-flow.rst), whose netlist predates the
-last rework of the decoder's group search; the whole sign-off run on it is in
-runs/signoff-first-pass.rst.
+Figures come from commit `45a9f8d`, from the routed layout of run
+route-floorplan (runs/route-floorplan.rst) and the whole sign-off run on it
+(runs/signoff.csv).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 13.333 ns at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | +0.380 ns (func), +1.398 ns (shift) | sign-off, route-final |
-| Hold | 0.04 ns uncertainty, fast corner too | +0.087 ns | sign-off, route-final |
-| Ring clock | 40 ns, 1 ns uncertainty | met (slack check passes in both modes) | sign-off, route-final |
-| Port budgets | 6.0, 6.7 and 16 ns | met; port skew 0.18 ns | sign-off, route-final |
-| Max transition | 1.5 ns on core nets | 8 pins over, worst 1.809 ns (SRAM data input) | sign-off, route-final (open) |
-| Clock slew at typical | 150 ps (sign-off command) | 190 ps | sign-off, route-final (open) |
-| Clock-tree slew, slow corner | under 0.9 ns for the production revision | 0.753 ns | `make check-route`, route-final |
-| Static IR drop | 3% per rail, 5 mW per SRAM | 0.25% (fed all round the ring) | sign-off `ir`, route-final |
-| Hold buffers | under 8% of cell area | 1.18% | `make check-route`, route-final |
+| Core clock, setup | 13.333 ns at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | +0.334 ns (func), +2.668 ns (shift) | sign-off `slack` |
+| Hold | 0.04 ns uncertainty, fast corner too | +0.105 ns | sign-off `slack` |
+| Ring clock | 40 ns, 1 ns uncertainty | met in both modes | sign-off `slack` |
+| Port budgets | 6.0, 6.7 and 16 ns | met; port skew 0.23 ns | sign-off `slack`, `clocks` |
+| Max transition | 1.5 ns on core nets | no pin over | sign-off `electrical` |
+| Clock slew at typical | 150 ps (sign-off command) | 138 ps | sign-off `clocks` |
+| Clock-tree slew, slow corner | under 0.9 ns for the production revision | 0.531 ns | `make check-route` |
+| Static IR drop | 3% per rail, 5 mW per SRAM | 0.21% (fed all round the ring) | sign-off `ir` |
+| Hold buffers | under 8% of cell area | 0.16% | `make check-route` |
 | Decision rate | at least 97 decisions in 100 cycles | 99.64 | bench run `test=workload` |
 | Inverse transform | under 4,096 cycles a tile | 3,484 | bench run `test=workload` |
-| Cells as placed | about 37,000 | 36,528 at legalization, 39,711 routed, two lanes | runs/detail-placement.rst, route-final |
-| Utilization at global placement | 48% | 47.9% | `make check-floorplan` |
-| Outline | 1.6:1, fixed at RTL freeze | 1,543.30 x 2,469.76 um core (1.600); not frozen | `make floorplan` |
-| Routing | no violation | 0 on route-final; 2,668 on the current RTL | runs/route-flow.rst |
-| DRC, LVS | kit decks | both pass (no metal fill) | sign-off `drc`, `lvs`, route-final |
+| Cells as placed | about 37,000 | 32,087 synthesized, 38,787 placed (sign-off's count), two lanes | sign-off `size`, `placement` |
+| Utilization at global placement | 48% | 47.6% | `make check-floorplan` |
+| Outline | 1.6:1, fixed at RTL freeze | 1,545.60 x 2,475.20 um core (1.601), frozen | `flow/config.mk` |
+| Routing | no violation | 0 | `make route`, sign-off `routing` |
+| DRC, LVS | kit decks | both pass (no metal fill) | sign-off `drc`, `lvs` |
 | Power | | 120 mW at 75 MHz on the workload (estimate: SRAMs typical only) | sign-off `power` |
+| Room for the ECO | regions at most 65% after repair | 64.7% at most; 606 pins from 1.0 to 1.5 ns; no hold endpoint within 20 ps | `make eco-room` |
 
 ## Closed and open
 
@@ -56,31 +54,32 @@ Closed:
 
 - Specification, interface, floorplan, test plan and review table (`doc/`),
   reference model and test cases (`model/`, `tests/cases/`).
-- RTL of every unit at full size (`rtl/`) and the self-checking testbench
-  (`tb/`): lock, design, bench, coverage (98.8% of lines) and mutants (30 of
-  30, 19 of 20 in control logic) pass in CI.
+- RTL of every unit at full size (`rtl/`), frozen, and the self-checking
+  testbench (`tb/`): lock, design, bench, coverage and mutants pass in CI.
 - Constraints for both modes (`constraints/`), floorplan, power grid, scan
-  replacement and stitching, placement, clock trees, repair, routing and GDS
-  (`flow/`), with the scan shift simulation of all eight chains, the
-  four-state reset check, the floorplan check, the early sign-off run and the
-  equivalence proof of the placed netlist in CI.
+  replacement and stitching, placement, clock trees, repair, routing, GDS and
+  hand-off views (`flow/`, `make views`), with the scan shift simulation of
+  all eight chains, the four-state reset check, the floorplan check, the
+  early sign-off run and the equivalence proof of the placed netlist in CI.
+- The whole sign-off run on the routed layout of the frozen RTL, in both
+  modes at every corner.
 
-Open (each in `signoff/pending` or below):
+Open:
 
-- Routing of the current RTL's layout ends with 2,668 violations; the rows
-  between the SRAMs carry more crossing nets than the fixed outline leaves
-  room for (runs/route-congestion.rst, runs/bank-bus.rst). Until it routes,
-  the `rtl` check judges an older layout and fails.
-- Clock slew at typical (190 ps against 150 ps) and eight pins over the
-  1.5 ns transition limit.
-- RTL freeze, the frozen outline, recorded sign-off figures
-  (`runs/signoff.csv`) and the production-revision ECO.
+- The production revision (60 ps of hold uncertainty, 1.0 ns of transition)
+  and its ECO script, sign-off configuration and instance count.
+- Window densities: the planned regions are under 65%, but 74 of the 100 um
+  windows are over it (densest 93.3%, in the state array), where the ECO's
+  buffers would have to be legalized (design review case 26).
+- The central channel carries 63 to 96% of its tracks by the bounding-box
+  count, over the plan's 60%, though detailed routing closes (design review
+  case 27).
 - The locked planned size (`cells = 74000`) is twice the requirements'
   figure of about 37,000 cells. It is kept unchanged, as every locked limit
   is, and the design is sized to the requirements.
 - The drop analysis feeds the grid at 32 points all round the ring, as the
-  chip joins the block there; with only the block pins (the ring's met5
-  sides) it reads 3.79%.
+  chip joins the block there; fed only at the ring's met5 sides it read
+  3.79% on the earlier layout.
 
 ## Running
 
@@ -95,10 +94,12 @@ sign-off run and the equivalence proof of the placed netlist).
 
 Other targets: `make model` regenerates the test cases, `make detail-place`
 legalizes the placement and reports its timing and congestion, `make cts`,
-`make route` and `make gds` take the layout on, `make views` writes the
-hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC),
-`make signoff` rebuilds everything and runs the sign-off command with the
-project's own checks, and `make image` draws the placed design.
+`make route` and `make gds` take the layout on, `make eco-room` measures the
+room left for the production ECO, `make views` writes the hand-off views
+(GDS, LEF, Liberty and SPEF for each corner, netlist, SDC), `make signoff`
+rebuilds everything and runs the sign-off command with the project's own
+checks, and `make image` draws the placed design. The layout steps always
+run on eight threads, so that their results repeat.
 
 ## Tools
 
