@@ -220,6 +220,14 @@ The whole sign-off run on it (``signoff run signoff/hawaiite_dec.toml
      - 0, pass, pass
      - 0, pass, pass
 
+The worst setup paths at the slow corner are SRAM reads into their read
+registers, which the macro's typical-only view makes estimates:
+``u_bank1.u_sram_b.u_macro`` to ``u_bank1.u_sram_b.q1[5]`` at +0.334 ns and
+``u_lists.g_memory[0].u_sram.u_macro`` to ``q0[13]`` at +0.419 ns. The worst
+hold paths at the fast corner run from the transform control into the
+lanes (``u_lift_ctrl.tag_first[4]`` to ``u_lane0.word_first``, +0.105 ns)
+and from scan data into a lane register (+0.115 ns).
+
 The room for the production ECO on this layout (``make eco-room``): 606 pins
 between 1.0 and 1.5 ns at the slow corner, none over, no hold endpoint
 within 20 ps at the fast corner, every planned region at 64.7% or less, and
