@@ -180,6 +180,9 @@ its limits and routed its rounds clean.
   clock pin slew max 0.531 ns at clkbuf_3_1__f_u_setpart_u_state__00006_/A
   cells 51101, area 516174 um2, hold buffers 842 um2 (0.16%)
 
+.. image:: ../doc/routed.png
+   :width: 300
+
 The whole sign-off run on it (``signoff run signoff/hawaiite_dec.toml
 --record``, 13 minutes)::
 

@@ -62,7 +62,9 @@ Closed:
   all eight chains, the four-state reset check, the floorplan check, the
   early sign-off run and the equivalence proof of the placed netlist in CI.
 - The whole sign-off run on the routed layout of the frozen RTL, in both
-  modes at every corner.
+  modes at every corner. Flat timing across levels does not apply, since the
+  block is a single level; sign-off's `levels` check is not applicable for
+  the same reason.
 
 Open:
 
