@@ -23,6 +23,10 @@ synth_command = $(SYNTH_EXE) tools/synth.tcl
 FLOW_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE)
 pnr_command = $(PNR_EXE) -exit
 
+# PRODUCTION ECO
+# The repair on the routed wires is the place-and-route tool's own command.
+eco_command = $(PNR_EXE) -exit -threads $(LAYOUT_THREADS) tools/eco.tcl
+
 # PLACED-DESIGN CHECK
 # One mode's constraints against the placed design. Besides the script's own
 # faults, a warning of the timer that a name in the constraints matched
