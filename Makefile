@@ -29,7 +29,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) FLOW_BUILD=$(abspath $(BUILD)) \
   WORK_HOME=$(abspath $(BUILD)) NUM_CORES=$(LAYOUT_THREADS) $(FLOW_TOOL_ARGS)
 
-.PHONY: all synth floorplan place detail-place cts route gds check-route routed-image views eco-room signoff check-place check-floorplan early equivalence ci test model image clean FORCE
+.PHONY: all synth floorplan place detail-place cts route gds eco check-eco check-route routed-image views eco-room signoff check-place check-floorplan early equivalence ci test model image clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -156,6 +156,45 @@ $(GDS): $(STAMPS)/gds.sum
 
 gds: $(GDS)
 
+# PRODUCTION ECO
+# The production revision, by a script on the routed base database: hold
+# buffers for 60 ps of hold uncertainty and repair of every net over 1.0 ns,
+# with the clock trees and the base cells left in place. Its layout is a
+# variant of the flow's results, finished by the flow's last steps.
+ECO_RESULTS = $(BUILD)/results/sky130hd/hawaiite_dec/eco
+ECO_DB = $(ECO_RESULTS)/6_1_fill.odb
+ECO_GDS = $(ECO_RESULTS)/6_final.gds
+ECO_INPUTS = $(GDS) Makefile constraints/func.sdc constraints/production.sdc tools/eco.tcl flow/cut_resistance.tcl
+
+$(STAMPS)/eco.sum: FORCE $(GDS)
+	$(call stamp,$(ECO_INPUTS))
+
+$(ECO_DB): $(STAMPS)/eco.sum
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
+	ECO_START_DB=$(abspath $(RESULTS))/6_final.odb ECO_OUT_DB=$(abspath $@) \
+	  ECO_SDC="$(abspath constraints/func.sdc constraints/production.sdc)" \
+	  ECO_MAX_TRANSITION=0.9 ECO_HOLD_MARGIN=0.03 ECO_RCX_RULES=$(KIT_RCX).max.calibre \
+	  ECO_DRC_REPORT=$(abspath $(BUILD))/eco_drc.rpt CUT_RESISTANCE_TCL=$(abspath flow/cut_resistance.tcl) \
+	  SLOW_LIB_FILES='$(CHECK_LIBS)' FAST_LIB_FILES='$(CHECK_FAST_LIBS)' \
+	  FILL_CELLS='sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8' \
+	  $(eco_command) > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
+	grep '^ECO:' $(BUILD)/eco.log
+
+$(ECO_GDS): $(ECO_DB)
+	$(FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
+eco: $(ECO_GDS)
+
+# The routed-design checks again on the production revision, against its
+# own constraints: hold-buffer area and the slew at every clock-tree pin.
+check-eco: eco
+	ROUTED_DB=$(abspath $(ECO_RESULTS))/6_final.odb CHECK_SDC="$(abspath constraints/func.sdc constraints/production.sdc)" \
+	  SLOW_LIB_FILES='$(CHECK_LIBS)' FAST_LIB_FILES='$(CHECK_FAST_LIBS)' RCX_RULES_FILE=$(KIT_RCX).max.calibre \
+	  $(pnr_command) flow/report_route.tcl > $(BUILD)/report_eco.log 2>&1
+	grep -E '^worst slack|^tns|^clock pin slew|^cells|^Parasitics' $(BUILD)/report_eco.log
+	python3 scripts/check_route.py $(BUILD)/report_eco.log
+
 # CHECKS OF THE ROUTED DESIGN
 # The project's own checks of what sign-off does not measure: hold-buffer
 # area and the slew at every clock-tree pin, from the routed report.
@@ -200,10 +239,12 @@ eco-room: route
 # final layout, and the project's own checks.
 SIGNOFF_OUT ?= build/signoff/hawaiite_dec
 
-signoff: gds check-route check-floorplan
+signoff: gds check-route check-floorplan check-eco
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(abspath $(RESULTS))/6_final.odb
+	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(abspath $(ECO_RESULTS))/6_final.odb
 	$(MAKE) --no-print-directory xsim
 	signoff run signoff/hawaiite_dec.toml --out $(SIGNOFF_OUT)
+	signoff run signoff/hawaiite_dec_eco.toml --out $(SIGNOFF_OUT)-eco
 
 # CHECKS OF THE PLACED DESIGN
 # Both modes' sign-off constraints against the placed netlist, the macros and
@@ -237,7 +278,7 @@ doc/placed.png: $(PLACED_DEF) scripts/placed_image.tcl
 .PHONY: scan-sim xsim
 CHECKS ?= $(BUILD)/checks
 SCAN_DB ?= $(PLACED_DB)
-SCAN_NETLIST = $(CHECKS)/scan/$(basename $(notdir $(SCAN_DB))).v
+SCAN_NETLIST = $(CHECKS)/scan/$(notdir $(patsubst %/,%,$(dir $(SCAN_DB))))_$(basename $(notdir $(SCAN_DB))).v
 SCAN_CLOCKS = clk,clk,clk,clk,clk,clk,clk,ring_clk
 SIM_SRAM_MODEL = tb/models/$(SRAM).v
 

@@ -386,6 +386,14 @@ They are listed here with the check that holds each one.
        endpoints that the ECO would face; it reports and does not fail
      - 64.7% at most (north strip and central channel beside quadrant 0);
        74 windows of 100 um over 65%
+   * - The production ECO adds or resizes at most 3% of the instances, keeps
+       the clock trees and the base placement, and its hold buffers stay
+       under 8% of the cell area
+     - ``make eco`` counts the instances that it adds, resizes and removes;
+       sign-off's ``frozen`` check and goal on the production revision;
+       ``make check-eco`` for hold-buffer area and clock-tree slew
+     - 766 added, none resized (1.50%); sign-off's count 1.86%; hold
+       buffers 0.16%
    * - Scan shift through every chain
      - ``make scan-sim``, a shift simulation of the netlist written from the
        placed design (below)

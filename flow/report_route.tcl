@@ -8,7 +8,9 @@ foreach lib $::env(FAST_LIB_FILES) {
 }
 read_db $::env(ROUTED_DB)
 set ::clock_tree_built 1
-read_sdc $::env(CHECK_SDC)
+foreach sdc $::env(CHECK_SDC) {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
