@@ -16,16 +16,22 @@ The picture is the routed layout of run route-floorplan: the ten SRAMs in two
 columns of five against the west and east core edges, and the logic and its
 wires in the central channel and the channels between the rows.
 
-**State: the base revision is signed off.** The RTL is frozen at commit
-`c93f4e5` and the outline with it. Its layout routes with no violation, and
-the whole sign-off command on it ends SIGNOFF PASS (29 checks passed, none
-pending). The production revision's ECO has not been written.
+**State: both revisions are signed off.** The RTL is frozen at commit
+`c93f4e5` and the outline with it. The engineering-sample revision (base
+figures) routes with no violation, and the whole sign-off command on it ends
+SIGNOFF PASS. The production revision (60 ps of hold uncertainty, 1.0 ns of
+transition) is an ECO script on the routed base database (`make eco`,
+`tools/eco.tcl`) that adds 766 instances, 1.50% of the base's 51,111, and
+resizes and moves none; its own sign-off configuration ends SIGNOFF PASS as
+well.
 
 ## Targets and results
 
-Figures come from commit `45a9f8d`, from the routed layout of run
-route-floorplan (runs/route-floorplan.rst) and the whole sign-off run on it
-(runs/signoff.csv).
+Figures of the base revision come from commit `45a9f8d`, from the routed
+layout of run route-floorplan (runs/route-floorplan.rst) and the whole
+sign-off run on it; those of the production revision come from commit
+`c217a35` and runs/eco-production.rst. Both runs' figures are in
+runs/signoff.csv.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -47,6 +53,12 @@ route-floorplan (runs/route-floorplan.rst) and the whole sign-off run on it
 | DRC, LVS | kit decks | both pass (no metal fill) | sign-off `drc`, `lvs` |
 | Power | | 120 mW at 75 MHz on the workload (estimate: SRAMs typical only) | sign-off `power` |
 | Room for the ECO | regions at most 65% after repair | 64.7% at most; 606 pins from 1.0 to 1.5 ns; no hold endpoint within 20 ps | `make eco-room` |
+| Production hold | 60 ps uncertainty | +0.085 ns | sign-off `slack`, production |
+| Production transition | 1.0 ns on core nets | no pin over | sign-off `electrical`, production |
+| Production setup | closed at both corners | +0.329 ns (func, slow), +3.958 ns (func, fast) | sign-off `slack`, production |
+| ECO instances | at most 3% added or resized | 766 added, none resized (1.50% of 51,111 instances); sign-off's count 735 of 39,553 placed cells (1.86%) | `make eco`, sign-off `goals` |
+| ECO limits | clock tree frozen, base cells moved only by legalization | clock trees, placement, pins and outline unchanged | sign-off `frozen`, production |
+| ECO hold buffers | under 8% of cell area | 0.16% | `make check-eco` |
 
 ## Closed and open
 
@@ -65,14 +77,17 @@ Closed:
   modes at every corner. Flat timing across levels does not apply, since the
   block is a single level; sign-off's `levels` check is not applicable for
   the same reason.
+- The production revision: the ECO script, its own sign-off configuration
+  (`signoff/hawaiite_dec_eco.toml`, with a `[frozen]` table against the base
+  layout and the 3% goal) and the count of instances it touched
+  (runs/eco-production.rst).
 
 Open:
 
-- The production revision (60 ps of hold uncertainty, 1.0 ns of transition)
-  and its ECO script, sign-off configuration and instance count.
 - Window densities: the planned regions are under 65%, but 74 of the 100 um
-  windows are over it (densest 93.3%, in the state array), where the ECO's
-  buffers would have to be legalized (design review case 26).
+  windows are over it (densest 93.3%, in the state array). The ECO found
+  room for its 766 cells without moving a base cell (design review case
+  26).
 - The central channel carries 63 to 96% of its tracks by the bounding-box
   count, over the plan's 60%, though detailed routing closes (design review
   case 27).
@@ -97,11 +112,13 @@ sign-off run and the equivalence proof of the placed netlist).
 Other targets: `make model` regenerates the test cases, `make detail-place`
 legalizes the placement and reports its timing and congestion, `make cts`,
 `make route` and `make gds` take the layout on, `make eco-room` measures the
-room left for the production ECO, `make views` writes the hand-off views
+room left for the production ECO, `make eco` and `make check-eco` build and
+check the production revision, `make views` writes the hand-off views
 (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC), `make signoff`
-rebuilds everything and runs the sign-off command with the project's own
-checks, and `make image` draws the placed design. The layout steps always
-run on eight threads, so that their results repeat.
+rebuilds everything, both revisions included, and runs the sign-off command
+on each with the project's own checks, and `make image` draws the placed
+design. The layout steps always run on eight threads, so that their results
+repeat.
 
 ## Tools
 
