@@ -295,9 +295,10 @@ the changed floorplan only.
      - The plan's regions, which the 65% rule names, stay under it (64.7%
        at most). The base flow's margins (hold 0.1 ns, transition 1.25 ns on
        the routed wires) leave the ECO 606 pins between 1.0 and 1.5 ns and
-       no hold endpoint within 20 ps. The window figures are recorded, and
-       the ECO's legalization is judged when it runs.
-     - ``make eco-room``; the production ECO (open)
+       no hold endpoint within 20 ps. The window figures are recorded. The
+       production ECO legalized its 766 cells with every base cell locked.
+     - ``make eco-room``; sign-off ``frozen`` on the production revision
+       (run eco-production)
    * - 27
      - With the new track counts the central channel still carries 80% of
        its tracks beside the list row and 78% beside quadrant 2 by the

@@ -113,8 +113,8 @@ Channels
      - Reason
    * - beside the columns, at the west and east core edges
      - 0.9 and 0.0
-     - within the halo; port 1 control pins are reached from the space
-       between macro and ring
+     - within the halo; port 1 control pins are reached from outside the
+       core
    * - north and south strips
      - 24.1 and 27.2
      - port 1 data of the outer rows
@@ -149,9 +149,9 @@ The plan stood the bank columns 20 um off the west and east core edges, so
 that port 1's control pins on the outer short sides had a strip of rows.
 Placed with the current RTL, those strips carried 64 to 154 upright nets
 each on 68 to 71 tracks, and the placer filled them with state-array flops
-far from the read multiplexer. Every column now stands within its halo of the core edge, as
-the list row did from the start, and the central channel is 178.5 um wide
-beside every row instead of 136.9 um.
+far from the read multiplexer. Every column now stands within its halo of
+the core edge, as the list row did from the start, and the central channel
+is 178.5 um wide beside every row instead of 136.9 um.
 
 Port 1 has eleven control pins. Five lie on the long edges (``addr1[0:1]``
 and ``clk1`` on the port 1 data edge, ``addr1[7:8]`` on the other), where a
