@@ -29,7 +29,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) FLOW_BUILD=$(abspath $(BUILD)) \
   WORK_HOME=$(abspath $(BUILD)) NUM_CORES=$(LAYOUT_THREADS) $(FLOW_TOOL_ARGS)
 
-.PHONY: all synth floorplan place detail-place cts route gds eco check-eco check-route routed-image views eco-room signoff check-place check-floorplan early equivalence ci test model image clean FORCE
+.PHONY: all synth floorplan place detail-place cts route gds eco check-eco check-route routed-image views views-eco eco-room signoff check-place check-floorplan early equivalence ci test model image clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -209,22 +209,31 @@ routed-image: gds
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty and SPEF for each corner, netlist and
-# constraints. The constraints lose their driving cells first.
+# constraints, of each revision. The constraints lose their driving cells
+# first.
 VIEWS = $(BUILD)/views
 KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
+# Results folder, constraints and views folder of one revision.
+define write_views
+mkdir -p $(3)
+cat $(2) | grep -v set_driving_cell > $(3)/constraints_no_drivers.sdc
+for view in ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min; do \
+  corner=$${view%:*}; \
+  VIEW_CORNER=$$corner VIEW_LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(abspath $(SRAM_LIB_RUN))" \
+    RCX_RULES_FILE=$(KIT_RCX).$${view#*:}.calibre \
+    ROUTED_DB=$(abspath $(1))/6_final.odb VIEW_SDC=$(abspath $(3))/constraints_no_drivers.sdc VIEW_DIR=$(abspath $(3)) \
+    $(pnr_command) flow/write_views.tcl > $(3)/$$corner.log 2>&1 || { tail -20 $(3)/$$corner.log; exit 1; }; \
+done
+cp $(1)/6_final.gds $(3)/hawaiite_dec.gds
+ls -l $(3)
+endef
+
 views: gds
-	mkdir -p $(VIEWS)
-	grep -v set_driving_cell constraints/func.sdc > $(VIEWS)/func_no_drivers.sdc
-	for view in ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min; do \
-	  corner=$${view%:*}; \
-	  VIEW_CORNER=$$corner VIEW_LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(abspath $(SRAM_LIB_RUN))" \
-	    RCX_RULES_FILE=$(KIT_RCX).$${view#*:}.calibre \
-	    ROUTED_DB=$(abspath $(RESULTS))/6_final.odb VIEW_SDC=$(abspath $(VIEWS))/func_no_drivers.sdc VIEW_DIR=$(abspath $(VIEWS)) \
-	    $(pnr_command) flow/write_views.tcl > $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
-	done
-	cp $(GDS) $(VIEWS)/hawaiite_dec.gds
-	ls -l $(VIEWS)
+	$(call write_views,$(RESULTS),constraints/func.sdc,$(VIEWS))
+
+views-eco: eco
+	$(call write_views,$(ECO_RESULTS),constraints/func.sdc constraints/production.sdc,$(VIEWS)-eco)
 
 # ROOM FOR THE PRODUCTION ECO
 # Nets between 1.0 and 1.5 ns of transition, hold endpoints within 20 ps and

@@ -113,8 +113,9 @@ Other targets: `make model` regenerates the test cases, `make detail-place`
 legalizes the placement and reports its timing and congestion, `make cts`,
 `make route` and `make gds` take the layout on, `make eco-room` measures the
 room left for the production ECO, `make eco` and `make check-eco` build and
-check the production revision, `make views` writes the hand-off views
-(GDS, LEF, Liberty and SPEF for each corner, netlist, SDC), `make signoff`
+check the production revision, `make views` and `make views-eco` write the
+hand-off views of each revision (GDS, LEF, Liberty and SPEF for each corner,
+netlist, SDC), `make signoff`
 rebuilds everything, both revisions included, and runs the sign-off command
 on each with the project's own checks, and `make image` draws the placed
 design. The layout steps always run on eight threads, so that their results
