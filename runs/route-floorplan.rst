@@ -248,6 +248,15 @@ failed::
   ...
   FLOORPLAN CHECK FAIL
 
+Not met
+-------
+
+- Global routing ends with overflow before detailed routing (16,210 tracks
+  short against the capacity that the layer adjustments of 0.45, 0.35, 0.1
+  and 0.1 leave; 9% of the die above 100%), where the flow should start
+  detailed routing only without. Detailed routing closes in its first
+  start.
+
 Not checked
 -----------
 

@@ -88,6 +88,11 @@ Open:
   windows are over it (densest 93.3%, in the state array). The ECO found
   room for its 766 cells without moving a base cell (design review case
   26).
+- Global routing still ends with overflow before detailed routing: it lacks
+  16,210 tracks against the capacity that the flow's layer adjustments
+  leave, and 9% of the die asks for more than that. Detailed routing closes
+  with no violation in under four minutes, using the capacity that the
+  adjustments hold back.
 - The central channel carries 63 to 96% of its tracks by the bounding-box
   count, over the plan's 60%, though detailed routing closes (design review
   case 27).
