@@ -75,3 +75,7 @@ min = 97
 [[goal]]
 figure = "bench_max_transform_cycles"
 max = 4095
+
+[[goal]]
+figure = "die_area_um2"
+max = 3935000
