@@ -142,7 +142,7 @@ $(ROUTE_DB): $(STAMPS)/route.sum
 route: $(ROUTE_DB)
 	ROUTED_DB=$(abspath $(ROUTE_DB)) CHECK_SDC=constraints/func.sdc SLOW_LIB_FILES='$(CHECK_LIBS)' FAST_LIB_FILES='$(CHECK_FAST_LIBS)' \
 	  RCX_RULES_FILE=$(KIT_RCX).max.calibre $(pnr_command) flow/report_route.tcl > $(BUILD)/report_route.log 2>&1
-	grep -E '^worst slack|^tns|^clock pin slew|^cells|^Parasitics' $(BUILD)/report_route.log
+	grep -E '^worst slack|^tns|^clock pin slew|^register clock pins|^cells|^Parasitics' $(BUILD)/report_route.log
 
 # GDS
 # Metal fill, the final reports and the merged GDS.
@@ -192,7 +192,7 @@ check-eco: eco
 	ROUTED_DB=$(abspath $(ECO_RESULTS))/6_final.odb CHECK_SDC="$(abspath constraints/func.sdc constraints/production.sdc)" \
 	  SLOW_LIB_FILES='$(CHECK_LIBS)' FAST_LIB_FILES='$(CHECK_FAST_LIBS)' RCX_RULES_FILE=$(KIT_RCX).max.calibre \
 	  $(pnr_command) flow/report_route.tcl > $(BUILD)/report_eco.log 2>&1
-	grep -E '^worst slack|^tns|^clock pin slew|^cells|^Parasitics' $(BUILD)/report_eco.log
+	grep -E '^worst slack|^tns|^clock pin slew|^register clock pins|^cells|^Parasitics' $(BUILD)/report_eco.log
 	python3 scripts/check_route.py $(BUILD)/report_eco.log
 
 # CHECKS OF THE ROUTED DESIGN

@@ -342,7 +342,9 @@ when the read does not return ``STATUS`` as 0x00000002.
 Both runs take under 2 s together. With the asynchronous reset of the 42
 registers of the output unit cut in the netlist, ``m_axis_tvalid`` and
 ``m_axis_tlast`` stayed unknown after every edge and ``STATUS`` came back with
-bit 4 unknown, and the check failed.
+bit 4 unknown, and the check failed. It failed as well on the RTL with the
+reset of ``m_axis_tlast`` alone removed, and on the netlist with only that
+register's reset tied off (run record Own checks on bad inputs).
 
 Not covered
 -----------
@@ -375,10 +377,14 @@ They are listed here with the check that holds each one.
    * - Slew under 0.9 ns at every clock-tree pin at the slow corner, so that
        the production revision's 1.0 ns limit holds without touching the tree
        (design review case 16)
-     - ``make check-route``: every pin of the clock nets on the routed
-       design at the slow corner, in the functional mode
-     - 0.531 ns on the routed layout of run route-floorplan; the scan-shift
-       mode is not measured separately
+     - ``make check-route``: every pin of the clock network on the routed
+       design at the slow corner, in the functional mode, with extracted
+       parasitics; it also fails on estimated parasitics and on a register
+       or macro clock pin left unmeasured
+     - 0.531 ns over 14,739 pins on the routed layout of run
+       route-floorplan; the scan-shift mode is not measured separately;
+       fails on a weakened inverter of the ``clk`` tree (2.080 ns, run
+       record Own checks on bad inputs)
    * - No planned region above 65% cell density after repair, so that the
        production ECO's buffers can be legalized
      - ``make eco-room``: cell area over row area in each planned region of
@@ -393,7 +399,9 @@ They are listed here with the check that holds each one.
        sign-off's ``frozen`` check and goal on the production revision;
        ``make check-eco`` for hold-buffer area and clock-tree slew
      - 766 added, none resized (1.50%); sign-off's count 1.86%; hold
-       buffers 0.16%
+       buffers 0.19% with every delay cell counted; ``make check-eco``
+       fails on 8.31% of added delay cells (run record Own checks on bad
+       inputs)
    * - Scan shift through every chain
      - ``make scan-sim``, a shift simulation of the netlist written from the
        placed design (below)

@@ -35,27 +35,45 @@ foreach corner {slow fast} {
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 2
 
 # CLOCK PINS
-# The largest slew at the slow corner on any pin of the clock nets, from the
-# clock ports through the tree to the register and macro clock pins.
+# The largest slew at the slow corner on any pin of the clock network, from
+# the clock ports through the tree to the register and macro clock pins. A pin
+# is taken when the timer carries a clock through it or when its net is a
+# clock net of the database, so that a lost net type or a clock that does not
+# propagate leaves no pin out. Every register and macro clock pin must then be
+# among those measured.
 set worst 0.0
 set worst_pin ""
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
+array set measured {}
+foreach pin [get_pins -hierarchical *] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set clock_net [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}]
+  if {!$clock_net && [get_property $pin clocks] eq ""} {
     continue
   }
-  foreach iterm [$net getITerms] {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set slew [get_property $pin slew_max]
-    if {$slew > $worst} {
-      set worst $slew
-      set worst_pin [get_full_name $pin]
-    }
+  set name [get_full_name $pin]
+  set measured($name) 1
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_pin $name
   }
 }
-puts [format "clock pin slew max %.3f ns at %s" $worst $worst_pin]
+puts [format "clock pin slew max %.3f ns at %s over %d pins" $worst $worst_pin [array size measured]]
+
+set register_pins 0
+set missed 0
+foreach pin [all_registers -clock_pins] {
+  incr register_pins
+  if {![info exists measured([get_full_name $pin])]} {
+    incr missed
+  }
+}
+puts [format "register clock pins %d, %d of them not measured" $register_pins $missed]
 report_clock_skew
 
 # CELLS AND AREA
+# Hold buffers are the cells that the repair names hold. Every delay cell
+# counts as well, whatever its name, because synthesis uses none.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cells 0
@@ -74,7 +92,7 @@ foreach inst [$block getInsts] {
   }
   incr cells
   set area [expr {$area + $size}]
-  if {[string match hold* [$inst getName]]} {
+  if {[string match hold* [$inst getName]] || [string match *dly* [$master getName]]} {
     set hold_area [expr {$hold_area + $size}]
   }
 }

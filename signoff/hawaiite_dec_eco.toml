@@ -61,3 +61,12 @@ reason = "The production revision is an ECO on the routed base database: clock t
 figure = "eco_touched_pct"
 value = "100 * (cells_added + cells_resized) / placed_cells"
 max = 3
+
+# FAULTS
+# The production check on its own fault, with the production database as it
+# is built.
+[[fault]]
+patch = "tests/faults/production_clock_port_load.patch"
+command = "make check-eco -o build/flow/results/sky130hd/hawaiite_dec/eco/6_final.gds"
+says = "FAIL: clock-tree pin slew"
+needs = ["build/flow/results/sky130hd/hawaiite_dec/eco/6_final.odb"]

@@ -43,7 +43,7 @@ runs/signoff.csv.
 | Clock slew at typical | 150 ps (sign-off command) | 138 ps | sign-off `clocks` |
 | Clock-tree slew, slow corner | under 0.9 ns for the production revision | 0.531 ns | `make check-route` |
 | Static IR drop | 3% per rail, 5 mW per SRAM | 0.21% (fed all round the ring) | sign-off `ir` |
-| Hold buffers | under 8% of cell area | 0.16% | `make check-route` |
+| Hold buffers | under 8% of cell area | 0.19% (delay cells included) | `make check-route` |
 | Decision rate | at least 97 decisions in 100 cycles | 99.64 | bench run `test=workload` |
 | Inverse transform | under 4,096 cycles a tile | 3,484 | bench run `test=workload` |
 | Cells as placed | about 37,000 | 32,087 synthesized, 38,787 placed (sign-off's count), two lanes | sign-off `size`, `placement` |
@@ -58,7 +58,7 @@ runs/signoff.csv.
 | Production setup | closed at both corners | +0.329 ns (func, slow), +3.958 ns (func, fast) | sign-off `slack`, production |
 | ECO instances | at most 3% added or resized | 766 added, none resized (1.50% of 51,111 instances); sign-off's count 735 of 39,553 placed cells (1.86%) | `make eco`, sign-off `goals` |
 | ECO limits | clock tree frozen, base cells moved only by legalization | clock trees, placement, pins and outline unchanged | sign-off `frozen`, production |
-| ECO hold buffers | under 8% of cell area | 0.16% | `make check-eco` |
+| ECO hold buffers | under 8% of cell area | 0.19% (delay cells included) | `make check-eco` |
 
 ## Closed and open
 
