@@ -395,13 +395,16 @@ They are listed here with the check that holds each one.
    * - The production ECO adds or resizes at most 3% of the instances, keeps
        the clock trees and the base placement, and its hold buffers stay
        under 8% of the cell area
-     - ``make eco`` counts the instances that it adds, resizes and removes;
-       sign-off's ``frozen`` check and goal on the production revision;
-       ``make check-eco`` for hold-buffer area and clock-tree slew
-     - 766 added, none resized (1.50%); sign-off's count 1.86%; hold
-       buffers 0.19% with every delay cell counted; ``make check-eco``
-       fails on 8.31% of added delay cells (run record Own checks on bad
-       inputs)
+     - ``make eco`` counts the cells that it adds, resizes and removes
+       (no fillers, taps, decaps or macros) and lists the start cells that
+       it leaves unconnected; sign-off's ``frozen`` check and goal on the
+       production revision; ``make check-eco`` for hold-buffer area and
+       clock-tree slew
+     - 766 added (31 of them antenna diodes), none resized, 1.97% of
+       38,787 cells, and 4 tie cells left unconnected; sign-off's count
+       735 added and 4 removed, 1.86%; hold buffers 0.19% with every delay
+       cell counted; ``make check-eco`` fails on 8.31% of added delay cells
+       (run record Own checks on bad inputs)
    * - Scan shift through every chain
      - ``make scan-sim``, a shift simulation of the netlist written from the
        placed design (below)

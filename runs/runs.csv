@@ -29,5 +29,5 @@ route-floorplan-d080,current RTL,detailed route,0.61,0.00,0.09,"15,487 tracks",0
 route-floorplan-c017,current RTL,detailed route,0.76,0.00,0.10,"17,232 tracks",0,515935,and tree aimed at 0.17 ns; slew margin 30%; sign-off found 37 pins over 1.5 ns
 route-floorplan-nomouth,current RTL,detailed route,,,,"19,297 tracks",about 87 (stopped after three new starts),,no mouth blockage; capacitance margin 20%; eight threads
 route-floorplan,frozen RTL,detailed route,0.41,0.00,0.09,"16,210 tracks",0,516174,mouths at 90%; routed repair on the kit's rules and via resistance to 1.25 ns; 51101 cells
-eco-production,frozen RTL (production ECO on route-floorplan),eco,0.329 (sign-off),0.00,0.085 (60 ps),,0,504855,766 instances added (1.50%); none resized or moved; sign-off 30 passed
+eco-production,frozen RTL (production ECO on route-floorplan),eco,0.329 (sign-off),0.00,0.085 (60 ps),,0,504855,766 cells added (31 antenna diodes; 1.97% of 38787); none resized or moved; 4 tie cells left unconnected; sign-off 735 added 4 removed (1.86%); 30 passed
 own-checks,frozen RTL (route-floorplan and eco-production layouts),checks,,,,,,,"own checks on bad inputs; check-route now measures the timer's clock network, needs extracted parasitics and counts delay cells as hold buffers (0.19%)"
