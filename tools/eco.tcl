@@ -25,11 +25,36 @@ source $::env(CUT_RESISTANCE_TCL)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
 # START STATE
-# Masters of every instance but the fillers, for the count at the end.
+# Masters and connections of the cells, for the count at the end. Macros
+# and cells without a signal pin (fillers, taps, decaps) are not counted.
+proc counted_cell {inst} {
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK"} {
+    return 0
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc connected {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 array set start_master {}
+array set start_connected {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isFiller]} {
+  if {[counted_cell $inst]} {
     set start_master([$inst getName]) [[$inst getMaster] getName]
+    set start_connected([$inst getName]) [connected $inst]
   }
 }
 
@@ -80,23 +105,33 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# INSTANCES TOUCHED
+# CELLS TOUCHED
+# Antenna diodes are counted, and also given apart, since sign-off's count
+# leaves them out. A start cell whose every signal pin lost its net (a tie
+# cell whose loads went to new ties) stays placed but is listed by name.
 set added 0
+set diodes 0
 set resized 0
-set kept 0
+set unconnected {}
 array set seen {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller]} {
+  if {![counted_cell $inst]} {
     continue
   }
   set name [$inst getName]
   set seen($name) 1
   if {![info exists start_master($name)]} {
     incr added
-  } elseif {$start_master($name) ne [[$inst getMaster] getName]} {
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      incr diodes
+    }
+    continue
+  }
+  if {$start_master($name) ne [[$inst getMaster] getName]} {
     incr resized
-  } else {
-    incr kept
+  }
+  if {$start_connected($name) && ![connected $inst]} {
+    lappend unconnected $name
   }
 }
 set removed 0
@@ -107,8 +142,11 @@ foreach name [array names start_master] {
 }
 set start_count [array size start_master]
 set touched [expr {$added + $resized}]
-puts [format "ECO: %d instances at the start (fillers left out); added %d, resized %d, removed %d" \
-  $start_count $added $resized $removed]
-puts [format "ECO: touched %d instances, %.2f%% of the start" $touched [expr {100.0 * $touched / $start_count}]]
+puts [format "ECO: %d cells at the start (no fillers, taps, decaps or macros); added %d (%d antenna diodes), resized %d, removed %d, left unconnected %d" \
+  $start_count $added $diodes $resized $removed [llength $unconnected]]
+foreach name [lsort $unconnected] {
+  puts "ECO: left unconnected: $name"
+}
+puts [format "ECO: touched %d cells, %.2f%% of the start" $touched [expr {100.0 * $touched / $start_count}]]
 
 write_db $::env(ECO_OUT_DB)
