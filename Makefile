@@ -235,6 +235,28 @@ views: gds
 views-eco: eco
 	$(call write_views,$(ECO_RESULTS),constraints/func.sdc constraints/production.sdc,$(VIEWS)-eco)
 
+# CLOCK ARRIVALS
+# Insertion delay and skew of both trees at register and SRAM clock pins, at
+# the slow and the fast corner, one corner to a session. CLOCK_DB names
+# another revision's final database. The constraints lose their driving
+# cells, as for the views, so that arrivals count from a sharp edge at the
+# clock pin.
+CLOCK_DB ?= $(RESULTS)/6_final.odb
+CLOCK_OUT ?= $(BUILD)/clocks/$(notdir $(patsubst %/,%,$(dir $(CLOCK_DB))))
+
+.PHONY: clock-report
+clock-report: $(SRAM_LIB_RUN)
+	mkdir -p $(CLOCK_OUT)
+	grep -v set_driving_cell constraints/func.sdc > $(CLOCK_OUT)/constraints_no_drivers.sdc
+	for view in ss_100C_1v60:max ff_n40C_1v95:min; do \
+	  corner=$${view%:*}; \
+	  CLOCK_CORNER=$$corner CLOCK_LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(abspath $(SRAM_LIB_RUN))" \
+	    RCX_RULES_FILE=$(KIT_RCX).$${view#*:}.calibre ROUTED_DB=$(abspath $(CLOCK_DB)) CHECK_SDC=$(abspath $(CLOCK_OUT))/constraints_no_drivers.sdc \
+	    $(pnr_command) flow/report_clocks.tcl > $(CLOCK_OUT)/$$corner.log 2>&1 || { tail -5 $(CLOCK_OUT)/$$corner.log; exit 1; }; \
+	  grep -E '^clock|^CLOCKS' $(CLOCK_OUT)/$$corner.log; \
+	  grep -q '^CLOCKS DONE' $(CLOCK_OUT)/$$corner.log || exit 1; \
+	done
+
 # ROOM FOR THE PRODUCTION ECO
 # Nets between 1.0 and 1.5 ns of transition, hold endpoints within 20 ps and
 # the cell density of each planned region, on the routed layout.

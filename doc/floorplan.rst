@@ -301,9 +301,10 @@ The static drop is analysed with the ring as the only feed, at 32 points a
 net spread over all four of its sides, since the chip joins the block all
 round the ring. With each SRAM at 5 mW and the workload's activity the drop
 is 0.25% on each rail (run signoff-first-pass). Fed only at the met5 sides,
-which are the block pins that the analysis takes by default, it is 3.79%,
-because the rows in the middle lie 1,250 um from both. The feed points
-lie on the ring of the frozen outline.
+the block pins' highest layer, which the analysis takes by default, it was
+3.79% on that layout and is 3.63% (``VDD``) and 3.49% (``VSS``) on the final
+one (run ir-met5), because the rows in the middle lie 1,250 um from both.
+The feed points lie on the ring of the frozen outline.
 
 Pins
 ----

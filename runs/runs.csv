@@ -31,3 +31,5 @@ route-floorplan-nomouth,current RTL,detailed route,,,,"19,297 tracks",about 87 (
 route-floorplan,frozen RTL,detailed route,0.41,0.00,0.09,"16,210 tracks",0,516174,mouths at 90%; routed repair on the kit's rules and via resistance to 1.25 ns; 51101 cells
 eco-production,frozen RTL (production ECO on route-floorplan),eco,0.329 (sign-off),0.00,0.085 (60 ps),,0,504855,766 cells added (31 antenna diodes; 1.97% of 38787); none resized or moved; 4 tie cells left unconnected; sign-off 735 added 4 removed (1.86%); 30 passed
 own-checks,frozen RTL (route-floorplan and eco-production layouts),checks,,,,,,,"own checks on bad inputs; check-route now measures the timer's clock network, needs extracted parasitics and counts delay cells as hold buffers (0.19%)"
+clock-report,frozen RTL (route-floorplan and eco-production layouts),clock arrivals,,,,,,,"clk at registers 2.622 to 3.178 ns (ss), 0.959 to 1.157 ns (ff); SRAM pins 2.614 to 3.035 and 0.966 to 1.108; ring_clk 1.099 to 1.110 and 0.423 to 0.431; production within 3 ps"
+ir-met5,frozen RTL (route-floorplan layout),sign-off ir,,,,,,,"fed at the met5 sides only: VDD 3.63%, VSS 3.49% (0.21% each fed on all four sides)"

@@ -77,8 +77,9 @@ driver = "sky130_fd_sc_hd__buf_2"
 
 # POWER FEED
 # The chip joins the block all round its ring, so every side of the ring
-# feeds the grid, at 32 points a net; the block pins alone are only the
-# met5 sides. The points lie on the ring of the frozen outline.
+# feeds the grid, at 32 points a net. By default the analysis feeds only the
+# block pins' highest layer, the met5 sides. The points lie on the ring of
+# the frozen outline.
 [power]
 sources.VDD = [["met5", 60.00, 2498.80], ["met5", 302.05, 2498.80], ["met5", 544.09, 2498.80], ["met5", 786.14, 2498.80], ["met5", 1028.19, 2498.80], ["met5", 1270.23, 2498.80], ["met5", 1512.28, 2498.80], ["met5", 60.00, 3.60], ["met5", 302.05, 3.60], ["met5", 544.09, 3.60], ["met5", 786.14, 3.60], ["met5", 1028.19, 3.60], ["met5", 1270.23, 3.60], ["met5", 1512.28, 3.60], ["met4", 3.34, 60.00], ["met4", 3.34, 357.80], ["met4", 3.34, 655.60], ["met4", 3.34, 953.40], ["met4", 3.34, 1251.20], ["met4", 3.34, 1549.00], ["met4", 3.34, 1846.80], ["met4", 3.34, 2144.60], ["met4", 3.34, 2442.40], ["met4", 1568.94, 60.00], ["met4", 1568.94, 357.80], ["met4", 1568.94, 655.60], ["met4", 1568.94, 953.40], ["met4", 1568.94, 1251.20], ["met4", 1568.94, 1549.00], ["met4", 1568.94, 1846.80], ["met4", 1568.94, 2144.60], ["met4", 1568.94, 2442.40]]
 sources.VSS = [["met5", 60.00, 2492.80], ["met5", 302.05, 2492.80], ["met5", 544.09, 2492.80], ["met5", 786.14, 2492.80], ["met5", 1028.19, 2492.80], ["met5", 1270.23, 2492.80], ["met5", 1512.28, 2492.80], ["met5", 60.00, 9.60], ["met5", 302.05, 9.60], ["met5", 544.09, 9.60], ["met5", 786.14, 9.60], ["met5", 1028.19, 9.60], ["met5", 1270.23, 9.60], ["met5", 1512.28, 9.60], ["met4", 9.34, 60.00], ["met4", 9.34, 357.80], ["met4", 9.34, 655.60], ["met4", 9.34, 953.40], ["met4", 9.34, 1251.20], ["met4", 9.34, 1549.00], ["met4", 9.34, 1846.80], ["met4", 9.34, 2144.60], ["met4", 9.34, 2442.40], ["met4", 1562.94, 60.00], ["met4", 1562.94, 357.80], ["met4", 1562.94, 655.60], ["met4", 1562.94, 953.40], ["met4", 1562.94, 1251.20], ["met4", 1562.94, 1549.00], ["met4", 1562.94, 1846.80], ["met4", 1562.94, 2144.60], ["met4", 1562.94, 2442.40]]

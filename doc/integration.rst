@@ -1,0 +1,626 @@
+Integration notes
+=================
+
+Hawaiite-DEC is delivered as one flat hard block, which the chip places four
+times, one decoder for each downlink channel. It runs on ``clk`` at 75 MHz
+and ``ring_clk`` at 25 MHz, holds ten SRAMs and about 39,000 placed cells on
+a die of 1,572.28 x 2,502.40 um, and is joined to the chip by its signal
+pins, its supply ring and the register ring that chains the four copies.
+
+These notes give what the chip team needs to place, supply, clock, reset,
+test and time the block. Figures that follow from the routed layout name the
+run that measured them, and change when the layout is rebuilt: run
+route-floorplan for the engineering sample, run eco-production for the
+production revision, run clock-report for the clock arrivals and run ir-met5
+for the drop with the feed on two sides. Their records are in ``runs/``.
+
+Revisions
+---------
+
+Both revisions have the same RTL, outline, pins, macro placement and clock
+trees. The production revision is the engineering sample with buffers added
+by an ECO script, so that it meets the production stepping's 60 ps of hold
+uncertainty and 1.0 ns of transition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 32 28
+
+   * - Revision
+     - Figures
+     - Built by
+     - Commit
+   * - engineering sample
+     - hold uncertainty 40 ps, transition 1.5 ns
+     - ``make gds``: synthesis (``tools/synth.tcl``), then the flow with the
+       settings and hooks in ``flow/`` up to the merged GDS; layout in
+       ``results/sky130hd/hawaiite_dec/base/6_final.*`` under the build
+       folder
+     - ``COMMIT-BASE``
+   * - production
+     - hold uncertainty 60 ps, transition 1.0 ns
+     - ``make eco``: the ECO script ``tools/eco.tcl`` on the routed base
+       database with ``constraints/production.sdc``, then the flow's last
+       steps; layout in ``results/sky130hd/hawaiite_dec/eco/6_final.*``
+     - ``COMMIT-ECO``
+
+The ECO adds 766 instances (1.50% of the base's 51,111), resizes and moves
+none, and leaves every clock net and clock-tree cell as it was (run
+eco-production). ``make signoff`` builds both revisions from a clean checkout
+and runs the sign-off command on each, with ``signoff/hawaiite_dec.toml`` for
+the engineering sample and ``signoff/hawaiite_dec_eco.toml`` for production.
+
+Abstract
+--------
+
+The abstract (``hawaiite_dec.lef``) is a ``CLASS BLOCK`` macro of
+1,572.28 x 2,502.40 um. The figures below are for the block placed unturned,
+with the origin at its lower left corner. The core is 1,545.60 x 2,475.20 um from (13.34, 13.60), and the
+supply ring lies in the 13.3 um between core and die edge. The pins and the
+outline are the same in both revisions.
+
+Signal pins
+~~~~~~~~~~~
+
+Every signal pin touches the die edge. Places are the pin centres in um from
+the die origin, y on the west and east edges and x on the north and south
+edges. Buses run from bit 31 (or 7) at the first place to bit 0 at the last.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 10 26 18
+
+   * - Edge
+     - Pins, in order
+     - Layer
+     - Place (um)
+     - Pin size (um)
+   * - west
+     - ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``,
+       ``s_axis_tdata[31:0]``
+     - met3
+     - y 1,474.58 to 1,520.82 at a 1.36 pitch
+     - 0.80 x 0.30
+   * - east
+     - ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``,
+       ``m_axis_tdata[31:0]``
+     - met3
+     - y 982.26 to 1,028.50 at a 1.36 pitch
+     - 0.80 x 0.30
+   * - north
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
+       ``ring_in_data[7:0]``, ``ring_out_valid``, ``ring_out_data[7:0]``
+     - met2
+     - x 707.71 to 725.19 at a 0.92 pitch
+     - 0.14 x 0.485
+   * - south
+     - ``clk``
+     - met2
+     - x 786.37
+     - 0.28 x 2.0
+   * - south
+     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - met2
+     - x 707.71 to 865.03, as below
+     - 0.14 x 0.485
+
+.. list-table:: South pins other than ``clk``, west to east
+   :header-rows: 1
+
+   * - x (um)
+     - Pin
+   * - 707.71, 708.63
+     - ``rst_n``, ``test_mode``
+   * - 709.55, 710.47, 711.39, 712.31
+     - ``scan_out[7]``, ``scan_in[7]``, ``scan_in[2]``, ``scan_out[1]``
+   * - 766.59
+     - ``scan_en``
+   * - 768.43, 769.35, 770.27, 774.87, 784.07
+     - ``scan_out[0]``, ``scan_in[1]``, ``scan_in[3]``, ``scan_out[2]``,
+       ``scan_in[0]``
+   * - 801.55
+     - ``scan_out[6]``
+   * - 860.43, 861.35, 862.27, 863.19, 864.11, 865.03
+     - ``scan_out[5]``, ``scan_in[6]``, ``scan_in[5]``, ``scan_out[4]``,
+       ``scan_in[4]``, ``scan_out[3]``
+
+Routing blockage
+~~~~~~~~~~~~~~~~
+
+Inside the block, signals use met1 to met4 and the supplies met4 and met5,
+with met5 straps across the whole core. The abstract obstructs li1 and met1
+to met5 over the whole outline, so the chip routes nothing across the block
+on any layer and goes round it.
+
+The block's own wires come close to its edges. Between the macro columns and
+the west and east die edges there is only the 13.3 um margin under the
+supply ring, and the nets to the SRAMs' outer control pins run there on met2
+and met3, together with other nets that the router put there (design review
+case 24). On the routed layout of run route-floorplan, leaving out the nets
+of the pins themselves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Nets with wire between core and die edge
+     - Nearest block wire to the die edge
+   * - west
+     - 54
+     - 0.16 um (met1, met2), 0.31 um (met3, met4)
+   * - east
+     - 98
+     - 0.16 um (met1, met2), 0.31 um (met3, met4)
+   * - north
+     - 57
+     - 1.32 um (met3, met4), 2.48 um (met1, met2)
+   * - south
+     - 13
+     - 1.55 um (met3, met4), 3.96 um (met2)
+
+These distances are above the minimum spacing of each layer, so a chip wire
+may run along the outline, and two copies may abut. A chip wire that needs
+more than the minimum spacing to its neighbour (wide metal) must stand off
+the outline by the difference. The margin itself is full and is never a
+routing channel for the chip.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, and its only supply pins
+are the shapes of its core ring: two concentric rings, 4 um wide with 2 um
+between them, ``VDD`` outside and ``VSS`` inside, on met5 along the north
+and south sides and on met4 along the west and east sides. The abstract and
+the routed DEF give the same eight shapes.
+
+.. list-table:: Supply pins (um from the die origin)
+   :header-rows: 1
+
+   * - Net
+     - Side
+     - Layer
+     - Shape
+   * - ``VDD``
+     - north
+     - met5
+     - x 1.34 to 1,570.94, y 2,496.80 to 2,500.80
+   * - ``VDD``
+     - south
+     - met5
+     - x 1.34 to 1,570.94, y 1.60 to 5.60
+   * - ``VDD``
+     - west
+     - met4
+     - x 1.34 to 5.34, y 1.60 to 2,500.80
+   * - ``VDD``
+     - east
+     - met4
+     - x 1,566.94 to 1,570.94, y 1.60 to 2,500.80
+   * - ``VSS``
+     - north
+     - met5
+     - x 7.34 to 1,564.94, y 2,490.80 to 2,494.80
+   * - ``VSS``
+     - south
+     - met5
+     - x 7.34 to 1,564.94, y 7.60 to 11.60
+   * - ``VSS``
+     - west
+     - met4
+     - x 7.34 to 11.34, y 7.60 to 2,494.80
+   * - ``VSS``
+     - east
+     - met4
+     - x 1,560.94 to 1,564.94, y 7.60 to 2,494.80
+
+The chip must join both nets on all four sides of the ring. The drop
+analysis assumes exactly that: 32 ideal feed points a net on the centre
+lines of these shapes, 7 on each met5 side and 9 on each met4 side, the
+outermost 60 um from the die corner. The drop inside
+the block stays small only with that feed, because the rows in the middle of
+the block lie about 1,250 um from the north and south sides. Fed at the met5
+sides alone, the worst drop is at the SRAMs of quadrant 1, halfway up the
+block.
+
+.. list-table:: Static drop inside the block, 5 mW for each SRAM, workload activity, typical corner (1.80 V)
+   :header-rows: 1
+
+   * - Feed
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - 32 points a net, on all four sides of the ring
+     - 0.21% (3.9 mV)
+     - 0.21% (3.8 mV)
+     - route-floorplan
+   * - 14 points a net, on the met5 sides only
+     - 3.63% (65.4 mV)
+     - 3.49% (62.9 mV)
+     - ir-met5
+
+The specification's limit of 3% per rail covers the whole path from the
+chip's supply to the block's cells, since the drops of the two levels add.
+Fed all round, the block takes 0.21% of it, which leaves 2.79% (50 mV) to
+the chip's grid up to the ring. Fed at the met5 sides alone, the block
+itself is over the limit and nothing is left. The drop is an estimate,
+because the SRAMs' power rests on their typical-only view and the 5 mW that
+the specification assumes for each.
+
+Joining the ring needs care. ``VSS`` lies inside ``VDD``, and each ``VSS``
+side is shut off from the die edge by the ``VDD`` side of the same layer.
+Apart from its two ends, which can be met on its own layer from the
+neighbouring edges, a ``VSS`` side is reached from the other layer, by met4
+under the north and south sides or by met5 over the west and east sides,
+through stubs that reach about 11.6 um into the outline. ``VDD`` can be reached on
+its own layer across the 1.3 to 1.6 um between ring and die edge, except
+where block signals run there on met4 (west, most of y 1,036 to 2,471;
+east, y 655 to 975, 1,031 to 1,503 and 1,540 to 2,493). The block's met5 straps end on the west and east
+ring sides at a 27.2 um pitch, and its met4 straps end on the north and
+south sides at about 27 um, so a stub must fall between them. The abstract's
+obstruction covers the ring as well, so the chip's tools will not place such
+stubs by themselves.
+
+The power of one block on the workload is 119.8 mW at 75 MHz in the
+engineering sample and 119.9 mW in production (runs route-floorplan and
+eco-production). The SRAMs account for 91.6 mW of it, their Liberty power
+and the specification's 5 mW each, so the figure is an estimate.
+
+Clocks
+------
+
+``clk`` (75 MHz, 13.333 ns) clocks the whole core and all ten SRAMs.
+``ring_clk`` (25 MHz, 40 ns) clocks the ring node, its registers and scan
+chain 7. The two clocks are asynchronous and every path between them is a
+handshake or a two-flop synchronizer inside the block, so the chip needs no
+phase relation between them. Both trees are built inside the block from its
+clock pin, and clock gates sit only inside.
+
+The arrivals below are the rising edge at every register and SRAM clock
+pin, counted from a sharp edge at the block's clock pin, without derates,
+on the routed layout with extracted wires (run clock-report,
+``make clock-report``). The production revision differs by 3 ps at most,
+since its trees are the same.
+
+.. list-table:: Clock arrival, engineering sample (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Pins
+     - Earliest
+     - Latest
+     - Mean
+     - Skew
+   * - ``clk``, registers
+     - ss_100C_1v60
+     - 10,415
+     - 2.622
+     - 3.178
+     - 2.850
+     - 0.556
+   * - ``clk``, SRAMs
+     - ss_100C_1v60
+     - 20
+     - 2.614
+     - 3.035
+     - 2.790
+     - 0.421
+   * - ``ring_clk``, registers
+     - ss_100C_1v60
+     - 271
+     - 1.099
+     - 1.110
+     - 1.103
+     - 0.011
+   * - ``clk``, registers
+     - ff_n40C_1v95
+     - 10,415
+     - 0.959
+     - 1.157
+     - 1.053
+     - 0.198
+   * - ``clk``, SRAMs
+     - ff_n40C_1v95
+     - 20
+     - 0.966
+     - 1.108
+     - 1.023
+     - 0.141
+   * - ``ring_clk``, registers
+     - ff_n40C_1v95
+     - 271
+     - 0.423
+     - 0.431
+     - 0.426
+     - 0.008
+
+Skew here is the latest arrival less the earliest in the group. Taken
+together, registers and SRAMs of ``clk`` spread over 0.563 ns at the slow
+corner and 0.198 ns at the fast one. A slower edge at the clock pin adds
+delay, as the Liberty views' clock-tree path tables give (at the slow
+corner, 0.11 ns more for a 0.22 ns edge).
+
+The sign-off command reports its own figures for the same trees, a clock
+latency of 3.198 ns and a skew of 0.583 ns for ``clk`` at the slow corner
+(its run on the layout of run route-floorplan). They count the registers of
+this level only, not the SRAM clock pins, and are taken with the sign-off
+command's own settings, so they differ from the figures above.
+
+Port timing
+~~~~~~~~~~~
+
+The port budgets were closed in ``constraints/func.sdc`` to the
+specification's locked limits, with every external delay counted from the
+mean clock arrival at the block's registers. The chip must therefore clock
+the neighbouring logic (the ingest block, the frame-buffer writer and the
+neighbouring ring nodes) about one mean insertion delay after the block's
+clock pin, which is what balancing the chip's tree to the Liberty views'
+clock-tree paths gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Budget outside the block
+     - Load, driver
+   * - ``s_axis_*``
+     - ``clk``
+     - 6.0 ns in and out
+     - 10 fF, ``sky130_fd_sc_hd__buf_2``
+   * - ``m_axis_*``
+     - ``clk``
+     - 6.7 ns in and out
+     - 20 fF, ``sky130_fd_sc_hd__buf_2``
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 16 ns in and out
+     - 10 fF, ``sky130_fd_sc_hd__buf_2``
+   * - ``scan_in``, ``scan_out``
+     - ``clk`` (chain 7 ``ring_clk``)
+     - 6.0 ns in and out
+     - 10 fF, ``sky130_fd_sc_hd__buf_2``
+   * - ``rst_n``, ``ring_rst_n``
+     - none
+     - asserted asynchronously, released through a synchronizer
+     - ``sky130_fd_sc_hd__buf_2``
+
+Setup uncertainty is 0.4 ns on ``clk`` and 1.0 ns on ``ring_clk``, and hold
+uncertainty 40 ps (60 ps in production). The transition limit is 1.5 ns
+(1.0 ns in production).
+
+The Liberty views carry the timing at the pins, referred to the block's
+clock pin. The table gives the range over each group's bits, read from the
+views of the engineering sample with a sharp clock edge, a 0.22 ns data edge
+and the loads above. Negative setup times are normal here, because the
+capture registers see the clock about 2.8 ns (slow) after the pin.
+
+.. list-table:: Timing at the pins, engineering sample views (ns)
+   :header-rows: 1
+
+   * - Pins
+     - Figure
+     - ss_100C_1v60
+     - ff_n40C_1v95
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``
+     - setup / hold
+     - -1.67 to -0.41 / 0.99 to 2.03
+     - -0.69 to -0.29 / 0.48 to 0.82
+   * - ``s_axis_tready``
+     - clock to output
+     - 4.15 to 4.23
+     - 1.46 to 1.49
+   * - ``m_axis_tready``
+     - setup / hold
+     - 0.46 to 0.51 / 1.75 to 1.82
+     - -0.01 to 0.10 / 0.64 to 0.70
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
+     - clock to output
+     - 3.54 to 4.83
+     - 1.26 to 1.67
+   * - ``ring_in_data``, ``ring_in_valid``
+     - setup / hold
+     - 2.51 to 7.98 / -2.09 to -0.30
+     - 0.70 to 2.35 / -0.64 to -0.09
+   * - ``ring_out_data``, ``ring_out_valid``
+     - clock to output
+     - 2.58 to 3.46
+     - 0.90 to 1.15
+   * - ``clk``
+     - clock-tree path, sharp edge
+     - 2.61 to 3.18
+     - 0.96 to 1.16
+   * - ``ring_clk``
+     - clock-tree path, sharp edge
+     - 1.10 to 1.11
+     - 0.42 to 0.43
+   * - ``clk``
+     - minimum period
+     - 13.09
+     - 6.33
+
+The production views differ by under 20 ps on the stream ports. On the
+ring, the ECO's buffers raise the setup time of ``ring_in_data`` at the slow
+corner to 8.41 ns at most and take its hold time down to -0.71 ns at most,
+and the clock to output of ``ring_out_data`` reaches 3.35 ns at most. Their
+minimum period of ``clk`` is 12.84 ns at the slow corner. Every path into
+or out of an SRAM, and so the minimum period, rests on the SRAM's
+typical-only view and is an estimate.
+
+Resets
+------
+
+``rst_n`` resets the core (``clk``) and ``ring_rst_n`` the ring node
+(``ring_clk``). Each is asserted asynchronously and released through a
+two-stage synchronizer in its own domain, and ``test_mode`` bypasses both
+synchronizers. Both clocks must run while either reset is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 37 37
+
+   * - Reset
+     - Minimum low time
+     - Own domain
+     - Other domain
+   * - ``rst_n``
+     - 200 ns
+     - Every tile in the block is dropped, the core counters restart at
+       zero and the eight bank SRAMs are cleared (512 cycles).
+       ``s_axis_tready`` rises on the 515th ``clk`` edge after the release.
+     - The ring goes on forwarding and executing frames. ``CTRL`` and
+       ``SCRATCH`` keep their values, ``STATUS`` to ``TILES`` keep the last
+       core values and ``CORE_RESET`` reads 1 until the core has sent new
+       ones.
+   * - ``ring_rst_n``
+     - 80 ns
+     - ``CTRL`` returns to 0x00000001 and ``SCRATCH`` to 0. The node neither
+       parses nor forwards until it has seen ``ring_in_valid`` low for one
+       cycle.
+     - The core goes on decoding with the configuration it has, until the
+       ring's reset value of ``CTRL`` reaches it like a write.
+
+``rst_n`` must also reset the ingest block and the frame-buffer writer, so
+that the first word that ``s_axis`` offers after the reset is a tile header
+and the writer expects a tile from its first beat. The count of 515 edges
+holds when ``ring_rst_n`` has been high for at least 400 ns before that
+edge. The Hawaiite-DEC interface, section Resets, gives the exact edge
+rules.
+
+Test
+----
+
+Every flop is a scan flop, in eight chains that each start and end at the
+south edge. No chain crosses between the clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Ports
+   * - 0 to 5
+     - ``clk``
+     - 1,488 each
+     - ``scan_in[n]``, ``scan_out[n]``
+   * - 6
+     - ``clk``
+     - 1,487
+     - ``scan_in[6]``, ``scan_out[6]``
+   * - 7
+     - ``ring_clk``
+     - 271
+     - ``scan_in[7]``, ``scan_out[7]``
+
+The block has two modes. In functional operation (``func``) ``scan_en`` and
+``test_mode`` are both low. In scan shift (``shift``) both are high, and
+both clocks run at 25 MHz (40 ns). ``scan_en`` is the enable of every scan
+flop and the test enable of every clock gate, and ``test_mode`` bypasses the
+reset synchronizers. The chip's test controller must hold both low in
+functional operation, drive every ``scan_in`` to a defined level, and hold
+``rst_n`` and ``ring_rst_n`` high through a shift. The ``scan_out`` pins
+are flop outputs that toggle in functional operation. The four copies can
+share ``scan_en`` and ``test_mode``.
+
+The chain order is the one that the netlist of each revision holds.
+``make signoff`` shifts a pattern through every chain of the routed netlist
+of each revision (``make scan-sim``), and all eight chains passed on the
+layouts of runs route-floorplan and eco-production.
+
+Register ring
+-------------
+
+The four decoders form one chain on ``ring_clk``. The chip's ring master
+drives ``ring_in`` of the first block, each block's ``ring_out`` drives
+``ring_in`` of the next, and ``ring_out`` of the last block returns to the
+master. ``ring_clk`` and ``ring_rst_n`` go to all four blocks.
+
+- A frame carries a hop count ``HOP``, the number of nodes still to pass
+  before its target. The first block after the master is reached with
+  ``HOP`` 0, the fourth with ``HOP`` 3. Each node forwards a frame one
+  ``ring_clk`` edge after it receives each byte, so a frame returns to the
+  master four edges after it left.
+- A frame that passed its target returns with ``DONE`` set. One with
+  ``HOP`` of 4 or more returns with ``DONE`` clear and ``HOP`` less four.
+- After ``ring_rst_n`` rises, edge 1 is the first ``ring_clk`` edge at least
+  13.3 ns later. ``ring_in_valid`` must be low on edge 3, and byte 0 of the
+  first frame may arrive on edge 4. A master that cannot place the release
+  against its clock should start on edge 5. When the whole chain is reset
+  together, the same rule holds for every node.
+
+Between two blocks the ring has the whole 40 ns period less the clock to
+output of the sending block, the setup of the receiving one and the 1.0 ns
+of uncertainty. At the slow corner that leaves about 27 ns for the wire and
+for the skew between the two blocks' ``ring_clk`` pins.
+
+Hand-off views
+--------------
+
+``make views`` and ``make views-eco`` write the views of each revision from
+its final database, one session for each corner, with the constraints
+without their driving cells. They land in ``views`` and ``views-eco`` under
+the build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Corner
+   * - layout
+     - ``hawaiite_dec.gds``, with the SRAM layouts
+     - none
+   * - abstract
+     - ``hawaiite_dec.lef``
+     - none (written with the slow corner)
+   * - timing
+     - ``hawaiite_dec_ss_100C_1v60.lib``, ``hawaiite_dec_tt_025C_1v80.lib``,
+       ``hawaiite_dec_ff_n40C_1v95.lib``
+     - each its own
+   * - parasitics
+     - ``hawaiite_dec_ss_100C_1v60.spef`` (maximum RC),
+       ``hawaiite_dec_tt_025C_1v80.spef`` (nominal),
+       ``hawaiite_dec_ff_n40C_1v95.spef`` (minimum)
+     - each its own
+   * - netlist
+     - ``hawaiite_dec.v``
+     - none
+   * - constraints
+     - ``hawaiite_dec.sdc``, functional mode (production adds its own hold
+       uncertainty and transition limit)
+     - none
+
+The SPEF files use the kit's RC rules for their corner. The SRAMs have a
+typical view only, so every Liberty view takes the SRAM's typical timing.
+The constraints refer each port delay to the clock pin of one register
+inside the block (``-reference_pin``), so they serve the block's own timing
+and are not chip constraints.
+
+Limitations
+-----------
+
+- The abstract gives the supply ring as the only supply pins, with ``VSS``
+  inside ``VDD`` and the whole outline obstructed, so the joins that the
+  drop analysis assumes on all four sides are not placed by the chip's
+  tools from the abstract alone (Power).
+- The drop analysis feeds ideal points on the ring, 32 a net. The drop on
+  the chip's own grid and the joins is not included.
+- Power (119.8 mW), the drop, every path through an SRAM and the views'
+  minimum periods rest on the SRAM's typical-only view and are estimates.
+- The window densities are over the plan's 65% in 74 windows of 100 um
+  (densest 93.3%), though every planned region is under it.
+- Global routing ends with 16,210 tracks of overflow before detailed
+  routing, which closes with no violation.
+- The central channel carries 63 to 96% of its tracks by the bounding-box
+  count, over the plan's 60% (design review case 27).
+- The locked planned size of 74,000 cells is twice the requirements' figure
+  of about 37,000, and the design is sized to the requirements.
+- No metal fill is drawn.
+- The hand-off constraints refer their port delays to a register inside
+  the block and cover the functional mode only. Scan shift is
+  timed in sign-off with ``constraints/shift.sdc``, which is not handed off,
+  and no capture mode is constrained.
+- The clock-tree slew limit of 0.9 ns is measured in the functional mode
+  only.

@@ -100,8 +100,13 @@ Open:
   figure of about 37,000 cells. It is kept unchanged, as every locked limit
   is, and the design is sized to the requirements.
 - The drop analysis feeds the grid at 32 points all round the ring, as the
-  chip joins the block there; fed only at the ring's met5 sides it read
-  3.79% on the earlier layout.
+  chip joins the block there; fed only at the ring's met5 sides it reads
+  3.63% (`VDD`) and 3.49% (`VSS`) on the final layout (run ir-met5), so
+  the chip must join the ring on all four sides.
+- The supply pins are the ring's shapes, with `VSS` inside `VDD` on the
+  same layer and the whole outline obstructed in the abstract, so the
+  chip's tools cannot place the joins from the abstract alone. The
+  integration notes say where they can go.
 
 ## Running
 
@@ -120,7 +125,8 @@ legalizes the placement and reports its timing and congestion, `make cts`,
 room left for the production ECO, `make eco` and `make check-eco` build and
 check the production revision, `make views` and `make views-eco` write the
 hand-off views of each revision (GDS, LEF, Liberty and SPEF for each corner,
-netlist, SDC), `make signoff`
+netlist, SDC), `make clock-report` gives the insertion delay and skew of
+both clock trees at the slow and fast corners, `make signoff`
 rebuilds everything, both revisions included, and runs the sign-off command
 on each with the project's own checks, and `make image` draws the placed
 design. The layout steps always run on eight threads, so that their results
@@ -144,6 +150,6 @@ says which tool runs each step.
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | flow settings and hooks |
 | `signoff/` | sign-off configuration and the specification's locked limits |
-| `doc/` | specification, interface, floorplan, test plan, review table |
+| `doc/` | specification, interface, floorplan, test plan, review table, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | tool-specific scripts and versions |
