@@ -33,3 +33,8 @@ eco-production,frozen RTL (production ECO on route-floorplan),eco,0.329 (sign-of
 own-checks,frozen RTL (route-floorplan and eco-production layouts),checks,,,,,,,"own checks on bad inputs; check-route now measures the timer's clock network, needs extracted parasitics and counts delay cells as hold buffers (0.19%)"
 clock-report,frozen RTL (route-floorplan and eco-production layouts),clock arrivals,,,,,,,"clk at registers 2.622 to 3.178 ns (ss), 0.959 to 1.157 ns (ff); SRAM pins 2.614 to 3.035 and 0.966 to 1.108; ring_clk 1.099 to 1.110 and 0.423 to 0.431; production within 3 ps"
 ir-met5,frozen RTL (route-floorplan layout),sign-off ir,,,,,,,"fed at the met5 sides only: VDD 3.63%, VSS 3.49% (0.21% each fed on all four sides)"
+grt-unadjusted,frozen RTL (route-floorplan clock-tree database),global route,,,,4 tracks (16237 adjusted),,,global routing again with no layer adjustment; all 4 on met3
+closure-adjust,frozen RTL,detailed route,-0.42 (before repair),,,"4,140 tracks",7 (stopped after 30 iterations),,layer adjustments 0.25 and 0.10 on met1 and met2 from the router's own use; not kept
+closure-regions,frozen RTL,global route,,,,"175,076 tracks",,,bank regions of 82000 um2 beside each row; other cells kept out; 6.38 m; not kept
+closure-regions-130,frozen RTL,global route,-0.48 (before repair),,,"64,600 tracks",,,bank regions 130 um tall; 4.15 m; not kept
+closure-decoder,frozen RTL,global route,-0.39 (before repair),,,"44,896 tracks",,,state array's area held to 60%; 4.04 m; not kept
