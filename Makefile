@@ -29,7 +29,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) FLOW_BUILD=$(abspath $(BUILD)) \
   WORK_HOME=$(abspath $(BUILD)) NUM_CORES=$(LAYOUT_THREADS) $(FLOW_TOOL_ARGS)
 
-.PHONY: all synth floorplan place detail-place cts route gds eco check-eco check-route routed-image views views-eco eco-room signoff check-place check-floorplan early equivalence ci test model image clean FORCE
+.PHONY: all synth floorplan place detail-place cts route gds eco check-eco check-route routed-image views views-eco eco-room signoff release check-place check-floorplan early equivalence ci test model image clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -269,13 +269,20 @@ eco-room: route
 # Every level from a clean checkout to GDS, the sign-off command on the
 # final layout, and the project's own checks.
 SIGNOFF_OUT ?= build/signoff/hawaiite_dec
+SIGNOFF_FLAGS ?=
 
 signoff: gds check-route check-floorplan check-eco
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(abspath $(RESULTS))/6_final.odb
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(abspath $(ECO_RESULTS))/6_final.odb
 	$(MAKE) --no-print-directory xsim
-	signoff run signoff/hawaiite_dec.toml --out $(SIGNOFF_OUT)
-	signoff run signoff/hawaiite_dec_eco.toml --out $(SIGNOFF_OUT)-eco
+	signoff run signoff/hawaiite_dec.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	signoff run signoff/hawaiite_dec_eco.toml --out $(SIGNOFF_OUT)-eco $(SIGNOFF_FLAGS)
+
+# RELEASE
+# The same as sign-off, under the release bars, so that any open item fails
+# it, and with both runs' figures written to runs/signoff.csv.
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS='--release --record'
 
 # CHECKS OF THE PLACED DESIGN
 # Both modes' sign-off constraints against the placed netlist, the macros and
