@@ -16,14 +16,15 @@ The picture is the routed layout of run route-floorplan: the ten SRAMs in two
 columns of five against the west and east core edges, and the logic and its
 wires in the central channel and the channels between the rows.
 
-**State: both revisions are signed off.** The RTL is frozen at commit
-`c93f4e5` and the outline with it. The engineering-sample revision (base
-figures) routes with no violation, and the whole sign-off command on it ends
-SIGNOFF PASS. The production revision (60 ps of hold uncertainty, 1.0 ns of
-transition) is an ECO script on the routed base database (`make eco`,
-`tools/eco.tcl`) that adds 766 instances, 1.50% of the base's 51,111, and
-resizes and moves none; its own sign-off configuration ends SIGNOFF PASS as
-well.
+**State: release 1.0, both revisions signed off.** The RTL is frozen at
+commit `c93f4e5` and the outline with it. The engineering-sample revision
+(base figures) routes with no violation, and the whole sign-off command on it
+ends SIGNOFF PASS. The production revision (60 ps of hold uncertainty, 1.0 ns
+of transition) is an ECO script on the routed base database (`make eco`,
+`tools/eco.tcl`) that adds 766 cells, 1.97% of the base's 38,787 (fillers,
+taps and macros left out), and resizes and moves none; its own sign-off
+configuration ends SIGNOFF PASS as well. `make release` from a clean checkout
+passes the release bars on both (doc/release.rst).
 
 ## Targets and results
 
@@ -42,21 +43,24 @@ runs/signoff.csv.
 | Max transition | 1.5 ns on core nets | no pin over | sign-off `electrical` |
 | Clock slew at typical | 150 ps (sign-off command) | 138 ps | sign-off `clocks` |
 | Clock-tree slew, slow corner | under 0.9 ns for the production revision | 0.531 ns | `make check-route` |
-| Static IR drop | 3% per rail, 5 mW per SRAM | 0.21% (fed all round the ring) | sign-off `ir` |
+| Static IR drop | 3% per rail, 5 mW per SRAM | 0.21% fed all round the ring; 3.63% (`VDD`) and 3.49% (`VSS`) fed at the met5 sides only | sign-off `ir`, run ir-met5 |
 | Hold buffers | under 8% of cell area | 0.19% (delay cells included) | `make check-route` |
 | Decision rate | at least 97 decisions in 100 cycles | 99.64 | bench run `test=workload` |
 | Inverse transform | under 4,096 cycles a tile | 3,484 | bench run `test=workload` |
 | Cells as placed | about 37,000 | 32,087 synthesized, 38,787 placed (sign-off's count), two lanes | sign-off `size`, `placement` |
 | Utilization at global placement | 48% | 47.6% | `make check-floorplan` |
 | Outline | 1.6:1, fixed at RTL freeze | 1,545.60 x 2,475.20 um core (1.601), frozen | `flow/config.mk` |
+| Global routing | no overflow before detailed routing | 16,210 tracks against the adjusted capacity, 4 against the unadjusted (not met) | run route-closure |
 | Routing | no violation | 0 | `make route`, sign-off `routing` |
 | DRC, LVS | kit decks | both pass (no metal fill) | sign-off `drc`, `lvs` |
 | Power | | 120 mW at 75 MHz on the workload (estimate: SRAMs typical only) | sign-off `power` |
 | Room for the ECO | regions at most 65% after repair | 64.7% at most; 606 pins from 1.0 to 1.5 ns; no hold endpoint within 20 ps | `make eco-room` |
+| Window density | 65% (plan) | 74 windows of 100 um over 65%, densest 93.3% (not met) | `make eco-room`, run route-closure |
+| Clock insertion and skew | | `clk` 2.622 to 3.178 ns (ss), 0.959 to 1.157 ns (ff) at the registers; `ring_clk` 1.099 to 1.110 ns (ss) | `make clock-report` |
 | Production hold | 60 ps uncertainty | +0.085 ns | sign-off `slack`, production |
 | Production transition | 1.0 ns on core nets | no pin over | sign-off `electrical`, production |
 | Production setup | closed at both corners | +0.329 ns (func, slow), +3.958 ns (func, fast) | sign-off `slack`, production |
-| ECO instances | at most 3% added or resized | 766 added, none resized (1.50% of 51,111 instances); sign-off's count 735 of 39,553 placed cells (1.86%) | `make eco`, sign-off `goals` |
+| ECO instances | at most 3% added or resized | 766 cells added (707 buffers, 18 clock buffers, 10 tie cells, 31 antenna diodes), none resized or moved, 1.97% of the base's 38,787 cells; sign-off's count, without the diodes, 735 added and 4 removed (tie cells left unconnected), 1.86% of 39,553 placed cells | `make eco`, sign-off `frozen` and `goals` |
 | ECO limits | clock tree frozen, base cells moved only by legalization | clock trees, placement, pins and outline unchanged | sign-off `frozen`, production |
 | ECO hold buffers | under 8% of cell area | 0.19% (delay cells included) | `make check-eco` |
 
@@ -84,29 +88,42 @@ Closed:
 
 Open:
 
+- Global routing still ends with overflow before detailed routing: 16,210
+  tracks against the capacity that the flow's layer adjustments leave (4
+  against the unadjusted capacity). Its cause is the decoder's state array
+  and row finder, which share 4,222 nets in the central channel beside the
+  list row. Lower adjustments measured from the router's own use (4,140
+  tracks) left the router stalled at 7 violations, and bank regions or a
+  density cap on the state array made wire and overflow worse (run
+  route-closure). Detailed routing closes with no violation.
 - Window densities: the planned regions are under 65%, but 74 of the 100 um
-  windows are over it (densest 93.3%, in the state array). The ECO found
-  room for its 766 cells without moving a base cell (design review case
-  26).
-- Global routing still ends with overflow before detailed routing: it lacks
-  16,210 tracks against the capacity that the flow's layer adjustments
-  leave, and 9% of the die asks for more than that. Detailed routing closes
-  with no violation in under four minutes, using the capacity that the
-  adjustments hold back.
+  windows are over it (densest 93.3%, in the state array), for the same
+  cause. Spreading the state array lengthened the wire by 14% and nearly
+  tripled the overflow. The ECO found room for its 766 cells without moving
+  a base cell (design review case 26).
+- Bank 0's logic stands beside the other banks, about 1,000 um from its own
+  SRAMs, because it shares more nets with the other banks, the transform
+  and the pixel output (up to 138, 129 and 131 a pair) than its 177 with
+  the SRAMs. Regions beside each bank's SRAMs cost 17% of wire and four
+  times the overflow, so the placer's choice is kept (run route-closure).
 - The central channel carries 63 to 96% of its tracks by the bounding-box
   count, over the plan's 60%, though detailed routing closes (design review
   case 27).
-- The locked planned size (`cells = 74000`) is twice the requirements'
-  figure of about 37,000 cells. It is kept unchanged, as every locked limit
-  is, and the design is sized to the requirements.
 - The drop analysis feeds the grid at 32 points all round the ring, as the
   chip joins the block there; fed only at the ring's met5 sides it reads
   3.63% (`VDD`) and 3.49% (`VSS`) on the final layout (run ir-met5), so
-  the chip must join the ring on all four sides.
+  the chip must join the ring on all four sides (doc/integration.rst).
 - The supply pins are the ring's shapes, with `VSS` inside `VDD` on the
   same layer and the whole outline obstructed in the abstract, so the
   chip's tools cannot place the joins from the abstract alone. The
-  integration notes say where they can go.
+  integration notes say where they can go. Pins brought to the die edge, or
+  an abstract open over the ring, would mend it; neither was built.
+- The production ECO leaves four base tie cells with no connection, which
+  sign-off counts as removed, and six ties that drive only an antenna
+  diode (runs/eco-production.rst).
+- The locked planned size (`cells = 74000`) is twice the requirements'
+  figure of about 37,000 cells. It is kept unchanged, as every locked limit
+  is, and the design is sized to the requirements.
 
 ## Running
 
