@@ -53,6 +53,15 @@ LEC_DIR=$(LEC_DIR) PLACED_DB=$(abspath $(PLACED_DB)) SYNTH_STAGES=$(abspath $(BU
   LEC_BUDGET_S=$(LEC_BUDGET_S) PNR_EXE=$(PNR_EXE) tools/equivalence.sh
 endef
 
+# SURVIVING MUTANT OF THE LANE
+# Mutant name and feed (rules or ports). Only a proof passes, as above.
+LANE_BUDGET_S = 1200
+
+define lane_mutant_check
+LANE_DIR=$(BUILD)/lane_mutant LANE_MUTANT=$(1) LANE_FEED=$(2) LANE_THREADS=$(NUM_CORES) \
+  LANE_BUDGET_S=$(LANE_BUDGET_S) tools/lane_mutant.sh
+endef
+
 # NETLIST OF A DATABASE
 # Only the place-and-route tool reads its own databases, so it writes the
 # Verilog for the simulations. Tap cells are left out.
@@ -66,13 +75,14 @@ endef
 # FOUR-STATE SIMULATION
 # Top, sources, a file of plusargs (may be empty) and the log. The kit's cell
 # models run without timing, and every register starts unknown. An $error
-# ends the run with status 1.
+# ends the run with status 1. SIM_WALL_S, where a target sets it, ends a run
+# that takes longer, and that run fails.
 SIM_THREADS = $(NUM_CORES)
 SIM_CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 
 define simulate
-$(SIM_EXE) sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+$(if $(SIM_WALL_S),timeout $(SIM_WALL_S)) $(SIM_EXE) sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
   --top $(1) $(if $(3),-f $(3)) $(SIM_CELL_MODELS) $(2) > $(4) 2>&1 \
   || { grep -E '^ERROR|: error:' $(4) | head -20; echo "$(1): failed, see $(4)"; exit 1; }
 endef
