@@ -339,15 +339,90 @@ xsim: $(NETLIST)
 	grep -q '^XSIM PASS' $(CHECKS)/xsim/rtl.log
 	grep -q '^XSIM PASS' $(CHECKS)/xsim/netlist.log
 
+# UNIT TESTBENCHES
+# The decoder, back-end and ring testbenches in the four-state simulator,
+# with every register starting unknown. A run passes only on its own pass
+# line and with no failure line, so a failed check, a crash, a watchdog, a
+# wall-clock time-out or a missing line fails the target.
+.PHONY: unit unit-decoder unit-backend unit-ring
+UNIT = $(BUILD)/unit
+UNIT_MODEL = $(abspath $(UNIT)/model)
+UNIT_CASES = small hazard faults planes workload
+UNIT_DECODER_PLUSARGS ?=
+UNIT_DECODER_SOURCES = $(SIM_SRAM_MODEL) rtl/arith_tables.sv rtl/clock_gate.sv rtl/sram_512x32.sv rtl/stream_in.sv \
+  rtl/arith.sv rtl/state_array.sv rtl/group_finder.sv rtl/list_reader.sv rtl/list_writer.sv rtl/lists.sv \
+  rtl/setpart.sv tb/unit/decoder_tb.sv
+UNIT_BACKEND_SOURCES = $(SIM_SRAM_MODEL) rtl/clock_gate.sv rtl/sram_512x32.sv rtl/bank.sv rtl/lane.sv \
+  rtl/lift_addr.sv rtl/lift_ctrl.sv rtl/pixel_out.sv tb/unit/backend_tb.sv
+UNIT_RING_SOURCES = rtl/sync_2ff.sv rtl/reset_sync.sv rtl/ring_node.sv rtl/ring_regs.sv rtl/ring_link.sv \
+  rtl/ring_core_link.sv rtl/ring_counters.sv rtl/ring.sv tb/unit/ring_tb.sv
+# Test and phase of ring_clk in ns
+UNIT_RING_RUNS = registers:7.0 frames:7.0 edges:7.0 core_reset:7.0 ring_reset:7.0 both_resets:7.0 \
+  core_reset:17.5 ring_reset:17.5 both_resets:30.2
+UNIT_DUMP = $(UNIT)/model/dump.log
+
+unit-decoder unit-backend unit-ring: SIM_WALL_S = 300
+
+# Log of a run and its pass line
+define unit_check
+grep -qx "$(2)" $(1) && ! grep -q FAIL $(1) || { tail -5 $(1); echo "$(1): no line '$(2)', or a failure"; exit 1; }
+endef
+
+$(UNIT_DUMP): $(wildcard model/*.py) $(wildcard tests/cases/*)
+	mkdir -p $(UNIT)/model
+	MODEL_DUMP_DIR=$(UNIT_MODEL) python3 model/dump.py $(UNIT_CASES) > $@.new
+	mv $@.new $@
+
+unit-decoder: $(UNIT_DUMP)
+	mkdir -p $(UNIT)/decoder
+	@for name in $(UNIT_CASES); do \
+	  echo "+case=$$name +dump=$(UNIT_MODEL) $(UNIT_DECODER_PLUSARGS)" > $(UNIT)/decoder/$$name.args; \
+	  $(call simulate,decoder_tb,$(UNIT_DECODER_SOURCES),$(UNIT)/decoder/$$name.args,$(UNIT)/decoder/$$name.log); \
+	  $(call unit_check,$(UNIT)/decoder/$$name.log,decoder $$name: PASS); \
+	  grep -E '^decoder .*(rate|PASS)' $(UNIT)/decoder/$$name.log; \
+	done
+
+unit-backend: $(UNIT_DUMP)
+	MODEL_DUMP_DIR=$(UNIT_MODEL) python3 tb/unit/backend_runs.py $(UNIT)/backend
+	@for name in $$(cat $(UNIT)/backend/runs.txt); do \
+	  $(call simulate,backend_tb,$(UNIT_BACKEND_SOURCES),$(UNIT)/backend/$$name.args,$(UNIT)/backend/$$name.log); \
+	  $(call unit_check,$(UNIT)/backend/$$name.log,BENCH PASS); \
+	  echo "$$name: $$(grep -E '^FIGURE' $(UNIT)/backend/$$name.log), pass"; \
+	done
+
+unit-ring:
+	mkdir -p $(UNIT)/ring
+	@for run in $(UNIT_RING_RUNS); do \
+	  name=$${run%:*}_$${run#*:}; \
+	  echo "+test=$${run%:*} +ring_phase=$${run#*:} +period_ns=13.333" > $(UNIT)/ring/$$name.args; \
+	  $(call simulate,ring_tb,$(UNIT_RING_SOURCES),$(UNIT)/ring/$$name.args,$(UNIT)/ring/$$name.log); \
+	  $(call unit_check,$(UNIT)/ring/$$name.log,BENCH PASS); \
+	  echo "$$name: $$(grep -E '^test ' $(UNIT)/ring/$$name.log), pass"; \
+	done
+
+unit: unit-decoder unit-backend unit-ring
+
 # EQUIVALENCE
 equivalence: $(PLACED_DB) $(NETLIST)
 	$(equivalence_check)
+
+# SURVIVING MUTANT OF THE LANE
+# The mutant that sign-off's mutant check leaves alive, against the frozen
+# lane, with the lane fed by the transform control's input rules
+# (tb/lane_rules.sv) or, with LANE_FEED=ports, with free inputs.
+.PHONY: lane-mutant
+LANE_MUTANT ?= pair_b_first
+LANE_FEED ?= rules
+
+lane-mutant:
+	$(call lane_mutant_check,$(LANE_MUTANT),$(LANE_FEED))
 
 # CI AND TESTS
 ci: check-place check-floorplan early equivalence scan-sim xsim
 
 test:
 	signoff run signoff/hawaiite_dec.toml --only lock,design,bench,coverage,mutants -j 8
+	$(MAKE) unit
 	$(MAKE) ci
 
 model:

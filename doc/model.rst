@@ -192,7 +192,8 @@ Debug files
 -----------
 
 ``python3 model/dump.py [CASE ...]`` decodes the committed cases again and
-writes, for each case, a folder ``build/model/<case>/`` that is never
+writes, for each case, a folder ``build/model/<case>/`` (under
+``$MODEL_DUMP_DIR`` where that is set, as ``make unit`` does) that is never
 committed. Tiles are numbered from 0 in decoding order, so a dropped tile has
 no number.
 

@@ -302,9 +302,10 @@ stalls the decoder while the stream delivers a word every five cycles.
      - 255
      - 96.08
 
-The unit testbench (``tb/unit/decoder_tb.sv``, run by
-``tb/unit/run_decoder.sh``) drives the four units with the words of a case,
+The unit testbench (``tb/unit/decoder_tb.sv``, run by ``make unit``) drives
+the four units with the words of a case,
 frees a buffer set at every ``dec_done``, collects the commands into
 sign-magnitude coefficients and compares every tile with the model's bank
 words. It also compares each decision's context, bin, ``RANGE`` and
-``OFFSET`` with the model's trace when run with ``+trace=1``.
+``OFFSET`` with the model's trace when run with ``+trace=1`` (``make unit-decoder
+UNIT_DECODER_PLUSARGS=+trace=1``).

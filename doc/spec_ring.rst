@@ -335,8 +335,8 @@ A read returns every core event that was sampled at least 440 ns before byte
 Unit verification
 ~~~~~~~~~~~~~~~~~
 
-The unit testbench (``tb/unit/ring_tb.sv``, run by ``tb/unit/run_ring.sh``)
-builds a chain of four ``ring`` units, each behind its own pair of
+The unit testbench (``tb/unit/ring_tb.sv``, run by ``make unit``) builds a
+chain of four ``ring`` units, each behind its own pair of
 ``reset_sync`` instances, and drives the chain from a ring master at one end.
 ``clk`` runs at 13.333 ns (``+period_ns``) and ``ring_clk`` at 40 ns with a
 phase set per run (``+ring_phase``). The testbench compares every register

@@ -573,12 +573,15 @@ The bank takes its quadrant as the parameter ``QUADRANT``.
 Verification
 ~~~~~~~~~~~~
 
-The unit testbench (``tb/unit/backend_tb.sv``, run by
-``tb/unit/run_backend.py``) connects the four banks, two lanes, ``lift_ctrl``
-and ``pixel_out``. It drives one command per set bit of the reference model's
-decoded tiles, with ``dec_start`` and ``dec_done``, and checks every
-``m_axis`` beat and ``m_axis_tlast`` against the case's expected output. Flops
-and SRAM words start random, and an undefined SRAM read returns random data.
+The unit testbench (``tb/unit/backend_tb.sv``, run by ``make unit``) connects
+the four banks, two lanes, ``lift_ctrl`` and ``pixel_out``. It drives one
+command per set bit of the reference model's decoded tiles, with
+``dec_start`` and ``dec_done``, and checks every ``m_axis`` beat and
+``m_axis_tlast`` against the case's expected output. It runs in the
+four-state simulator, where every flop and SRAM word starts unknown and an
+undefined SRAM read returns unknown, so such data reaching a beat fails the
+check. ``tb/unit/backend_runs.py`` writes the commands and plusargs of each
+run.
 The command orders are the model's decision order (one decision a cycle), every
 bit of a word back to back (``hazard``), the same from the last word down to
 word 0 of bank 0 with ``dec_done`` on the last command (``reverse``), and a
@@ -648,3 +651,13 @@ Each of these changes was seen to fail runs: dropping the stage-4 bypass,
 using the read data when stage 6 matches, dropping the line-end test of the
 ``GAMMA`` lookahead, twelve read credits, no clear after reset, no clear behind
 the reader, and a drain count of one.
+
+The testbench also holds every word that ``lift_ctrl`` sends to a lane to the
+input rules of the lane (Lane, above): a low word is followed by its high
+word, the pairs of a line come with no gap, the pair after a gap has
+``in_first`` set, and ``lane_column`` moves only while neither lane holds a
+word. The equivalence check of the lane's surviving mutant feeds the lane by
+the same rules (``tb/lane_rules.sv``). In the workload run they held for
+21,504 pairs and 47 moves of ``lane_column``. A ``lift_ctrl`` that dropped one
+lane word in cycle 100 of the transform, and one that moved ``lane_column``
+in cycle 200, each failed them.

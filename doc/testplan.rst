@@ -156,7 +156,9 @@ Runs
      - A sweep of 282 steps. Each step writes ``CTRL`` = 0 (twice for the
        other request parity) and asserts ``rst_n``, ``ring_rst_n`` or
        both at their minimum lengths, at a point from 3 cycles before to 20
-       cycles after the node takes the frame, in half-cycle steps. After it
+       cycles after the node takes the frame, in half-cycle steps. The
+       point is placed before the frame is sent, so the early points are
+       reached at any ``clk`` period. After it
        ``CTRL`` must read 0 (core reset alone) or 1 (ring reset), and the core
        must act on that value: it decodes the ``small`` tile when ``CTRL`` is
        1 and not when it is 0. Then a reset while a second ``workload`` tile
@@ -292,11 +294,31 @@ one edge early is caught by the edge check after power-on, and a block that
 misses ``s_axis_tlast`` on a good header by the ``faults`` case. The survivor
 loads a lane's pair-order flag (``pair_b_first`` of ``u_lane1``) in every
 cycle instead of only with the high word. The sign-off tool neither caught it
-nor finished its proof. By reading the lane, it cannot change an output: the
-flag is read only in the cycle after a high word, the extra loads fall in
-later cycles, and the next high word overwrites them before the flag is read
-again. It stands as an equivalent mutant that no test can catch, and the
-control draw's bar (14 of 20) is met without it.
+nor finished its proof, and the control draw's bar (14 of 20) is met without
+it.
+
+The mutant is not equivalent at the lane's own ports. The lane copies the
+flag into every cycle that carries no sample pair (a bubble), and the
+mutant's extra loads change the value that a bubble takes. In a column pass
+a bubble inside a line is read as a neighbour by the pairs around it.
+``make lane-mutant LANE_FEED=ports`` compares the mutant with the frozen lane
+under free inputs, and the equivalence checker finds a difference in 4 s. A
+simulation of both lanes side by side gave the same result: one idle cycle
+inside a column line, with ``in_first`` high in it, changed 3 of the 16
+output words, and the same stream in a row pass changed none. The
+specification forbids that input (Back end, section Lane: no bubble inside a
+line). By reading ``lift_ctrl``, it issues every read of a pass on
+consecutive cycles with no stall, so no input at the block's ports produces
+the input and the top-level testbench cannot catch the mutant.
+
+``make lane-mutant`` feeds both lanes by the transform control's input rules
+instead (``tb/lane_rules.sv``). The checker found no difference there, but
+no proof either: it ended with no answer (exit 2) after budgets of 1,200 s
+and 2,400 s.
+The mutant therefore stays an undecided survivor, not a proved equivalent
+one. The back-end unit testbench checks the input rules on every word that
+``lift_ctrl`` sends, so the assumption behind the check is exercised in
+simulation, though not proved.
 
 Unknown outputs after reset
 ---------------------------
@@ -358,9 +380,47 @@ Not covered
   level, because each register is a separate frame.
 - The bench holds ``scan_en`` and ``test_mode`` low. Scan shift is checked
   on the netlist instead (Checks on the layout).
-- ``reset_min`` runs only at ``clk`` periods up to about 14 ns. At longer
-  periods the first points of its sweep fall before the frame has been sent,
-  and Verilator stops on the negative delay.
+- ``reset_min`` passes at ``clk`` periods from 13.333 ns to 40 ns. From
+  50 ns on, where ``clk`` is slower than ``ring_clk`` and outside the
+  specification, the design's own crossing assertion in ``ring_core_link``
+  fails, so the bench is not run there.
+
+Unit testbenches
+----------------
+
+``make unit`` runs the three unit testbenches in the four-state simulator,
+each run from an unknown start (the testbench README, section Unit
+testbenches, lists the runs). A run passes only with its pass line and no
+failure line in its log, and a crash, a build error, a watchdog or a run over
+300 s fails the target. ``make test`` includes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - Runs
+     - Result
+     - Figures
+   * - ``decoder_tb``
+     - 5 cases
+     - all pass
+     - decision rate 99.64 on ``workload``, 99.79 on ``planes``
+   * - ``backend_tb``
+     - 8
+     - all pass
+     - ``transform_cycles`` 3,484 in every run; lane input rules held on
+       every pair
+   * - ``ring_tb``
+     - 9
+     - all pass
+     - refresh latency 270.2 ns (bound 440 ns), configuration after a reset
+       245.7 to 272.4 ns (bound 400 ns)
+
+The 22 runs took 9.2 s and 12.9 s in two runs from an empty build folder on
+four threads. The target failed as it should on four bad inputs: a ring run
+with an unknown test name (``BENCH FAIL``, exit 0 of the simulator), a ring
+build without its design sources, decoder runs held to 0.3 s of wall clock,
+and a back-end run whose ``lift_ctrl`` copy dropped one lane word.
 
 Checks on the layout
 --------------------

@@ -9,7 +9,7 @@ import transform
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
-OUTPUT = os.path.join(ROOT, "build", "model")
+OUTPUT = os.environ.get("MODEL_DUMP_DIR", os.path.join(ROOT, "build", "model"))
 
 
 def transform_stages(partition, stop):

@@ -40,6 +40,7 @@ module hawaiite_dec_tb;
   localparam int  SWEEP_FIRST = -3;
   localparam int  SWEEP_LAST  = 20;
   localparam int  SWEEP_STEPS = 2;
+  localparam int  WRITE_BYTES = 6;
 
   typedef struct packed {
     logic [7:0]       length;
@@ -50,6 +51,7 @@ module hawaiite_dec_tb;
   real     period_ns = 13.333;
   real     ring_shift_ns = 0.0;   // stretches one low phase of ring_clk
   realtime last_clk_rise = 0.0;
+  realtime clk_period_seen = 0.0;
   realtime last_ring_rise = 0.0;
   logic    clk = 1'b0;
   logic    ring_clk = 1'b0;
@@ -59,6 +61,7 @@ module hawaiite_dec_tb;
     forever begin
       #(period_ns / 2.0);
       clk = 1'b1;
+      clk_period_seen = $realtime - last_clk_rise;
       last_clk_rise = $realtime;
       #(period_ns / 2.0);
       clk = 1'b0;
@@ -223,14 +226,17 @@ module hawaiite_dec_tb;
 
   // True when a time lies at least 1 ns from every rising edge of both clocks,
   // so that a reset edge there never races a clock edge in the simulator.
+  // The clk edges are projected with the period measured between the last two
+  // edges, because the half period is rounded to the time precision and a
+  // projection with period_ns drifts by up to 1 ps a cycle.
   function automatic bit clear_of_edges(input realtime when);
     real clk_phase;
     real ring_phase;
     clk_phase = when - last_clk_rise;
-    clk_phase = clk_phase - period_ns * $floor(clk_phase / period_ns);
+    clk_phase = clk_phase - clk_period_seen * $floor(clk_phase / clk_period_seen);
     ring_phase = when - last_ring_rise;
     ring_phase = ring_phase - RING_PERIOD_NS * $floor(ring_phase / RING_PERIOD_NS);
-    return clk_phase > 1.0 && clk_phase < period_ns - 1.0
+    return clk_phase > 1.0 && clk_phase < clk_period_seen - 1.0
         && ring_phase > 1.0 && ring_phase < RING_PERIOD_NS - 1.0;
   endfunction
 
@@ -1421,6 +1427,7 @@ module hawaiite_dec_tb;
   task automatic reset_sweep_step(input int kind, input bit parity, input real offset);
     frame_t      request;
     logic [31:0] value;
+    realtime     idle_edge_at;
     realtime     pulse_at;
     bit          core;
     bit          ring;
@@ -1436,26 +1443,42 @@ module hawaiite_dec_tb;
     ring_cycles(2);
     if (parity)
       ring_write(ADDR_CTRL, 32'h0);
-    request = make_frame(8'(dut_position), 1'b1, ADDR_CTRL, 32'h0, 6);
+    request = make_frame(8'(dut_position), 1'b1, ADDR_CTRL, 32'h0, WRITE_BYTES);
     rx_frames.delete();
-    ring_send(request, 1'b0);
-    pulse_at = $realtime + RING_PERIOD_NS + offset * period_ns + 0.1 * period_ns;
+
+    // The pulse is placed before the frame goes out and runs beside it,
+    // because at clk periods above about 13.8 ns the first points of the
+    // sweep lie before the last byte has been sent.
+    @(posedge ring_clk);
+    idle_edge_at = $realtime + (WRITE_BYTES + 1) * RING_PERIOD_NS;
+    pulse_at = idle_edge_at + offset * period_ns + 0.1 * period_ns;
     while (!clear_of_edges(pulse_at) || !clear_of_edges(pulse_at + CORE_RESET_MIN_NS)
            || !clear_of_edges(pulse_at + RING_RESET_MIN_NS))
       pulse_at = pulse_at + 0.5;
-    #(pulse_at - $realtime);
-    if (core)
-      core_reset_assert();
-    if (ring)
-      ring_rst_n = 1'b0;
     fork
-      if (core) begin
-        #(CORE_RESET_MIN_NS);
-        core_reset_release(0, 1);
+      begin
+        ring_send(request, 1'b1);
+        @(posedge ring_clk);
+        if ($realtime < idle_edge_at - 0.01 || $realtime > idle_edge_at + 0.01)
+          fail($sformatf("%s: the idle cycle after the frame was taken at %0.3f ns, not at %0.3f ns",
+                         label, $realtime, idle_edge_at));
       end
-      if (ring) begin
-        #(RING_RESET_MIN_NS);
-        ring_rst_n = 1'b1;
+      begin
+        #(pulse_at - $realtime);
+        if (core)
+          core_reset_assert();
+        if (ring)
+          ring_rst_n = 1'b0;
+        fork
+          if (core) begin
+            #(CORE_RESET_MIN_NS);
+            core_reset_release(0, 1);
+          end
+          if (ring) begin
+            #(RING_RESET_MIN_NS);
+            ring_rst_n = 1'b1;
+          end
+        join
       end
     join
 
@@ -1496,7 +1519,8 @@ module hawaiite_dec_tb;
     logic [31:0] value;
     int          expected_rises;
 
-    watchdog_us = 8000.0;
+    // The run grows with the clk period
+    watchdog_us = 600.0 * period_ns;
     load_case("small");
     require_good_tiles(1);
     power_on();

@@ -354,6 +354,59 @@ module backend_tb;
     end
   end
 
+  // LANE INPUT RULES
+  // The equivalence check of the lane's surviving mutant feeds the lane by
+  // these rules (tb/lane_rules.sv), so every word that lift_ctrl sends is
+  // held to them: pairs of a low and a high word, no gap inside a line, the
+  // pair after a gap opens a line, and lane_column moves only while both
+  // lanes hold no word.
+  logic [1:0] rule_pair_open;
+  logic [1:0] rule_line_open;
+  int         rule_words_inside [2];
+  logic       rule_column;
+  int         rule_pairs;
+  int         rule_column_moves;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rule_pair_open <= '0;
+      rule_line_open <= '0;
+      rule_words_inside[0] = 0;
+      rule_words_inside[1] = 0;
+      rule_column <= lane_column;
+    end else begin
+      if (lane_column !== rule_column) begin
+        rule_column_moves++;
+        if (rule_words_inside[0] != 0 || rule_words_inside[1] != 0) begin
+          fail($sformatf("lane_column moved with %0d and %0d words in the lanes", rule_words_inside[0], rule_words_inside[1]));
+        end
+      end
+      rule_column <= lane_column;
+      for (int l = 0; l < 2; l++) begin
+        if (rule_pair_open[l] && !(lane_in_valid[l] && lane_in_high[l])) begin
+          fail($sformatf("lane %0d: a low word without its high word", l));
+        end
+        if (!rule_pair_open[l] && lane_in_valid[l] && lane_in_high[l]) begin
+          fail($sformatf("lane %0d: a high word without its low word", l));
+        end
+        if (rule_line_open[l] && !rule_pair_open[l] && !lane_in_valid[l]) begin
+          fail($sformatf("lane %0d: a gap inside a line", l));
+        end
+        if (!rule_line_open[l] && lane_in_valid[l] && lane_in_high[l] && !lane_in_first[l]) begin
+          fail($sformatf("lane %0d: a line opens without in_first", l));
+        end
+        if (lane_in_valid[l]) begin
+          rule_pair_open[l] <= !lane_in_high[l];
+        end
+        if (lane_in_valid[l] && lane_in_high[l]) begin
+          rule_line_open[l] <= !lane_in_last[l];
+          rule_pairs++;
+        end
+        rule_words_inside[l] = rule_words_inside[l] + int'(lane_in_valid[l]) - int'(lane_out_valid[l]);
+      end
+    end
+  end
+
   // SEQUENCE
   initial begin : sequence_main
     int watchdog;
@@ -390,6 +443,8 @@ module backend_tb;
     transforms = 0;
     max_transform = 0;
     clear_cycles = 0;
+    rule_pairs = 0;
+    rule_column_moves = 0;
     scan_en = 1'b0;
     rst_n = 1'b0;
     repeat (4) begin
@@ -437,6 +492,10 @@ module backend_tb;
     end
     if (st_transforming || st_output || m_axis_tvalid) begin
       fail("back end not idle at the end");
+    end
+    $display("lane input rules: %0d pairs, %0d moves of lane_column", rule_pairs, rule_column_moves);
+    if (rule_pairs == 0 || rule_column_moves == 0) begin
+      fail("the lane input rules saw no pair or no move of lane_column");
     end
     $display("FIGURE transform_cycles %0d", max_transform);
     $display("tiles %0d, beats %0d, errors %0d, cycles %0d", tiles_started, beats, errors, cycle);

@@ -385,7 +385,7 @@ module decoder_tb;
     real rate;
     int  fails;
     rate  = (last_cycle > first_cycle) ? 100.0 * decisions / real'(last_cycle - first_cycle + 1) : 0.0;
-    fails = failed_tiles;
+    fails = failed_tiles + trace_errors + step_errors;
     if (tile_number != int'(info[7])) fails++;
     if (decisions != int'(info[2])) fails++;
     if (headers != int'(info[4]) || shorts != int'(info[5]) || longs != int'(info[6])) fails++;

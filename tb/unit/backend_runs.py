@@ -1,36 +1,14 @@
 #!/usr/bin/env python3
-"""Run the back-end unit testbench on the model's decoded tiles."""
+"""Write the command items and the plusargs of every back-end unit run, from the model's dump of the cases."""
 
 import argparse
 import os
 import random
-import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-BUILD = os.path.join(ROOT, "build", "backend")
-MODEL = os.path.join(ROOT, "build", "model")
+MODEL = os.environ.get("MODEL_DUMP_DIR", os.path.join(ROOT, "build", "model"))
 CASES = os.path.join(ROOT, "tests", "cases")
-
-SOURCES = [
-    "rtl/bank.sv",
-    "rtl/lane.sv",
-    "rtl/lift_addr.sv",
-    "rtl/lift_ctrl.sv",
-    "rtl/pixel_out.sv",
-    "rtl/clock_gate.sv",
-    "rtl/sram_512x32.sv",
-    "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
-    "tb/unit/backend_tb.sv",
-]
-
-# Behavioural stand-in for the kit's clock-gate cell
-GATE_MODEL = """module sky130_fd_sc_hd__sdlclkp_2 (output GCLK, input SCE, input GATE, input CLK);
-  reg enable_latch;
-  always @(CLK or GATE or SCE) if (!CLK) enable_latch = GATE | SCE;
-  assign GCLK = CLK & enable_latch;
-endmodule
-"""
 
 # Command orders:
 #   trace    decision order of the model's decoder, one decision a cycle
@@ -58,11 +36,6 @@ REFINEMENT = 7
 
 
 # COMMANDS
-
-def dump_cases(cases):
-    subprocess.run([sys.executable, os.path.join(ROOT, "model", "dump.py")] + sorted(cases), check=True, cwd=ROOT,
-                   stdout=subprocess.DEVNULL)
-
 
 def tile_list(case):
     listing = os.path.join(MODEL, case, "tiles.txt")
@@ -140,7 +113,7 @@ def check_commands(commands, bits):
         raise SystemExit("commands do not rebuild the decoded tile")
 
 
-def write_items(case, order, seed):
+def write_items(folder, case, order, seed):
     generator = random.Random(seed)
     items = []
     for tile in tile_list(case):
@@ -154,70 +127,35 @@ def write_items(case, order, seed):
         for gap, x, y, plane, sign in commands:
             items.append((min(gap, 15) << 24) | (sign << 16) | (plane << 12) | (y << 6) | x)
         items.append((1 << 28) | (min(tail, 15) << 24) | tile["stop"])
-    path = os.path.join(BUILD, "%s.%s.items.hex" % (case, order))
+    path = os.path.join(folder, "%s.%s.items.hex" % (case, order))
     with open(path, "w") as handle:
         handle.write("".join("%08x\n" % item for item in items))
     return path, len(items)
 
 
-# SIMULATION
-
-def build(simulator, rtl_root):
-    os.makedirs(BUILD, exist_ok=True)
-    gate_model = os.path.join(BUILD, "clock_gate_cell.v")
-    with open(gate_model, "w") as handle:
-        handle.write(GATE_MODEL)
-    sources = [os.path.join(rtl_root if source.startswith("rtl/") else ROOT, source) for source in SOURCES]
-    sources.append(gate_model)
-    if simulator == "icarus":
-        binary = os.path.join(BUILD, "backend_tb.vvp")
-        subprocess.run(["iverilog", "-g2012", "-s", "backend_tb", "-o", binary] + sources, check=True)
-        return ["vvp", "-n", binary]
-    folder = os.path.join(BUILD, "verilator")
-    result = subprocess.run(["verilator", "--binary", "--timing", "-j", "4", "--x-assign", "unique", "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                             "--top-module", "backend_tb", "-Mdir", folder, "-o", "backend_tb"] + sources,
-                            capture_output=True, text=True)
-    if result.returncode != 0:
-        sys.stderr.write(result.stdout + result.stderr)
-        raise SystemExit("testbench build failed")
-    # Flops and SRAM words start random, and an unknown SRAM read returns random data
-    return [os.path.join(folder, "backend_tb"), "+verilator+rand+reset+2"]
-
+# RUN FILES
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator")
-    parser.add_argument("--only", help="run only this case")
-    parser.add_argument("--rtl", default=ROOT, help="checkout whose rtl/ is simulated")
+    parser.add_argument("folder", help="folder for the items and the plusargs files")
     arguments = parser.parse_args()
 
-    command = build(arguments.simulator, os.path.abspath(arguments.rtl))
-    dump_cases({run[0] for run in RUNS if not arguments.only or run[0] == arguments.only})
-    failures = 0
+    folder = os.path.abspath(arguments.folder)
+    os.makedirs(folder, exist_ok=True)
+    names = []
     for number, (case, order, ready, reset_at) in enumerate(RUNS):
-        if arguments.only and case != arguments.only:
-            continue
-        items_path, item_count = write_items(case, order, 100 + number)
+        items_path, item_count = write_items(folder, case, order, 100 + number)
         expect_path = os.path.join(CASES, case + ".out.hex")
         with open(expect_path) as handle:
             beats = sum(1 for line in handle if line.strip())
-        result = subprocess.run(command + ["+commands=" + items_path, "+expect=" + expect_path,
-                                           "+items=%d" % item_count, "+beats=%d" % beats,
-                                           "+ready=%d" % ready, "+seed=%d" % (7 + number),
-                                           "+reset_at=%d" % reset_at],
-                                capture_output=True, text=True)
-        log_path = os.path.join(BUILD, "run%d.%s.%s.log" % (number, case, order))
-        with open(log_path, "w") as handle:
-            handle.write(result.stdout + result.stderr)
-        lines = result.stdout.strip().splitlines()
-        passed = result.returncode == 0 and "BENCH PASS" in lines and "BENCH FAIL" not in lines
-        failures += 0 if passed else 1
-        figure = [line for line in lines if line.startswith("FIGURE")]
-        reset_note = "reset at %d" % reset_at if reset_at else ""
-        print("%-9s %-8s ready %3d%%  %-15s %s  %s" % (case, order, ready, reset_note, "pass" if passed else "FAIL",
-                                                       figure[0] if figure else ""))
-    print("all runs passed" if failures == 0 else "%d runs failed" % failures)
-    return 1 if failures else 0
+        name = "run%d.%s.%s" % (number, case, order)
+        with open(os.path.join(folder, name + ".args"), "w") as handle:
+            handle.write("+commands=%s +expect=%s +items=%d +beats=%d +ready=%d +seed=%d +reset_at=%d\n"
+                         % (items_path, expect_path, item_count, beats, ready, 7 + number, reset_at))
+        names.append(name)
+    with open(os.path.join(folder, "runs.txt"), "w") as handle:
+        handle.write("\n".join(names) + "\n")
+    return 0
 
 
 if __name__ == "__main__":
