@@ -81,6 +81,15 @@ Closed:
   modes at every corner. Flat timing across levels does not apply, since the
   block is a single level; sign-off's `levels` check is not applicable for
   the same reason.
+- The unit testbenches of the decoder, the back end and the ring under
+  `make unit`, run by `make test`, and the bench run `reset_min` at `clk`
+  periods from 13.333 to 40 ns after a fix of the testbench
+  (runs/verification-closure.rst).
+- The project's own checks (`make check-route`, `make check-eco`,
+  `make xsim`) were each seen to fail on bad inputs, and three of them are
+  sign-off faults (runs/own-checks.rst).
+- Integration notes (doc/integration.rst) and release notes
+  (doc/release.rst).
 - The production revision: the ECO script, its own sign-off configuration
   (`signoff/hawaiite_dec_eco.toml`, with a `[frozen]` table against the base
   layout and the 3% goal) and the count of instances it touched
@@ -121,6 +130,13 @@ Open:
 - The production ECO leaves four base tie cells with no connection, which
   sign-off counts as removed, and six ties that drive only an antenna
   diode (runs/eco-production.rst).
+- The lane's surviving mutant (`pair_b_first` of `u_lane1`, control draw)
+  is neither caught nor proved equivalent. With free inputs it changes the
+  lane's output, but only for a gap inside a column line, which the
+  transform control never sends; under the transform control's input rules
+  the equivalence checker ends with no answer after 1,200 s and 2,400 s
+  (`make lane-mutant`, runs/verification-closure.rst). The sign-off mutant
+  bar is met without it.
 - The locked planned size (`cells = 74000`) is twice the requirements'
   figure of about 37,000 cells. It is kept unchanged, as every locked limit
   is, and the design is sized to the requirements.
@@ -131,10 +147,15 @@ The project's test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks,
-then the flow through global placement with its checks (constraints of both
-modes against the placed design, the floorplan and scan targets, the early
-sign-off run and the equivalence proof of the placed netlist).
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks, then the unit testbenches of the decoder, the back end and the ring
+(`make unit`, 22 runs in the four-state simulator, about 10 s), then the flow
+through global placement with its checks (constraints of both modes against
+the placed design, the floorplan and scan targets, the early sign-off run and
+the equivalence proof of the placed netlist). `make lane-mutant` compares the
+lane's surviving mutant with the frozen lane in the equivalence checker
+(`LANE_FEED=ports` with free inputs); it ends without a proof and is not part
+of `make test`.
 
 Other targets: `make model` regenerates the test cases, `make detail-place`
 legalizes the placement and reports its timing and congestion, `make cts`,
