@@ -36,17 +36,17 @@ uncertainty and 1.0 ns of transition.
        settings and hooks in ``flow/`` up to the merged GDS; layout in
        ``results/sky130hd/hawaiite_dec/base/6_final.*`` under the build
        folder
-     - ``COMMIT-BASE``
+     - release 1.0 (run release-1.0)
    * - production
      - hold uncertainty 60 ps, transition 1.0 ns
      - ``make eco``: the ECO script ``tools/eco.tcl`` on the routed base
        database with ``constraints/production.sdc``, then the flow's last
        steps; layout in ``results/sky130hd/hawaiite_dec/eco/6_final.*``
-     - ``COMMIT-ECO``
+     - release 1.0 (run release-1.0)
 
-The ECO adds 766 instances (1.50% of the base's 51,111), resizes and moves
-none, and leaves every clock net and clock-tree cell as it was (run
-eco-production). ``make signoff`` builds both revisions from a clean checkout
+The ECO adds 766 cells (1.97% of the base's 38,787, fillers, taps and
+macros left out), resizes and moves none, and leaves every clock net and
+clock-tree cell as it was (run eco-production). ``make signoff`` builds both revisions from a clean checkout
 and runs the sign-off command on each, with ``signoff/hawaiite_dec.toml`` for
 the engineering sample and ``signoff/hawaiite_dec_eco.toml`` for production.
 

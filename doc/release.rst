@@ -1,0 +1,131 @@
+Release 1.0
+===========
+
+Release 1.0 hands over Hawaiite-DEC in two revisions built from one RTL,
+frozen at commit ``c93f4e5``: the engineering sample at the base figures,
+and the production revision, which an ECO script makes from the routed
+engineering sample. Both were rebuilt from a clean checkout of the release
+commit by ``make release``, which runs the whole sign-off under its release
+bars on each revision. The run record release-1.0 (``runs/release-1.0.rst``)
+names the commit and gives the time and verdicts of that run.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Engineering sample
+     - Production
+   * - sign-off configuration
+     - ``signoff/hawaiite_dec.toml``
+     - ``signoff/hawaiite_dec_eco.toml``
+   * - hold uncertainty, transition limit
+     - 40 ps, 1.5 ns
+     - 60 ps, 1.0 ns
+   * - setup slack, slow corner (func / shift)
+     - +0.334 / +2.668 ns
+     - +0.329 ns (func)
+   * - hold slack, fast corner
+     - +0.105 ns
+     - +0.085 ns
+   * - clock slew at the typical corner
+     - 138 ps
+     - 138 ps
+   * - static drop, fed all round the ring
+     - 0.21%
+     - 0.21%
+   * - power on the workload (estimate)
+     - 119.8 mW
+     - 119.9 mW
+   * - cells added by the ECO
+     - 
+     - 766 (1.97% of 38,787), none resized or moved
+   * - DRC, LVS
+     - pass
+     - pass
+
+Both revisions have the same outline (1,572.28 x 2,502.40 um), pins, macro
+placement and clock trees. The production ECO adds hold and repair buffers
+on the routed database and leaves every base cell where it was.
+
+Building each revision
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it builds
+   * - ``make gds``
+     - the engineering sample, from synthesis to the merged GDS
+   * - ``make eco``
+     - the production revision, by ``tools/eco.tcl`` on the engineering
+       sample's final database and ``constraints/production.sdc``
+   * - ``make views``, ``make views-eco``
+     - the hand-off views of each revision: GDS, abstract LEF, Liberty and
+       SPEF for the ss, tt and ff corners, netlist and SDC (see the
+       integration notes, section Hand-off views)
+   * - ``make signoff``
+     - both revisions, the project's own checks and the sign-off command on
+       each
+   * - ``make release``
+     - the same under the release bars, with the figures of both runs
+       written to ``runs/signoff.csv``
+
+Changes since the RTL freeze
+----------------------------
+
+The RTL has not changed since ``c93f4e5``. The layout changed as follows:
+
+- Both macro columns stand against the core edges, the central channel is
+  178.5 um wide, the channel mouths are held at 90% and placement runs at a
+  density of 0.80 (run route-floorplan, design review cases 24 to 28).
+- The clock trees aim at 0.17 ns of slew, and repair before routing aims
+  30% below the transition limit and 20% below the capacitance limit.
+- Repair on the routed wires extracts with the kit's slow-corner rules and
+  via resistance and holds transitions to 1.25 ns.
+- The production revision is built by the ECO script (run eco-production).
+- The routed-design check measures every pin of the clock network and
+  counts every delay cell as a hold buffer (run own-checks).
+- The ECO script counts cells without taps, macros and fillers, and lists
+  the base cells that it leaves unconnected.
+- The unit testbenches run under ``make unit`` in ``make test``, and the
+  bench run ``reset_min`` passes at ``clk`` periods up to 40 ns after a fix
+  of the testbench.
+
+Open items
+----------
+
+Every item below is listed in the README with its figure and cause.
+
+- Global routing ends with 16,210 tracks of overflow against the capacity
+  that the flow's layer adjustments leave (4 tracks against the unadjusted
+  capacity). The cause is the state array and its row finder, which share
+  4,222 nets in the central channel beside the list row. Lower adjustments,
+  bank regions and a density cap on the state array were each worse (run
+  route-closure). Detailed routing closes with no violation.
+- 74 windows of 100 um are above 65% cell density (densest 93.3%, in the
+  state array), for the same cause. Every planned region is under 65%.
+- The central channel carries 63 to 96% of its tracks by the bounding-box
+  count, over the plan's 60%.
+- Bank 0's logic stands beside the other banks rather than beside its own
+  SRAMs, because it shares more nets with the other banks, the transform
+  and the pixel output than with its SRAMs (run route-closure).
+- The drop of 0.21% assumes that the chip joins the ring on all four sides.
+  Fed at the met5 sides only it is 3.63% on ``VDD`` and 3.49% on ``VSS``
+  (run ir-met5), over the specification's 3%. ``VSS`` lies inside ``VDD``
+  and the abstract obstructs the whole outline, so the chip's tools cannot
+  place the joins from the abstract alone.
+- The production ECO leaves four base tie cells unconnected, which sign-off
+  counts as removed, and six ties that drive only an antenna diode.
+- The lane's surviving mutant (``pair_b_first`` of ``u_lane1``) is neither
+  caught nor proved equivalent. It differs only for a gap inside a column
+  line, which the transform control never sends, and the equivalence
+  checker gave no answer under those input rules (run record Verification
+  closure).
+- The locked planned size (74,000 cells) is twice the requirements' figure
+  of about 37,000.
+- Power, the drop and every SRAM path rest on the SRAM's typical-only
+  timing view and are estimates.
