@@ -280,9 +280,10 @@ signoff: gds check-route check-floorplan check-eco
 
 # RELEASE
 # The same as sign-off, under the release bars, so that any open item fails
-# it, and with both runs' figures written to runs/signoff.csv.
+# it and every figure is compared with runs/signoff.csv. The record is
+# written before, by make signoff SIGNOFF_FLAGS=--record.
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS='--release --record'
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # CHECKS OF THE PLACED DESIGN
 # Both modes' sign-off constraints against the placed netlist, the macros and

@@ -70,9 +70,12 @@ Building each revision
    * - ``make signoff``
      - both revisions, the project's own checks and the sign-off command on
        each
+   * - ``make signoff SIGNOFF_FLAGS=--record``
+     - the same, with the figures of both runs written to
+       ``runs/signoff.csv``
    * - ``make release``
-     - the same under the release bars, with the figures of both runs
-       written to ``runs/signoff.csv``
+     - the same under the release bars, with every figure compared with
+       ``runs/signoff.csv``
 
 Changes since the RTL freeze
 ----------------------------

@@ -166,7 +166,9 @@ hand-off views of each revision (GDS, LEF, Liberty and SPEF for each corner,
 netlist, SDC), `make clock-report` gives the insertion delay and skew of
 both clock trees at the slow and fast corners, `make signoff`
 rebuilds everything, both revisions included, and runs the sign-off command
-on each with the project's own checks, and `make image` draws the placed
+on each with the project's own checks (`SIGNOFF_FLAGS=--record` writes the
+figures to runs/signoff.csv), `make release` does the same under the release
+bars and compares every figure with that record, and `make image` draws the placed
 design. The layout steps always run on eight threads, so that their results
 repeat.
 
