@@ -4,8 +4,8 @@ Release 1.0
 Release 1.0 hands over Hawaiite-DEC in two revisions built from one RTL,
 frozen at commit ``c93f4e5``: the engineering sample at the base figures,
 and the production revision, which an ECO script makes from the routed
-engineering sample. Both were rebuilt from a clean checkout of the release
-commit by ``make release``, which runs the whole sign-off under its release
+engineering sample. Release 1.0 is commit ``01ad395``. Both revisions were
+rebuilt from a clean checkout of it by ``make release`` in 36 minutes, which runs the whole sign-off under its release
 bars on each revision. The run record release-1.0 (``runs/release-1.0.rst``)
 names the commit and gives the time and verdicts of that run.
 

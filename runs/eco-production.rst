@@ -25,8 +25,12 @@ stopped.
   Routed: setup slack 0.456, total 0.000, hold slack 0.067, pins at or over limits 2193.
   Round 1 kept: setup slack 0.472, total 0.000, hold slack 0.067, pins at or over limits 29.
   Round 2 kept: setup slack 0.471, total 0.000, hold slack 0.067, pins at or over limits 0.
-  ECO: 51111 instances at the start (fillers left out); added 766, resized 0, removed 0
-  ECO: touched 766 instances, 1.50% of the start
+  ECO: 38787 cells at the start (no fillers, taps, decaps or macros); added 766 (31 antenna diodes), resized 0, removed 0, left unconnected 4
+  ECO: touched 766 cells, 1.97% of the start
+
+These are the lines of the changed script in the clean build of commit
+``da0764d``. Its first version printed 51,111 instances at the start and
+1.50%, for the reason given under Count of touched cells.
 
 The ECO took 1 min 40 s on eight threads and gives the same layout on each
 run.

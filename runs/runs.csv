@@ -38,3 +38,5 @@ closure-adjust,frozen RTL,detailed route,-0.42 (before repair),,,"4,140 tracks",
 closure-regions,frozen RTL,global route,,,,"175,076 tracks",,,bank regions of 82000 um2 beside each row; other cells kept out; 6.38 m; not kept
 closure-regions-130,frozen RTL,global route,-0.48 (before repair),,,"64,600 tracks",,,bank regions 130 um tall; 4.15 m; not kept
 closure-decoder,frozen RTL,global route,-0.39 (before repair),,,"44,896 tracks",,,state array's area held to 60%; 4.04 m; not kept
+record-da0764d,frozen RTL (clean checkout),sign-off,0.334 (sign-off),0.00,0.105,"16,210 tracks",0,500770,make signoff SIGNOFF_FLAGS=--record; both revisions SIGNOFF PASS; record unchanged
+release-1.0,frozen RTL (clean checkout of 01ad395),release,0.334 (sign-off),0.00,0.105,"16,210 tracks",0,500770,make release 36 min 35 s; SIGNOFF PASS under the release bars on both revisions (production +0.329 / +0.085)

@@ -28,11 +28,12 @@ passes the release bars on both (doc/release.rst).
 
 ## Targets and results
 
-Figures of the base revision come from commit `45a9f8d`, from the routed
-layout of run route-floorplan (runs/route-floorplan.rst) and the whole
-sign-off run on it; those of the production revision come from commit
-`c217a35` and runs/eco-production.rst. Both runs' figures are in
-runs/signoff.csv.
+Release 1.0 is commit `01ad395` (doc/release.rst). The sign-off figures of
+both revisions come from its release run and from the record run of commit
+`da0764d`, each from a clean checkout (runs/release-1.0.rst), and are in
+runs/signoff.csv. The layout is the one of runs route-floorplan (base) and
+eco-production (production), which the clean builds repeat exactly. Figures
+from other runs on the same layout name their run in the last column.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -45,8 +46,8 @@ runs/signoff.csv.
 | Clock-tree slew, slow corner | under 0.9 ns for the production revision | 0.531 ns | `make check-route` |
 | Static IR drop | 3% per rail, 5 mW per SRAM | 0.21% fed all round the ring; 3.63% (`VDD`) and 3.49% (`VSS`) fed at the met5 sides only | sign-off `ir`, run ir-met5 |
 | Hold buffers | under 8% of cell area | 0.19% (delay cells included) | `make check-route` |
-| Decision rate | at least 97 decisions in 100 cycles | 99.64 | bench run `test=workload` |
-| Inverse transform | under 4,096 cycles a tile | 3,484 | bench run `test=workload` |
+| Decision rate | at least 97 decisions in 100 cycles | 99.64 | sign-off `bench`, run `test=workload` |
+| Inverse transform | under 4,096 cycles a tile | 3,484 | sign-off `bench`, run `test=workload` |
 | Cells as placed | about 37,000 | 32,087 synthesized, 38,787 placed (sign-off's count), two lanes | sign-off `size`, `placement` |
 | Utilization at global placement | 48% | 47.6% | `make check-floorplan` |
 | Outline | 1.6:1, fixed at RTL freeze | 1,545.60 x 2,475.20 um core (1.601), frozen | `flow/config.mk` |
@@ -54,9 +55,9 @@ runs/signoff.csv.
 | Routing | no violation | 0 | `make route`, sign-off `routing` |
 | DRC, LVS | kit decks | both pass (no metal fill) | sign-off `drc`, `lvs` |
 | Power | | 120 mW at 75 MHz on the workload (estimate: SRAMs typical only) | sign-off `power` |
-| Room for the ECO | regions at most 65% after repair | 64.7% at most; 606 pins from 1.0 to 1.5 ns; no hold endpoint within 20 ps | `make eco-room` |
-| Window density | 65% (plan) | 74 windows of 100 um over 65%, densest 93.3% (not met) | `make eco-room`, run route-closure |
-| Clock insertion and skew | | `clk` 2.622 to 3.178 ns (ss), 0.959 to 1.157 ns (ff) at the registers; `ring_clk` 1.099 to 1.110 ns (ss) | `make clock-report` |
+| Room for the ECO | regions at most 65% after repair | 64.7% at most; 606 pins from 1.0 to 1.5 ns; no hold endpoint within 20 ps | `make eco-room`, run route-floorplan |
+| Window density | 65% (plan) | 74 windows of 100 um over 65%, densest 93.3% (not met) | `make eco-room`, runs route-floorplan and route-closure |
+| Clock insertion and skew | | `clk` 2.622 to 3.178 ns (ss), 0.959 to 1.157 ns (ff) at the registers; `ring_clk` 1.099 to 1.110 ns (ss) | `make clock-report`, run clock-report |
 | Production hold | 60 ps uncertainty | +0.085 ns | sign-off `slack`, production |
 | Production transition | 1.0 ns on core nets | no pin over | sign-off `electrical`, production |
 | Production setup | closed at both corners | +0.329 ns (func, slow), +3.958 ns (func, fast) | sign-off `slack`, production |
