@@ -4,10 +4,10 @@ Release 1.0
 Release 1.0 hands over Hawaiite-DEC in two revisions built from one RTL,
 frozen at commit ``c93f4e5``: the engineering sample at the base figures,
 and the production revision, which an ECO script makes from the routed
-engineering sample. Release 1.0 is commit ``01ad395``. Both revisions were
-rebuilt from a clean checkout of it by ``make release`` in 36 minutes, which runs the whole sign-off under its release
-bars on each revision. The run record release-1.0 (``runs/release-1.0.rst``)
-names the commit and gives the time and verdicts of that run.
+engineering sample. Release 1.0 is commit ``01ad395``. ``make release``
+rebuilt both revisions from a clean checkout of it in 36 minutes and ran the
+whole sign-off under its release bars on each. The run record release-1.0
+(``runs/release-1.0.rst``) gives the time and verdicts of that run.
 
 Revisions
 ---------
