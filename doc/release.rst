@@ -120,7 +120,9 @@ Every item below is listed in the README with its figure and cause.
   Fed at the met5 sides only it is 3.63% on ``VDD`` and 3.49% on ``VSS``
   (run ir-met5), over the specification's 3%. ``VSS`` lies inside ``VDD``
   and the abstract obstructs the whole outline, so the chip's tools cannot
-  place the joins from the abstract alone.
+  place the joins from the abstract alone. Strap ends at the west and east
+  die edges would mend it (run edge-pins, 0.40% fed there alone) but were
+  not merged.
 - The production ECO leaves four base tie cells unconnected, which sign-off
   counts as removed, and six ties that drive only an antenna diode.
 - The lane's surviving mutant (``pair_b_first`` of ``u_lane1``) is neither

@@ -126,8 +126,10 @@ Open:
 - The supply pins are the ring's shapes, with `VSS` inside `VDD` on the
   same layer and the whole outline obstructed in the abstract, so the
   chip's tools cannot place the joins from the abstract alone. The
-  integration notes say where they can go. Pins brought to the die edge, or
-  an abstract open over the ring, would mend it; neither was built.
+  integration notes say where they can go. A trial that runs the met5
+  straps on to the west and east die edges as pins of both nets read 0.40%
+  of drop fed there alone, but its layout came out with two mcon markers in
+  the core and was not merged (runs/edge-pins.rst).
 - The production ECO leaves four base tie cells with no connection, which
   sign-off counts as removed, and six ties that drive only an antenna
   diode (runs/eco-production.rst).
