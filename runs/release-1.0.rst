@@ -77,10 +77,15 @@ revisions (clock-tree slew 0.531 ns, hold buffers 0.19%), floorplan check
 pass, scan shift of all eight chains pass on both revisions, unknown-output
 check pass on the RTL and the netlist.
 
+``make views views-eco`` in the same checkout after the release run wrote
+the GDS, LEF, Liberty and SPEF of each corner, netlist and SDC of both
+revisions in 1 min 54 s. The engineering sample's LEF equals the one of the
+working build byte for byte.
+
 Not checked
 -----------
 
-- ``make views`` and ``make views-eco`` are not part of the release run; the
-  views were written from the same layout in the working build.
+- The views are not compared with earlier ones beyond the LEF, and no
+  sign-off check reads them.
 - The lane's surviving mutant stays undecided (run record Verification
   closure).
