@@ -21,7 +21,7 @@ route-final,second complete RTL,detailed route,0.21,0.00,0.10,,0,522770,extracte
 route-final,second complete RTL,gds,,,,,0,522770,metal fill; 0 violations and 0 antennas after fill
 route-clock-aim,second complete RTL,detailed route,0.66,0.00,0.10,global route: 14% of die over (44299 tracks),about 2700 (stopped after two new starts),,tree aimed at 0.16 ns for 0.15 ns at typical; 2419 tree cells; timing after the clock tree
 bank-bus,second complete RTL with shared bank buses,detailed placement,-0.24 to +0.58,,,global route: 12.6% of die over (mean of 5 seeds; 12.8% before),,,shared read and write buses through the banks; not kept
-signoff-first-pass,second complete RTL (route-final layout),sign-off,0.380,0.00,0.087,,0 router / 0 DRC after refinish,507923,whole run: 23 passed; rtl (older layout), clocks (190 ps at typical), electrical (8 pins over 1.5 ns) open; ir 3.79% fed at the met5 pins, 0.25% fed all round the ring
+signoff-first-pass,second complete RTL (route-final layout),sign-off,0.380,0.00,0.087,,0 router / 0 DRC after refinish,507923,whole run: 23 passed; rtl (older layout); clocks (190 ps at typical); electrical (8 pins over 1.5 ns) open; ir 3.79% fed at the met5 pins; 0.25% fed all round the ring
 route-current-rtl,current RTL,detailed route,,,,,2668 (after new starts; stopped),,seed 1 of the committed flow; placement seeds 2 3 and 4 left 13112 / 7236 / about 1100 and were stopped
 route-floorplan-trials,current RTL,global route,+0.36 to +0.88 (legalized),,,"62,098 tracks (committed flow) to 15,487 (columns at the edges, mouths at 90%, density 0.80)",,,thirteen floorplan and placement trials; see runs/route-floorplan.rst
 route-floorplan-d072,current RTL,detailed route,,,,"26,143 tracks",183 (stopped after 18 iterations),,columns at the edges; mouths at 90%; density 0.72
