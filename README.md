@@ -93,8 +93,8 @@ Closed:
   (doc/release.rst).
 - The production revision: the ECO script, its own sign-off configuration
   (`signoff/hawaiite_dec_eco.toml`, with a `[frozen]` table against the base
-  layout and the 3% goal) and the count of instances it touched
-  (runs/eco-production.rst).
+  layout and the 3% goal) and the count of cells it touched, reconciled
+  cell by cell with sign-off's count (runs/eco-production.rst).
 
 Open:
 
