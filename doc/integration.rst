@@ -604,7 +604,9 @@ Limitations
 - The abstract gives the supply ring as the only supply pins, with ``VSS``
   inside ``VDD`` and the whole outline obstructed, so the joins that the
   drop analysis assumes on all four sides are not placed by the chip's
-  tools from the abstract alone (Power).
+  tools from the abstract alone (Power). Running the met5 straps on to the
+  west and east die edges as pins of both nets would mend it; a trial read
+  0.40% of drop fed there alone but was not merged (run edge-pins).
 - The drop analysis feeds ideal points on the ring, 32 a net. The drop on
   the chip's own grid and the joins is not included.
 - Power (119.8 mW), the drop, every path through an SRAM and the views'
