@@ -29,7 +29,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) FLOW_BUILD=$(abspath $(BUILD)) \
   WORK_HOME=$(abspath $(BUILD)) NUM_CORES=$(LAYOUT_THREADS) $(FLOW_TOOL_ARGS)
 
-.PHONY: all synth floorplan place detail-place cts route gds eco check-eco check-route routed-image views views-eco eco-room signoff release check-place check-floorplan early equivalence ci test model image clean FORCE
+.PHONY: all synth floorplan place detail-place cts route gds eco check-eco check-route check-abstract routed-image edge-image views views-eco eco-room signoff release check-place check-floorplan early equivalence ci test model image clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -45,6 +45,13 @@ endef
 # The Liberty copy drops the 0.04 ns slew limit of the address and mask
 # pins, which no cell meets; the SDC's limit holds there instead. The LEF
 # copy gives each input pin a gate area, so that antenna repair sees it.
+# The kit's LEF has none. 0.06 um2 lies below the gate area that each input
+# pin drives in the kit's SPICE netlist of the macro: 0.600 um2 behind every
+# data, address, mask and control pin and 0.222 um2 behind each clock pin
+# (scripts/sram_gate_area.py), and below the smallest input of any hd cell
+# (0.126 um2). The antenna ratio is the metal area over the gate area, so
+# the copy overstates each ratio into the macro by 3.7 to 10 times, and
+# repair acts earlier than the layout needs.
 $(STAMPS)/kit.sum: FORCE
 	$(call stamp,$(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(SRAM).lef Makefile)
 
@@ -144,15 +151,28 @@ route: $(ROUTE_DB)
 	  RCX_RULES_FILE=$(KIT_RCX).max.calibre $(pnr_command) flow/report_route.tcl > $(BUILD)/report_route.log 2>&1
 	grep -E '^worst slack|^tns|^clock pin slew|^register clock pins|^cells|^Parasitics' $(BUILD)/report_route.log
 
-# GDS
-# Metal fill, the final reports and the merged GDS.
+# SUPPLY PINS AND GDS
+# A metal-only stage on the routed database (flow/supply_pins.tcl): the met5
+# straps run on to the west and east die edges, and their ends become the
+# supply pins. It writes the database that the flow's fill step would write
+# (the flow uses no fill), and the flow's last steps give the final
+# database, its reports and the merged GDS. The routed database before the
+# stage is kept as DEF, the start of sign-off's check that only met5 and
+# the supply pins changed.
 GDS = $(RESULTS)/6_final.gds
+START_DEF = $(RESULTS)/5_route.def
+PINS_LOG = $(LOGS)/6_0_supply_pins.log
 
 $(STAMPS)/gds.sum: FORCE $(ROUTE_DB)
-	$(call stamp,$(ROUTE_DB) flow/config.mk)
+	$(call stamp,$(ROUTE_DB) flow/config.mk flow/supply_pins.tcl)
 
 $(GDS): $(STAMPS)/gds.sum
-	$(FLOW) do-finish do-gds
+	ROUTED_DB=$(abspath $(ROUTE_DB)) START_DEF=$(abspath $(START_DEF)) PINS_DB=$(abspath $(RESULTS))/6_1_fill.odb \
+	  $(pnr_command) flow/supply_pins.tcl > $(PINS_LOG) 2>&1 || { tail -20 $(PINS_LOG); exit 1; }
+	grep '^SUPPLY PINS' $(PINS_LOG)
+	grep -q '^SUPPLY PINS DONE' $(PINS_LOG)
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
+	$(FLOW) do-6_final.sdc do-6_report do-gds
 
 gds: $(GDS)
 
@@ -207,6 +227,14 @@ routed-image: gds
 	  SRAM_LEF=$(abspath $(SRAM_LEF_RUN)) openroad -no_init -exit scripts/routed_image.tcl
 	convert $(BUILD)/routed.png -colors 32 doc/routed.png
 
+# PICTURE OF THE SUPPLY PINS
+# The north-west corner of the final layout, 90 um wide: met5 straps (light
+# blue) run over the met4 ring sides (dark red) to the die edge at the left.
+edge-image: gds
+	QT_QPA_PLATFORM=offscreen ROUTED_DEF=$(abspath $(RESULTS))/6_final.def IMAGE=$(abspath $(BUILD))/supply_pins.png \
+	  IMAGE_AREA="0 2380 90 2502.4" SRAM_LEF=$(abspath $(SRAM_LEF_RUN)) openroad -no_init -exit scripts/edge_image.tcl
+	convert $(BUILD)/supply_pins.png -colors 32 doc/supply_pins.png
+
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty and SPEF for each corner, netlist and
 # constraints, of each revision. The constraints lose their driving cells
@@ -214,7 +242,13 @@ routed-image: gds
 VIEWS = $(BUILD)/views
 KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
-# Results folder, constraints and views folder of one revision.
+TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+
+# Results folder, constraints and views folder of one revision. The
+# abstract is written with every layer in use obstructed over the outline;
+# scripts/abstract_pins.py then cuts each supply pin at the die edge out of
+# its layer's obstruction, with the layer's spacing to each side, and fails
+# unless every such pin is then clear of obstruction.
 define write_views
 mkdir -p $(3)
 cat $(2) | grep -v set_driving_cell > $(3)/constraints_no_drivers.sdc
@@ -225,6 +259,9 @@ for view in ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min; do \
     ROUTED_DB=$(abspath $(1))/6_final.odb VIEW_SDC=$(abspath $(3))/constraints_no_drivers.sdc VIEW_DIR=$(abspath $(3)) \
     $(pnr_command) flow/write_views.tcl > $(3)/$$corner.log 2>&1 || { tail -20 $(3)/$$corner.log; exit 1; }; \
 done
+python3 scripts/abstract_pins.py cut $(3)/uncut/hawaiite_dec.lef $(3)/hawaiite_dec.lef --tlef $(TECH_LEF) \
+  > $(3)/abstract_pins.log || { cat $(3)/abstract_pins.log; exit 1; }
+cat $(3)/abstract_pins.log
 cp $(1)/6_final.gds $(3)/hawaiite_dec.gds
 ls -l $(3)
 endef
@@ -234,6 +271,10 @@ views: gds
 
 views-eco: eco
 	$(call write_views,$(ECO_RESULTS),constraints/func.sdc constraints/production.sdc,$(VIEWS)-eco)
+
+# Both revisions' views, whose abstracts must leave every supply pin at the
+# die edge clear of obstruction.
+check-abstract: views views-eco
 
 # CLOCK ARRIVALS
 # Insertion delay and skew of both trees at register and SRAM clock pins, at
@@ -271,7 +312,7 @@ eco-room: route
 SIGNOFF_OUT ?= build/signoff/hawaiite_dec
 SIGNOFF_FLAGS ?=
 
-signoff: gds check-route check-floorplan check-eco
+signoff: gds check-route check-floorplan check-eco check-abstract
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(abspath $(RESULTS))/6_final.odb
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(abspath $(ECO_RESULTS))/6_final.odb
 	$(MAKE) --no-print-directory xsim

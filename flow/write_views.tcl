@@ -20,7 +20,10 @@ write_spef $views/hawaiite_dec_$corner.spef
 
 # Corner-free views, written once with the slow corner
 if {$corner eq "ss_100C_1v60"} {
-  write_abstract_lef -bloat_occupied_layers $views/hawaiite_dec.lef
+  # Each layer in use is obstructed over the outline; the Makefile then
+  # cuts the supply pins at the die edge out of the met5 obstruction.
+  file mkdir $views/uncut
+  write_abstract_lef -bloat_occupied_layers $views/uncut/hawaiite_dec.lef
   write_verilog $views/hawaiite_dec.v
   write_sdc -no_timestamp $views/hawaiite_dec.sdc
 }
