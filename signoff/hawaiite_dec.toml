@@ -9,6 +9,17 @@ synth = "$layout/synth/hawaiite_dec.v"
 def = "$layout/results/sky130hd/hawaiite_dec/base/6_final.def"
 gds = "$layout/results/sky130hd/hawaiite_dec/base/6_final.gds"
 
+# METAL-ONLY STAGE
+# The supply-pin stage after detailed routing changes met5 and the supply
+# pins alone. Its start is the routed database before it, as the flow
+# writes it. Every cell, connection, clock tree, signal pin, the outline,
+# and all wires and vias from li1 to via4 stay as routed.
+[frozen]
+start = "$layout/results/sky130hd/hawaiite_dec/base/5_route.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["li1", "mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4", "via4"]
+reason = "The supply pins at the die edge are added by a metal-only stage on the routed database: the met5 straps are drawn on to the die edges and their ends become the supply pins, in place of the core ring's shapes."
+
 # MODES
 [[mode]]
 name = "func"
