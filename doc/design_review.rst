@@ -313,3 +313,18 @@ the changed floorplan only.
      - minor
      - The run record was written.
      - run route-floorplan
+   * - 29
+     - The supply pins were the core ring's shapes, with ``VSS`` inside
+       ``VDD`` on both ring layers and the abstract obstructing the whole
+       outline, so the chip could reach only ``VDD``. The drop analysis fed
+       32 points a net all round the ring, which no pin offered; fed at the
+       ring's met5 sides alone the drop was 3.63% and 3.49%, over 3%.
+     - serious
+     - A metal-only stage after detailed routing runs the met5 straps on to
+       the west and east die edges and makes their ends the supply pins
+       (180 ``VDD``, 182 ``VSS``); the abstract is cut open over them, and
+       the drop is fed there alone (0.138% and 0.140%). The floorplan's grid
+       and every cell and signal wire stay as in release 1.0.
+     - sign-off ``frozen`` on the base revision against the routed layout
+       before the stage, ``ir``, ``drc`` and ``lvs``; ``make
+       check-abstract`` (run supply-pins)

@@ -282,29 +282,50 @@ Power grid
 ----------
 
 - Core ring on met4 (upright sides) and met5 (level sides), 4 um wide with
-  2 um spacing, 2 um outside the core. The ring's shapes are the block's only
-  supply pins, where the chip joins it.
+  2 um spacing, 2 um outside the core. At the floorplan the ring's shapes are
+  the grid's supply pins; after detailed routing they give way to the strap
+  ends (below).
 - met1 rails on every row, extended to the ring.
 - met4 straps upright, 1.6 um at a 54.28 um pitch, in the channels only,
   since the macros obstruct met4. Each strap carries a via
   stack down to every rail it crosses, and the stacks block met2 and met3
   tracks along the whole strap, so the straps stand at twice the met5 pitch
   and each stack takes one cut, on the tracks.
-- met5 straps level, 1.6 um at a 27.2 um pitch, across rows and macros. Each
-  crosses the SRAM's met4 supply bars (``vccd1``, ``vssd1``) on both short
-  sides and drops a via onto each.
+- met5 straps level, 1.6 um at a 27.2 um pitch, across rows and macros,
+  ending on the outer edge of the ring. Each crosses the SRAM's met4 supply
+  bars (``vccd1``, ``vssd1``) on both short sides and drops a via onto each.
 
-Every supply pin, those of the macros included, is checked to reach the ring
-after the grid is built and again at global placement.
+This grid is built at the floorplan (``flow/pdn.tcl``, ``flow/pdn_pins.tcl``)
+and is the same as in release 1.0. Every supply pin, those of the macros
+included, is checked to reach the ring after the grid is built and again at
+global placement.
 
-The static drop is analysed with the ring as the only feed, at 32 points a
-net spread over all four of its sides, since the chip joins the block all
-round the ring. With each SRAM at 5 mW and the workload's activity the drop
-is 0.25% on each rail (run signoff-first-pass). Fed only at the met5 sides,
-the block pins' highest layer, which the analysis takes by default, it was
-3.79% on that layout and is 3.63% (``VDD``) and 3.49% (``VSS``) on the final
-one (run ir-met5), because the rows in the middle lie 1,250 um from both.
-The feed points lie on the ring of the frozen outline.
+Supply pins at the die edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After detailed routing a metal-only stage (``flow/supply_pins.tcl``) draws
+each met5 strap on through the ring to the west and east die edges and makes
+each strap end, from the die edge to the core edge, a pin of its net: 180
+``VDD`` and 182 ``VSS`` pins, 13.34 x 1.60 um, alternating every 13.6 um.
+The ring stays as drawn but is no longer a pin, because ``VSS`` lies inside
+``VDD`` on both of its layers and the chip could not reach it. Signals stop
+at met4, so the stage touches no signal track, and each strap already met
+its own net's ring side through via4. Sign-off's ``frozen`` check on the
+base revision, against the routed database before the stage, shows every
+cell, connection, clock tree, signal pin and wire from li1 to via4
+unchanged (run supply-pins). The stage comes after routing, not in the
+floorplan's grid, so that the signed-off cells and wiring stay as they are:
+a trial that drew the same straps at the floorplan rebuilt every later stage
+differently (run edge-pins).
+
+The static drop is analysed with one ideal feed point on each of these pins,
+where the chip joins the block. With each SRAM at 5 mW and the workload's
+activity the drop is 0.138% on ``VDD`` and 0.140% on ``VSS`` (run
+supply-pins): each strap is fed at both its ends, about 786 um from the
+middle of the block. Release 1.0 fed the ring at 32 points a net all round
+(0.21%, a feed that no pin offered); fed only at the ring's met5 sides it
+read 3.63% (``VDD``) and 3.49% (``VSS``), because the middle rows lie
+1,250 um from both (run ir-met5).
 
 Pins
 ----
@@ -354,8 +375,32 @@ The flow reads run-time copies of the SRAM's views, made by the Makefile in
 the build folder. The Liberty copy drops the 0.04 ns slew limit on the
 address and mask pins, which no cell of the kit can drive, so that repair
 holds those pins to the 1.5 ns limit of the constraints instead. The LEF copy
-adds a gate area to each input pin, so that antenna repair sees the nets into
-the macro.
+adds a gate area of 0.06 um2 to each input pin, so that antenna repair sees
+the nets into the macro; the kit's LEF gives none. The figure is below the
+gate area that each input really drives. ``scripts/sram_gate_area.py``
+traces every input pin of the macro through the kit's SPICE netlist to the
+transistor gates that it reaches:
+
+.. list-table:: Gate area behind the SRAM's inputs (kit's SPICE netlist)
+   :header-rows: 1
+
+   * - Pins
+     - Total gate area a pin drives
+     - Smallest single gate
+   * - ``din0``, ``addr0``, ``addr1``, ``wmask0``, ``csb0``, ``csb1``,
+       ``web0``
+     - 0.600 um2
+     - 0.150 um2
+   * - ``clk0``, ``clk1``
+     - 0.222 um2
+     - 0.054 um2
+
+No input reaches a source or drain. The antenna ratio is the metal area on
+a net over the total gate area on it, so with 0.06 um2 the flow reads each
+ratio into the macro 3.7 (clock) to 10 times (other inputs) above the real
+one and repairs earlier than the layout needs. The smallest input of any hd
+cell in the kit's LEF is 0.126 um2. The netlist was read; the macro's layout
+was not compared with it.
 
 Checks
 ------

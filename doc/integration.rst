@@ -5,14 +5,16 @@ Hawaiite-DEC is delivered as one flat hard block, which the chip places four
 times, one decoder for each downlink channel. It runs on ``clk`` at 75 MHz
 and ``ring_clk`` at 25 MHz, holds ten SRAMs and about 39,000 placed cells on
 a die of 1,572.28 x 2,502.40 um, and is joined to the chip by its signal
-pins, its supply ring and the register ring that chains the four copies.
+pins, its supply pins at the west and east edges and the register ring that
+chains the four copies.
 
 These notes give what the chip team needs to place, supply, clock, reset,
 test and time the block. Figures that follow from the routed layout name the
 run that measured them, and change when the layout is rebuilt: run
-route-floorplan for the engineering sample, run eco-production for the
-production revision, run clock-report for the clock arrivals and run ir-met5
-for the drop with the feed on two sides. Their records are in ``runs/``.
+route-floorplan for the engineering sample's cells and signal wiring, run
+supply-pins for its supply pins and the drop fed at them, run
+eco-production for the production revision and run clock-report for the
+clock arrivals. Their records are in ``runs/``.
 
 Revisions
 ---------
@@ -33,20 +35,24 @@ uncertainty and 1.0 ns of transition.
    * - engineering sample
      - hold uncertainty 40 ps, transition 1.5 ns
      - ``make gds``: synthesis (``tools/synth.tcl``), then the flow with the
-       settings and hooks in ``flow/`` up to the merged GDS; layout in
+       settings and hooks in ``flow/`` up to detailed routing, the
+       metal-only supply-pin stage (``flow/supply_pins.tcl``) and the
+       flow's last steps up to the merged GDS; layout in
        ``results/sky130hd/hawaiite_dec/base/6_final.*`` under the build
        folder
-     - release 1.0 (run release-1.0)
+     - release 1.1 (run release-1.1)
    * - production
      - hold uncertainty 60 ps, transition 1.0 ns
      - ``make eco``: the ECO script ``tools/eco.tcl`` on the routed base
        database with ``constraints/production.sdc``, then the flow's last
        steps; layout in ``results/sky130hd/hawaiite_dec/eco/6_final.*``
-     - release 1.0 (run release-1.0)
+     - release 1.1 (run release-1.1)
 
 The ECO adds 766 cells (1.97% of the base's 38,787, fillers, taps and
 macros left out), resizes and moves none, and leaves every clock net and
-clock-tree cell as it was (run eco-production). ``make signoff`` builds both revisions from a clean checkout
+clock-tree cell as it was (run eco-production); on the base of release 1.1
+it adds the same cells in the same places, and the supply pins come with
+the base. ``make signoff`` builds both revisions from a clean checkout
 and runs the sign-off command on each, with ``signoff/hawaiite_dec.toml`` for
 the engineering sample and ``signoff/hawaiite_dec_eco.toml`` for production.
 
@@ -57,7 +63,8 @@ The abstract (``hawaiite_dec.lef``) is a ``CLASS BLOCK`` macro of
 1,572.28 x 2,502.40 um. The figures below are for the block placed unturned,
 with the origin at its lower left corner. The core is 1,545.60 x 2,475.20 um from (13.34, 13.60), and the
 supply ring lies in the 13.3 um between core and die edge. The pins and the
-outline are the same in both revisions.
+outline are the same in both revisions. The supply pins are listed under
+Power.
 
 Signal pins
 ~~~~~~~~~~~
@@ -129,9 +136,14 @@ Routing blockage
 ~~~~~~~~~~~~~~~~
 
 Inside the block, signals use met1 to met4 and the supplies met4 and met5,
-with met5 straps across the whole core. The abstract obstructs li1 and met1
-to met5 over the whole outline, so the chip routes nothing across the block
-on any layer and goes round it.
+with met5 straps across the whole block. The abstract obstructs li1 and met1
+to met4 over the whole outline, and met5 over the whole outline but for an
+opening at each supply pin: from the die edge to the core edge (x 0 to
+13.34 um at the west edge, 1,558.94 to 1,572.28 um at the east), and 1.6 um,
+met5's minimum spacing, above and below the pin. Nothing of the block lies
+in these openings but the pin. The chip routes nothing across the block on
+any layer and goes round it. The lines of one pin and its opening are quoted
+in run supply-pins.
 
 The block's own wires come close to its edges. Between the macro columns and
 the west and east die edges there is only the 13.3 um margin under the
@@ -160,7 +172,11 @@ of the pins themselves:
      - 1.55 um (met3, met4), 3.96 um (met2)
 
 These distances are above the minimum spacing of each layer, so a chip wire
-may run along the outline, and two copies may abut. A chip wire that needs
+may run along the outline, and two copies may abut; where two copies abut
+at their west and east edges, their supply pins meet pins of the same net
+at the same heights. The block's met4 wires between the ring and the die
+edge run under the met5 strap ends, which added 12 fF to one of them and
+took 16 ps from the setup slack of release 1.1 (run supply-pins). A chip wire that needs
 more than the minimum spacing to its neighbour (wide metal) must stand off
 the outline by the difference. The margin itself is full and is never a
 routing channel for the chip.
@@ -168,60 +184,41 @@ routing channel for the chip.
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, and its only supply pins
-are the shapes of its core ring: two concentric rings, 4 um wide with 2 um
-between them, ``VDD`` outside and ``VSS`` inside, on met5 along the north
-and south sides and on met4 along the west and east sides. The abstract and
-the routed DEF give the same eight shapes.
+The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the
+ends of its met5 straps at the west and east die edges: 362 pins on met5,
+each 13.34 um long (from the die edge to the core edge) and 1.60 um wide,
+180 of ``VDD`` and 182 of ``VSS``. The straps alternate between the nets
+every 13.6 um up each edge and run across the whole block, so each pin at
+the west edge has a twin of the same net at the same height at the east
+edge.
 
 .. list-table:: Supply pins (um from the die origin)
    :header-rows: 1
 
    * - Net
-     - Side
      - Layer
-     - Shape
+     - x (west / east)
+     - y of the pin's lower edge
    * - ``VDD``
-     - north
      - met5
-     - x 1.34 to 1,570.94, y 2,496.80 to 2,500.80
-   * - ``VDD``
-     - south
+     - 0 to 13.34 / 1,558.94 to 1,572.28
+     - 40.00 + 27.2 k, k = 0 to 89 (40.00 to 2,460.80)
+   * - ``VSS``
      - met5
-     - x 1.34 to 1,570.94, y 1.60 to 5.60
-   * - ``VDD``
-     - west
-     - met4
-     - x 1.34 to 5.34, y 1.60 to 2,500.80
-   * - ``VDD``
-     - east
-     - met4
-     - x 1,566.94 to 1,570.94, y 1.60 to 2,500.80
-   * - ``VSS``
-     - north
-     - met5
-     - x 7.34 to 1,564.94, y 2,490.80 to 2,494.80
-   * - ``VSS``
-     - south
-     - met5
-     - x 7.34 to 1,564.94, y 7.60 to 11.60
-   * - ``VSS``
-     - west
-     - met4
-     - x 7.34 to 11.34, y 7.60 to 2,494.80
-   * - ``VSS``
-     - east
-     - met4
-     - x 1,560.94 to 1,564.94, y 7.60 to 2,494.80
+     - 0 to 13.34 / 1,558.94 to 1,572.28
+     - 26.40 + 27.2 k, k = 0 to 90 (26.40 to 2,474.40)
 
-The chip must join both nets on all four sides of the ring. The drop
-analysis assumes exactly that: 32 ideal feed points a net on the centre
-lines of these shapes, 7 on each met5 side and 9 on each met4 side, the
-outermost 60 um from the die corner. The drop inside
-the block stays small only with that feed, because the rows in the middle of
-the block lie about 1,250 um from the north and south sides. Fed at the met5
-sides alone, the worst drop is at the SRAMs of quadrant 1, halfway up the
-block.
+The chip joins each pin on met5 at the die edge, with a strap of the same
+net and at least the pin's width that ends on the pin. The north and south
+edges carry no supply pin. The core ring (``VDD`` outside, ``VSS`` inside,
+met5 along the north and south sides and met4 along the west and east
+sides) is still drawn and joins every strap to its net, but it is no longer
+a pin, and the chip need not reach it. The pins were added by a metal-only
+stage on the routed database (run supply-pins); the ring was the only supply
+pin of release 1.0.
+
+The drop analysis feeds the grid only where the chip can join it: one ideal
+point on each pin, 0.67 um inside the die edge.
 
 .. list-table:: Static drop inside the block, 5 mW for each SRAM, workload activity, typical corner (1.80 V)
    :header-rows: 1
@@ -230,36 +227,28 @@ block.
      - ``VDD``
      - ``VSS``
      - Run
-   * - 32 points a net, on all four sides of the ring
+   * - one point on each supply pin (180 and 182)
+     - 0.138% (2.49 mV)
+     - 0.140% (2.52 mV)
+     - supply-pins
+   * - release 1.0: 32 points a net all round the ring, which no pin
+       offered
      - 0.21% (3.9 mV)
      - 0.21% (3.8 mV)
      - route-floorplan
-   * - 14 points a net, on the met5 sides only
+   * - release 1.0: 14 points a net on the ring's met5 sides only
      - 3.63% (65.4 mV)
      - 3.49% (62.9 mV)
      - ir-met5
 
 The specification's limit of 3% per rail covers the whole path from the
 chip's supply to the block's cells, since the drops of the two levels add.
-Fed all round, the block takes 0.21% of it, which leaves 2.79% (50 mV) to
-the chip's grid up to the ring. Fed at the met5 sides alone, the block
-itself is over the limit and nothing is left. The drop is an estimate,
+Fed at its pins, the block takes 0.14% of it, which leaves 2.86% (51.5 mV)
+to the chip's grid and its joins up to the pins. The drop is an estimate,
 because the SRAMs' power rests on their typical-only view and the 5 mW that
-the specification assumes for each.
-
-Joining the ring needs care. ``VSS`` lies inside ``VDD``, and each ``VSS``
-side is shut off from the die edge by the ``VDD`` side of the same layer.
-Apart from its two ends, which can be met on its own layer from the
-neighbouring edges, a ``VSS`` side is reached from the other layer, by met4
-under the north and south sides or by met5 over the west and east sides,
-through stubs that reach about 11.6 um into the outline. ``VDD`` can be reached on
-its own layer across the 1.3 to 1.6 um between ring and die edge, except
-where block signals run there on met4 (west, most of y 1,036 to 2,471;
-east, y 655 to 975, 1,031 to 1,503 and 1,540 to 2,493). The block's met5 straps end on the west and east
-ring sides at a 27.2 um pitch, and its met4 straps end on the north and
-south sides at about 27 um, so a stub must fall between them. The abstract's
-obstruction covers the ring as well, so the chip's tools will not place such
-stubs by themselves.
+the specification assumes for each. A chip that joins only some of the pins
+raises the drop: fed at the west edge alone, each strap carries its whole
+row's current 1,572 um, and the drop was not analysed that way.
 
 The power of one block on the workload is 119.8 mW at 75 MHz in the
 engineering sample and 119.9 mW in production (runs route-floorplan and
@@ -560,8 +549,11 @@ Hand-off views
 
 ``make views`` and ``make views-eco`` write the views of each revision from
 its final database, one session for each corner, with the constraints
-without their driving cells. They land in ``views`` and ``views-eco`` under
-the build folder.
+without their driving cells, so that each Liberty view holds only its own
+corner's delays. They land in ``views`` and ``views-eco`` under the build
+folder, and ``make signoff`` builds both. The abstract is cut open over the
+supply pins by ``scripts/abstract_pins.py``, which fails unless every supply
+pin at the die edge is then clear of obstruction.
 
 .. list-table::
    :header-rows: 1
@@ -573,7 +565,9 @@ the build folder.
      - ``hawaiite_dec.gds``, with the SRAM layouts
      - none
    * - abstract
-     - ``hawaiite_dec.lef``
+     - ``hawaiite_dec.lef``, with the met5 obstruction cut open over each
+       supply pin (``uncut/hawaiite_dec.lef`` is the abstract as the tool
+       writes it, for reference only)
      - none (written with the slow corner)
    * - timing
      - ``hawaiite_dec_ss_100C_1v60.lib``, ``hawaiite_dec_tt_025C_1v80.lib``,
@@ -601,14 +595,13 @@ and are not chip constraints.
 Limitations
 -----------
 
-- The abstract gives the supply ring as the only supply pins, with ``VSS``
-  inside ``VDD`` and the whole outline obstructed, so the joins that the
-  drop analysis assumes on all four sides are not placed by the chip's
-  tools from the abstract alone (Power). Running the met5 straps on to the
-  west and east die edges as pins of both nets would mend it; a trial read
-  0.40% of drop fed there alone but was not merged (run edge-pins).
-- The drop analysis feeds ideal points on the ring, 32 a net. The drop on
-  the chip's own grid and the joins is not included.
+- The drop analysis feeds one ideal point on each supply pin. The drop on
+  the chip's own grid and in its joins to the pins is not included, nor a
+  feed at only some of the pins.
+- The supply pins lie at the west and east edges only. A chip grid must
+  bring both nets to each of those edges on met5, at the pins' heights.
+- The signal pins stay under the abstract's obstruction of their layers,
+  as in release 1.0; only the supply pins have openings.
 - Power (119.8 mW), the drop, every path through an SRAM and the views'
   minimum periods rest on the SRAM's typical-only view and are estimates.
 - The window densities are over the plan's 65% in 74 windows of 100 um
@@ -617,8 +610,6 @@ Limitations
   routing, which closes with no violation.
 - The central channel carries 63 to 96% of its tracks by the bounding-box
   count, over the plan's 60% (design review case 27).
-- The locked planned size of 74,000 cells is twice the requirements' figure
-  of about 37,000, and the design is sized to the requirements.
 - No metal fill is drawn.
 - The hand-off constraints refer their port delays to a register inside
   the block and cover the functional mode only. Scan shift is

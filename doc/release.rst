@@ -1,5 +1,83 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 gives the block supply pins that the chip can join. The RTL,
+the outline, the signal pins, every cell and every signal wire and clock
+tree are those of release 1.0; only met5 and the supply pins changed.
+Release 1.1 is the commit that the run record release-1.1 names. ``make release`` rebuilt both
+revisions from a clean checkout of it, with an empty build folder, and ran
+the whole sign-off under its release bars on each (run record release-1.1,
+``runs/release-1.1.rst``).
+
+What changed since 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+- A metal-only stage after detailed routing (``flow/supply_pins.tcl``, run
+  supply-pins) draws each met5 strap on to the west and east die edges and
+  makes each strap end, from the die edge to the core edge, a supply pin:
+  180 ``VDD`` and 182 ``VSS`` pins on met5 in place of the ring's eight
+  shapes. The grid of the floorplan stage is unchanged. The production ECO
+  runs on the new base unchanged and adds the same 766 cells in the same
+  places.
+- Sign-off's ``frozen`` check on the base revision, against the routed
+  database before the stage, shows 0 cells added, removed, resized or
+  moved, and no change to ports, netlist, clock trees, placement, signal
+  pins, pin order, outline or any wire or via from li1 to via4; it counts
+  the routing of 2 nets (``VDD`` and ``VSS``) as changed.
+- The abstract of both revisions is cut open over each supply pin, from
+  the die edge to the core edge and 1.6 um to each side
+  (``scripts/abstract_pins.py``, which fails if a pin is not clear), and
+  ``make signoff`` now writes both revisions' views.
+- The drop analysis of both sign-off configurations is fed only at the new
+  pins, one point on each (180 and 182); the 32 ring points a net are gone.
+- The Makefile and the floorplan document give the basis of the SRAM LEF
+  copy's gate area (0.06 um2, against 0.600 and 0.222 um2 behind the
+  macro's inputs in the kit's SPICE netlist).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - supply pins
+     - 8 ring shapes, ``VSS`` inside ``VDD``, under the abstract's
+       obstruction
+     - 362 strap ends at the west and east die edges, open in the abstract
+   * - static drop, fed where the sign-off configuration says
+     - 0.21% / 0.21% (32 ring points a net, no pin there)
+     - 0.138% / 0.140% (one point on each supply pin)
+   * - setup slack, slow corner, base (func / shift)
+     - +0.334 / +2.668 ns
+     - +0.318 / +2.668 ns
+   * - hold slack, fast corner, base / production
+     - +0.105 / +0.085 ns
+     - +0.105 / +0.085 ns
+   * - setup slack, production (func)
+     - +0.329 ns
+     - +0.313 ns
+   * - cells added by the ECO
+     - 766 (1.97% of 38,787)
+     - 766 (1.97% of 38,787), the same cells
+   * - DRC, LVS, both revisions
+     - pass
+     - pass
+
+Open items of 1.1
+~~~~~~~~~~~~~~~~~
+
+The congestion items (overflow before detailed routing, dense windows, the
+central channel), bank 0's placement, the ECO's unconnected tie cells, the
+lane's undecided mutant and the estimates that rest on the SRAM's
+typical-only view stay as listed for release 1.0 below. The supply-pin item
+of 1.0 is closed. The locked ``cells`` figure (74,000) is a ceiling, not a
+target, so the design's count below it is no longer listed as open.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 hands over Hawaiite-DEC in two revisions built from one RTL,
 frozen at commit ``c93f4e5``: the engineering sample at the base figures,
@@ -10,7 +88,7 @@ whole sign-off under its release bars on each. The run record release-1.0
 (``runs/release-1.0.rst``) gives the time and verdicts of that run.
 
 Revisions
----------
+~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +129,7 @@ placement and clock trees. The production ECO adds hold and repair buffers
 on the routed database and leaves every base cell where it was.
 
 Building each revision
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +156,7 @@ Building each revision
        ``runs/signoff.csv``
 
 Changes since the RTL freeze
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL has not changed since ``c93f4e5``. The layout changed as follows:
 
@@ -99,7 +177,7 @@ The RTL has not changed since ``c93f4e5``. The layout changed as follows:
   of the testbench.
 
 Open items
-----------
+~~~~~~~~~~
 
 Every item below is listed in the README with its figure and cause.
 

@@ -218,6 +218,35 @@ The weakened inverter and the added hold buffers are not entered. Both need
 the place-and-route tool to change a built database, and a fault's build
 step would then name that tool in the sign-off configuration.
 
+Abstract and feed points (release 1.1)
+--------------------------------------
+
+Two scripts came with the supply pins of release 1.1 (run supply-pins), and
+each was run on bad inputs from the main build of commit ``8ebf44f``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Input
+     - Result
+   * - ``scripts/abstract_pins.py check`` on the cut abstract
+       (``views/hawaiite_dec.lef``)
+     - pass: 180 and 182 pins at the die edge, 0 within spacing of an
+       obstruction
+   * - the same on the abstract as the tool writes it
+       (``views/uncut/hawaiite_dec.lef``), every layer obstructed over the
+       outline
+     - fail, status 1: 180 and 182 pins within spacing of an obstruction
+   * - the same on a copy of the cut abstract with one met5 obstruction
+       rectangle widened by 1.34 um over one pin (``RECT 12 2459.2 ...``)
+     - fail, status 1: 1 ``VDD`` pin within spacing of an obstruction
+   * - ``scripts/supply_sources.py`` on the final base DEF
+     - 180 ``VDD`` and 182 ``VSS`` points
+   * - the same on the routed DEF before the supply-pin stage, whose supply
+       pins are the ring shapes
+     - fail, status 1: ``net VDD has no pin at the die edge``
+
 Not checked
 -----------
 

@@ -9,8 +9,8 @@ hawaiite_dec,exceptions,16
 hawaiite_dec,hold_slack_ns,0.105397
 hawaiite_dec,max_delays_ns,13.3
 hawaiite_dec,period_ns,13.333
-hawaiite_dec,power_mw,119.797
-hawaiite_dec,setup_slack_ns,0.334111
+hawaiite_dec,power_mw,119.798
+hawaiite_dec,setup_slack_ns,0.318135
 hawaiite_dec,synth_cells,32097
 hawaiite_dec,timed_endpoints,48362
 hawaiite_dec,wire_length_um,2.68179e+06
@@ -26,7 +26,7 @@ hawaiite_dec-eco,hold_slack_ns,0.085499
 hawaiite_dec-eco,max_delays_ns,13.3
 hawaiite_dec-eco,period_ns,13.333
 hawaiite_dec-eco,power_mw,119.884
-hawaiite_dec-eco,setup_slack_ns,0.328862
+hawaiite_dec-eco,setup_slack_ns,0.312889
 hawaiite_dec-eco,synth_cells,32097
 hawaiite_dec-eco,timed_endpoints,48362
 hawaiite_dec-eco,wire_length_um,2.68936e+06

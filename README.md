@@ -14,37 +14,47 @@ the double-buffered coefficient banks.
 
 The picture is the routed layout of run route-floorplan: the ten SRAMs in two
 columns of five against the west and east core edges, and the logic and its
-wires in the central channel and the channels between the rows.
+wires in the central channel and the channels between the rows. The supply
+pins are the ends of the met5 straps at the west and east die edges
+(doc/supply_pins.png, the north-west corner of the final layout, from
+`make edge-image`).
 
-**State: release 1.0, both revisions signed off.** The RTL is frozen at
+**State: release 1.1, both revisions signed off.** The RTL is frozen at
 commit `c93f4e5` and the outline with it. The engineering-sample revision
-(base figures) routes with no violation, and the whole sign-off command on it
-ends SIGNOFF PASS. The production revision (60 ps of hold uncertainty, 1.0 ns
-of transition) is an ECO script on the routed base database (`make eco`,
-`tools/eco.tcl`) that adds 766 cells, 1.97% of the base's 38,787 (fillers,
-taps and macros left out), and resizes and moves none; its own sign-off
-configuration ends SIGNOFF PASS as well. `make release` from a clean checkout
-passes the release bars on both (doc/release.rst).
+(base figures) routes with no violation, and a metal-only stage on the
+routed database then brings its supply pins to the west and east die edges
+(run supply-pins). The whole sign-off command on it ends SIGNOFF PASS. The
+production revision (60 ps of hold uncertainty, 1.0 ns of transition) is an
+ECO script on the routed base database (`make eco`, `tools/eco.tcl`) that
+adds 766 cells, 1.97% of the base's 38,787 (fillers, taps and macros left
+out), and resizes and moves none; its own sign-off configuration ends
+SIGNOFF PASS as well. `make release` from a clean checkout passes the
+release bars on both (doc/release.rst).
 
 ## Targets and results
 
-Release 1.0 is commit `01ad395` (doc/release.rst). The sign-off figures of
-both revisions come from its release run and from the record run of commit
-`da0764d`, each from a clean checkout (runs/release-1.0.rst), and are in
-runs/signoff.csv. The layout is the one of runs route-floorplan (base) and
-eco-production (production), which the clean builds repeat exactly. Figures
-from other runs on the same layout name their run in the last column.
+Release 1.1 is the commit that doc/release.rst and runs/release-1.1.rst
+name; release 1.0 is commit `01ad395`. The sign-off figures of both
+revisions come from the record run of commit `8ebf44f`
+(`make signoff SIGNOFF_FLAGS=--record`, runs/supply-pins.rst) and are in
+runs/signoff.csv. The cells and signal wiring are those of runs
+route-floorplan (base) and eco-production (production), which every build
+repeats exactly; the supply pins and the drop fed at them are those of run
+supply-pins. Figures from other runs on the same layout name their run in
+the last column.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 13.333 ns at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | +0.334 ns (func), +2.668 ns (shift) | sign-off `slack` |
+| Core clock, setup | 13.333 ns at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | +0.318 ns (func), +2.668 ns (shift); +0.334 ns in release 1.0, 16 ps lost to the coupling of one margin net under the new strap ends (run supply-pins) | sign-off `slack` |
 | Hold | 0.04 ns uncertainty, fast corner too | +0.105 ns | sign-off `slack` |
 | Ring clock | 40 ns, 1 ns uncertainty | met in both modes | sign-off `slack` |
 | Port budgets | 6.0, 6.7 and 16 ns | met; port skew 0.23 ns | sign-off `slack`, `clocks` |
 | Max transition | 1.5 ns on core nets | no pin over | sign-off `electrical` |
 | Clock slew at typical | 150 ps (sign-off command) | 138 ps | sign-off `clocks` |
 | Clock-tree slew, slow corner | under 0.9 ns for the production revision | 0.531 ns | `make check-route` |
-| Static IR drop | 3% per rail, 5 mW per SRAM | 0.21% fed all round the ring; 3.63% (`VDD`) and 3.49% (`VSS`) fed at the met5 sides only | sign-off `ir`, run ir-met5 |
+| Static IR drop | 3% per rail, 5 mW per SRAM | 0.138% (`VDD`), 0.140% (`VSS`), fed only at the supply pins, one point on each | sign-off `ir`, run supply-pins |
+| Supply pins | joinable by the chip | 362 met5 strap ends at the west and east die edges (180 `VDD`, 182 `VSS`), open in both revisions' abstracts | `make check-abstract`, run supply-pins |
+| Metal-only stage | only met5 and the supply pins change | 0 cells added, removed, resized or moved; li1 to via4, signal pins, clock trees and outline unchanged; routing of `VDD` and `VSS` changed | sign-off `frozen`, base |
 | Hold buffers | under 8% of cell area | 0.19% (delay cells included) | `make check-route` |
 | Decision rate | at least 97 decisions in 100 cycles | 99.64 | sign-off `bench`, run `test=workload` |
 | Inverse transform | under 4,096 cycles a tile | 3,484 | sign-off `bench`, run `test=workload` |
@@ -60,7 +70,7 @@ from other runs on the same layout name their run in the last column.
 | Clock insertion and skew | | `clk` 2.622 to 3.178 ns (ss), 0.959 to 1.157 ns (ff) at the registers; `ring_clk` 1.099 to 1.110 ns (ss) | `make clock-report`, run clock-report |
 | Production hold | 60 ps uncertainty | +0.085 ns | sign-off `slack`, production |
 | Production transition | 1.0 ns on core nets | no pin over | sign-off `electrical`, production |
-| Production setup | closed at both corners | +0.329 ns (func, slow), +3.958 ns (func, fast) | sign-off `slack`, production |
+| Production setup | closed at both corners | +0.313 ns (func, slow), +3.958 ns (func, fast) | sign-off `slack`, production |
 | ECO instances | at most 3% added or resized | 766 cells added (707 buffers, 18 clock buffers, 10 tie cells, 31 antenna diodes), none resized or moved, 1.97% of the base's 38,787 cells; sign-off's count, without the diodes, 735 added and 4 removed (tie cells left unconnected), 1.86% of 39,553 placed cells | `make eco`, sign-off `frozen` and `goals` |
 | ECO limits | clock tree frozen, base cells moved only by legalization | clock trees, placement, pins and outline unchanged | sign-off `frozen`, production |
 | ECO hold buffers | under 8% of cell area | 0.19% (delay cells included) | `make check-eco` |
@@ -95,6 +105,18 @@ Closed:
   (`signoff/hawaiite_dec_eco.toml`, with a `[frozen]` table against the base
   layout and the 3% goal) and the count of cells it touched, reconciled
   cell by cell with sign-off's count (runs/eco-production.rst).
+- Supply pins that the chip can join (release 1.1): a metal-only stage on
+  the routed database (`flow/supply_pins.tcl`) runs the met5 straps on to
+  the west and east die edges, whose ends are the supply pins; the abstract
+  is open over them; the drop analysis is fed there alone and reads 0.14%;
+  sign-off's `frozen` check shows that nothing below met5 changed
+  (runs/supply-pins.rst).
+- The SRAM LEF copy's gate area of 0.06 um2 has its basis in the Makefile
+  and the floorplan document: it is below the 0.600 and 0.222 um2 that the
+  macro's inputs drive in the kit's SPICE netlist, so antenna ratios into
+  the macro are overstated.
+- The locked planned size (`cells = 74000`) is a ceiling, not a target; the
+  design's 38,787 placed cells lie below it.
 
 Open:
 
@@ -119,17 +141,9 @@ Open:
 - The central channel carries 63 to 96% of its tracks by the bounding-box
   count, over the plan's 60%, though detailed routing closes (design review
   case 27).
-- The drop analysis feeds the grid at 32 points all round the ring, as the
-  chip joins the block there; fed only at the ring's met5 sides it reads
-  3.63% (`VDD`) and 3.49% (`VSS`) on the final layout (run ir-met5), so
-  the chip must join the ring on all four sides (doc/integration.rst).
-- The supply pins are the ring's shapes, with `VSS` inside `VDD` on the
-  same layer and the whole outline obstructed in the abstract, so the
-  chip's tools cannot place the joins from the abstract alone. The
-  integration notes say where they can go. A trial that runs the met5
-  straps on to the west and east die edges as pins of both nets read 0.40%
-  of drop fed there alone, but its layout came out with two mcon markers in
-  the core and was not merged (runs/edge-pins.rst).
+- The drop is read with ideal feed points, one on each supply pin; the
+  chip's own grid and joins are not included, nor a feed at only some of
+  the pins (doc/integration.rst, Power).
 - The production ECO leaves four base tie cells with no connection, which
   sign-off counts as removed, and six ties that drive only an antenna
   diode (runs/eco-production.rst).
@@ -140,9 +154,6 @@ Open:
   the equivalence checker ends with no answer after 1,200 s and 2,400 s
   (`make lane-mutant`, runs/verification-closure.rst). The sign-off mutant
   bar is met without it.
-- The locked planned size (`cells = 74000`) is twice the requirements'
-  figure of about 37,000 cells. It is kept unchanged, as every locked limit
-  is, and the design is sized to the requirements.
 
 ## Running
 
@@ -166,7 +177,9 @@ legalizes the placement and reports its timing and congestion, `make cts`,
 room left for the production ECO, `make eco` and `make check-eco` build and
 check the production revision, `make views` and `make views-eco` write the
 hand-off views of each revision (GDS, LEF, Liberty and SPEF for each corner,
-netlist, SDC), `make clock-report` gives the insertion delay and skew of
+netlist, SDC), `make check-abstract` writes both and fails unless every
+supply pin is clear in each abstract, `make edge-image` draws the supply
+pins at the north-west corner, `make clock-report` gives the insertion delay and skew of
 both clock trees at the slow and fast corners, `make signoff`
 rebuilds everything, both revisions included, and runs the sign-off command
 on each with the project's own checks (`SIGNOFF_FLAGS=--record` writes the
