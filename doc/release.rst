@@ -7,10 +7,11 @@ Release 1.1
 Release 1.1 gives the block supply pins that the chip can join. The RTL,
 the outline, the signal pins, every cell and every signal wire and clock
 tree are those of release 1.0; only met5 and the supply pins changed.
-Release 1.1 is the commit that the run record release-1.1 names. ``make release`` rebuilt both
-revisions from a clean checkout of it, with an empty build folder, and ran
-the whole sign-off under its release bars on each (run record release-1.1,
-``runs/release-1.1.rst``).
+Release 1.1 is commit ``f09fa95``. ``make release`` rebuilt both revisions
+from a clean checkout of it, with an empty build folder, in 33 minutes, and
+ran the whole sign-off under its release bars on each: SIGNOFF PASS on
+``hawaiite_dec`` and ``hawaiite_dec-eco``, every figure compared with the
+record (run record release-1.1, ``runs/release-1.1.rst``).
 
 What changed since 1.0
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -33,6 +34,8 @@ What changed since 1.0
   ``make signoff`` now writes both revisions' views.
 - The drop analysis of both sign-off configurations is fed only at the new
   pins, one point on each (180 and 182); the 32 ring points a net are gone.
+- New targets: ``make check-abstract`` (both revisions' views, with the
+  abstract check) and ``make edge-image`` (doc/supply_pins.png).
 - The Makefile and the floorplan document give the basis of the SRAM LEF
   copy's gate area (0.06 um2, against 0.600 and 0.222 um2 behind the
   macro's inputs in the kit's SPICE netlist).

@@ -42,3 +42,4 @@ record-da0764d,frozen RTL (clean checkout),sign-off,0.334 (sign-off),0.00,0.105,
 release-1.0,frozen RTL (clean checkout of 01ad395),release,0.334 (sign-off),0.00,0.105,"16,210 tracks",0,500770,make release 36 min 35 s; SIGNOFF PASS under the release bars on both revisions (production +0.329 / +0.085)
 edge-pins,frozen RTL (trial on e7e983e),sign-off subset,0.437 (sign-off),,0.103,"16,917 tracks",0 (sign-off DRC: 2 ct.1_b markers),,met5 straps to the west and east die edges as supply pins; 0.40% drop fed there alone; not merged
 supply-pins,frozen RTL (working build of 8ebf44f),sign-off,0.318 (sign-off),0.00,0.105,"16,210 tracks",0,500770,make signoff SIGNOFF_FLAGS=--record; metal-only supply-pin stage; both revisions SIGNOFF PASS; drop 0.138% / 0.140% fed at the 362 strap ends; production +0.313 / +0.085
+release-1.1,frozen RTL (clean checkout of f09fa95),release,0.318 (sign-off),0.00,0.105,"16,210 tracks",0,500770,make release 32 min 57 s; SIGNOFF PASS under the release bars on both revisions (production +0.313 / +0.085); drop 0.138% / 0.140% at the supply pins

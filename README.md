@@ -33,11 +33,12 @@ release bars on both (doc/release.rst).
 
 ## Targets and results
 
-Release 1.1 is the commit that doc/release.rst and runs/release-1.1.rst
-name; release 1.0 is commit `01ad395`. The sign-off figures of both
-revisions come from the record run of commit `8ebf44f`
-(`make signoff SIGNOFF_FLAGS=--record`, runs/supply-pins.rst) and are in
-runs/signoff.csv. The cells and signal wiring are those of runs
+Release 1.1 is commit `f09fa95`; release 1.0 is commit `01ad395`
+(doc/release.rst). The sign-off figures of both revisions come from the
+record run of commit `8ebf44f` (`make signoff SIGNOFF_FLAGS=--record`,
+runs/supply-pins.rst), are in runs/signoff.csv, and were compared by the
+release run of `f09fa95` from a clean checkout (runs/release-1.1.rst), whose
+layout equals the record's line for line. The cells and signal wiring are those of runs
 route-floorplan (base) and eco-production (production), which every build
 repeats exactly; the supply pins and the drop fed at them are those of run
 supply-pins. Figures from other runs on the same layout name their run in
@@ -143,7 +144,10 @@ Open:
   case 27).
 - The drop is read with ideal feed points, one on each supply pin; the
   chip's own grid and joins are not included, nor a feed at only some of
-  the pins (doc/integration.rst, Power).
+  the pins (doc/integration.rst, Power). Electromigration at the strap
+  ends was not analysed (0.37 mA on average against 16.3 mA for a strap),
+  and no chip router has been run against the abstract, whose signal pins
+  still lie under the obstruction of their layers (runs/supply-pins.rst).
 - The production ECO leaves four base tie cells with no connection, which
   sign-off counts as removed, and six ties that drive only an antenna
   diode (runs/eco-production.rst).
