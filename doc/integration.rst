@@ -247,8 +247,9 @@ Fed at its pins, the block takes 0.14% of it, which leaves 2.86% (51.5 mV)
 to the chip's grid and its joins up to the pins. The drop is an estimate,
 because the SRAMs' power rests on their typical-only view and the 5 mW that
 the specification assumes for each. A chip that joins only some of the pins
-raises the drop: fed at the west edge alone, each strap carries its whole
-row's current 1,572 um, and the drop was not analysed that way.
+raises the drop: fed at the west edge's pins alone it is 0.40% on each rail
+(7.2 mV, at the SRAMs of the east column; run supply-pins). Other partial
+feeds were not analysed.
 
 The power of one block on the workload is 119.8 mW at 75 MHz in the
 engineering sample and 119.9 mW in production (runs route-floorplan and
@@ -596,8 +597,8 @@ Limitations
 -----------
 
 - The drop analysis feeds one ideal point on each supply pin. The drop on
-  the chip's own grid and in its joins to the pins is not included, nor a
-  feed at only some of the pins.
+  the chip's own grid and in its joins to the pins is not included; of the
+  partial feeds only the west edge alone was run (0.40%).
 - The supply pins lie at the west and east edges only. A chip grid must
   bring both nets to each of those edges on met5, at the pins' heights.
 - The signal pins stay under the abstract's obstruction of their layers,

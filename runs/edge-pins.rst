@@ -91,3 +91,16 @@ Not checked
 - The cause of the two mcon markers was not read.
 - The abstract of the trial was not written, so the pins at the die edge
   were not seen in a LEF.
+
+Later
+-----
+
+Release 1.1 brings the same strap ends to the die edge as pins by a
+metal-only stage after detailed routing instead, with every cell and signal
+wire of release 1.0 kept (run supply-pins). Fed at the west edge's pins
+alone (90 and 91 points, one a strap) that layout reads 0.40% on each rail,
+the figure that this trial read with its 90 and 91 points; fed at both
+edges (180 and 182 points) it reads 0.14%. The table above calls the trial's
+points strap ends on the west and east edges, but their count is one a
+strap, so they most likely lay at one edge; the trial's source list was not
+kept.

@@ -209,6 +209,21 @@ The drop, from sign-off's ``ir`` check::
   drop/VSS: 0.13989 % (at most 3), 2.52 mV at clkbuf_9_21__f_clk (888.26, 1025.44)
   note: static, with ideal supplies: VDD at the 180 points of power.sources; VSS at the 182 points of power.sources
 
+Feed at one edge
+~~~~~~~~~~~~~~~~
+
+A copy of the base configuration, not kept in the repository, that keeps
+only the points at the west edge (90 ``VDD``, 91 ``VSS``) gave, with
+``signoff run COPY --only ir`` on the same layout::
+
+  drop/VDD: 0.40189 % (at most 3), 7.23 mV at u_bank1.u_sram_b.u_macro (1217.39, 1255.47)
+  drop/VSS: 0.39822 % (at most 3), 7.17 mV at u_bank2.u_sram_b.u_macro (1217.39, 752.27)
+
+So a chip that joins the west edge only still leaves the block well under
+3%; the worst drop then lies at the SRAMs of the east column. The east edge
+alone was not run; the grid is close to symmetric about the middle, but the
+logic is not.
+
 Own checks seen to fail
 -----------------------
 
@@ -228,7 +243,8 @@ Not checked
   router of the chip was run against the abstract. The abstract's pins were
   read in the LEF, not tried.
 - The sources are ideal points, one a pin. The drop on the chip's own grid
-  and in its met5 joins is not included.
+  and in its met5 joins is not included. Feeds at part of an edge, or at
+  the east edge alone, were not run.
 - Electromigration of the strap ends was not analysed. At the workload's
   119.8 mW, 66.6 mA at 1.80 V, a strap end carries 0.37 mA on average
   (``VDD``, 180 ends); met5's DC limit in the technology LEF is

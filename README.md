@@ -143,8 +143,8 @@ Open:
   count, over the plan's 60%, though detailed routing closes (design review
   case 27).
 - The drop is read with ideal feed points, one on each supply pin; the
-  chip's own grid and joins are not included, nor a feed at only some of
-  the pins (doc/integration.rst, Power). Electromigration at the strap
+  chip's own grid and joins are not included, and of the partial feeds
+  only the west edge alone was run (0.40%; doc/integration.rst, Power). Electromigration at the strap
   ends was not analysed (0.37 mA on average against 16.3 mA for a strap),
   and no chip router has been run against the abstract, whose signal pins
   still lie under the obstruction of their layers (runs/supply-pins.rst).
