@@ -245,10 +245,10 @@ KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 
 # Results folder, constraints and views folder of one revision. The
-# abstract is written with every layer in use obstructed over the outline;
-# scripts/abstract_pins.py then cuts each supply pin at the die edge out of
-# its layer's obstruction, with the layer's spacing to each side, and fails
-# unless every such pin is then clear of obstruction.
+# abstract is written with every layer in use obstructed over the outline.
+# scripts/abstract_pins.py then cuts each pin at the die edge, supply and
+# signal, out of its own layer's obstruction, and fails unless every pin is
+# then open.
 define write_views
 mkdir -p $(3)
 cat $(2) | grep -v set_driving_cell > $(3)/constraints_no_drivers.sdc
@@ -272,8 +272,8 @@ views: gds
 views-eco: eco
 	$(call write_views,$(ECO_RESULTS),constraints/func.sdc constraints/production.sdc,$(VIEWS)-eco)
 
-# Both revisions' views, whose abstracts must leave every supply pin at the
-# die edge clear of obstruction.
+# Both revisions' views, whose abstracts must leave every pin open from the
+# die edge.
 check-abstract: views views-eco
 
 # CLOCK ARRIVALS

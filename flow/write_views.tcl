@@ -1,13 +1,14 @@
-# HAND-OFF VIEWS OF THE ROUTED BLOCK
-# One session for each corner, so that each Liberty view gets only its own
-# corner's delays. The constraints are read without the driving cells, which
-# would otherwise be counted into every arc.
 set corner $::env(VIEW_CORNER)
+
+# This corner's libraries alone, so that each Liberty view holds only its
+# own delays
 foreach lib $::env(VIEW_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(ROUTED_DB)
 set ::clock_tree_built 1
+# The constraints come without their driving cells, which the timing model
+# would otherwise count into every arc
 source $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
@@ -20,8 +21,8 @@ write_spef $views/hawaiite_dec_$corner.spef
 
 # Corner-free views, written once with the slow corner
 if {$corner eq "ss_100C_1v60"} {
-  # Each layer in use is obstructed over the outline; the Makefile then
-  # cuts the supply pins at the die edge out of the met5 obstruction.
+  # Every layer in use is obstructed over the whole outline. The Makefile
+  # then cuts each pin at the die edge out of its own layer's obstruction.
   file mkdir $views/uncut
   write_abstract_lef -bloat_occupied_layers $views/uncut/hawaiite_dec.lef
   write_verilog $views/hawaiite_dec.v

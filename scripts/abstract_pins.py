@@ -1,30 +1,10 @@
 #!/usr/bin/env python3
-"""Supply pins of the block's abstract LEF.
-
-The abstract is written with each routing layer in use obstructed over the
-whole outline, which also covers the supply pins at the die edge. Two
-commands:
-
-  cut   IN OUT --tlef TECH   writes OUT: IN with each supply pin that touches
-                             the die edge cut out of its layer's obstruction,
-                             from the die edge to the pin's inner end and the
-                             layer's minimum spacing to each side; then checks
-                             OUT as below.
-  check LEF --tlef TECH      passes only if every supply net has pins at the
-                             die edge and no obstruction of a pin's layer lies
-                             over any of them, or within the layer's minimum
-                             spacing of its sides along the edge.
-
-Either command fails, with a line that says why, on a LEF that it cannot
-read as expected: no macro size, no supply pin, or an obstruction layer that
-is not one rectangle over the whole outline before the cut.
-"""
-
 import argparse
 import re
 import sys
 
 EPS = 1e-6
+SUPPLY = ("POWER", "GROUND")
 
 
 def fail(message):
@@ -33,31 +13,47 @@ def fail(message):
 
 
 def layer_spacing(tlef_path):
-    """Minimum spacing of each routing layer in the technology LEF."""
+    """Spacing that a wire keeps from an obstruction, for each routing layer."""
+    # The technology LEF sets USEMINSPACING OBS OFF, so a router spaces a wire
+    # from an obstruction by the obstruction's own width. The obstruction over
+    # the outline is far wider than the widest row of the spacing table, so
+    # the table's largest figure holds: 0.28 um on met2, 0.40 on met3, 1.6 on
+    # met5.
     spacing = {}
     layer = None
+    routing = False
+    in_table = False
     for raw in open(tlef_path):
         line = raw.split("#", 1)[0].strip()
         m = re.match(r"LAYER\s+(\S+)$", line)
         if m:
-            layer = m.group(1)
+            layer, routing, in_table = m.group(1), False, False
             continue
         if layer is None:
             continue
         if re.match(rf"END\s+{re.escape(layer)}$", line):
             layer = None
             continue
+        if re.match(r"TYPE\s+ROUTING\s*;", line):
+            routing = True
+        if line.startswith("SPACINGTABLE"):
+            in_table = True
+        values = []
         m = re.match(r"SPACING\s+([\d.]+)\s*;", line)
-        if m and layer not in spacing:
-            spacing[layer] = float(m.group(1))
-        m = re.match(r"WIDTH\s+0\s+([\d.]+)", line)
-        if m and layer not in spacing:
-            spacing[layer] = float(m.group(1))
+        if m:
+            values.append(float(m.group(1)))
+        m = re.match(r"WIDTH\s+[\d.]+((?:\s+[\d.]+)+)\s*;?$", line)
+        if m and in_table:
+            values.extend(float(v) for v in m.group(1).split())
+        if line.endswith(";"):
+            in_table = False
+        if routing and values:
+            spacing[layer] = max(values + [spacing.get(layer, 0.0)])
     return spacing
 
 
 def read_lef(lines):
-    """Size, supply pin rectangles by net and layer, and the obstruction
+    """Size, the use and rectangles of each pin, and the obstruction
     section's line range and rectangles by layer."""
     size = None
     pins = {}
@@ -77,7 +73,7 @@ def read_lef(lines):
             continue
         m = re.match(r"PIN\s+(\S+)$", line)
         if m and not in_obs:
-            pin, use, pin_rects, port_layer = m.group(1), None, [], None
+            pin, use, pin_rects, port_layer = m.group(1), "SIGNAL", [], None
             continue
         if pin is not None:
             m = re.match(r"USE\s+(\S+)\s*;", line)
@@ -90,8 +86,7 @@ def read_lef(lines):
             if m:
                 pin_rects.append((port_layer, tuple(float(v) for v in m.groups())))
             if line == f"END {pin}":
-                if use in ("POWER", "GROUND"):
-                    pins[pin] = pin_rects
+                pins[pin] = (use, pin_rects)
                 pin = None
             continue
         if line == "OBS":
@@ -115,32 +110,37 @@ def read_lef(lines):
             fail(f"line {i + 1} of the obstruction is not read: {line}")
     if size is None:
         fail("no SIZE in the LEF")
-    if not pins:
+    if not any(use in SUPPLY for use, _ in pins.values()):
         fail("no supply pin (USE POWER or GROUND) in the LEF")
+    if all(use in SUPPLY for use, _ in pins.values()):
+        fail("no signal pin in the LEF")
     if obs_range is None or obs_range[1] is None:
         fail("no complete OBS section in the LEF")
     return size, pins, obs, obs_range
 
 
-def edge_pins(size, rects):
-    """Pin rectangles that touch the die edge."""
+def at_edge(size, rect):
     width, height = size
-    return [(layer, r) for layer, r in rects
-            if r[0] <= EPS or r[1] <= EPS or r[2] >= width - EPS or r[3] >= height - EPS]
+    return rect[0] <= EPS or rect[1] <= EPS or rect[2] >= width - EPS or rect[3] >= height - EPS
 
 
 def overlaps(a, b):
     return a[0] < b[2] - EPS and b[0] < a[2] - EPS and a[1] < b[3] - EPS and b[1] < a[3] - EPS
 
 
-def opening(size, rect, s):
+def opening(size, rect, s, use):
     """Room that a pin at the die edge needs free of obstruction: the pin,
-    with the layer's spacing s to each side along the edge that it touches.
-    Its inner end joins the block's own shape of the same net."""
+    with the layer's spacing s to each side along the edge that it touches."""
+    # A supply pin's inner end meets its own strap at the core edge. A signal
+    # pin is short (0.485 um for most met2 pins), so its opening runs on by s
+    # past the inner end as well, and a wire can land anywhere on it.
+    inner = use not in SUPPLY
     x0, y0, x1, y1 = rect
-    if x0 <= EPS or x1 >= size[0] - EPS:
-        return (x0 - (s if x0 <= EPS else 0), y0 - s, x1 + (s if x1 >= size[0] - EPS else 0), y1 + s)
-    return (x0 - s, y0 - (s if y0 <= EPS else 0), x1 + s, y1 + (s if y1 >= size[1] - EPS else 0))
+    west, east = x0 <= EPS, x1 >= size[0] - EPS
+    south, north = y0 <= EPS, y1 >= size[1] - EPS
+    if west or east:
+        return (x0 - (s if west or inner else 0), y0 - s, x1 + (s if east or inner else 0), y1 + s)
+    return (x0 - s, y0 - (s if south or inner else 0), x1 + s, y1 + (s if north or inner else 0))
 
 
 def subtract(outline, holes):
@@ -189,21 +189,52 @@ def check(size, pins, obs, spacing):
     """Lines of the verdict, and whether it passed."""
     lines = []
     ok = True
-    for net in sorted(pins):
-        at_edge = edge_pins(size, pins[net])
+
+    # SUPPLY NETS
+    for net in sorted(name for name, (use, _) in pins.items() if use in SUPPLY):
+        use, rects = pins[net]
+        edge = [(layer, r) for layer, r in rects if at_edge(size, r)]
         blocked = 0
-        for layer, rect in at_edge:
+        for layer, rect in edge:
             if layer not in spacing:
-                lines.append(f"{net}: no minimum spacing of layer {layer} in the technology LEF")
+                lines.append(f"{net}: no spacing of layer {layer} in the technology LEF")
                 ok = False
                 continue
-            if any(overlaps(opening(size, rect, spacing[layer]), o) for o in obs.get(layer, [])):
+            if any(overlaps(opening(size, rect, spacing[layer], use), o) for o in obs.get(layer, [])):
                 blocked += 1
-        layers = ",".join(sorted({layer for layer, _ in at_edge}))
-        lines.append(f"{net}: {len(pins[net])} pins, {len(at_edge)} at the die edge ({layers or 'none'}), "
+        layers = ",".join(sorted({layer for layer, _ in edge}))
+        lines.append(f"{net}: {len(rects)} pins, {len(edge)} at the die edge ({layers or 'none'}), "
                      f"{blocked} within spacing of an obstruction")
-        if not at_edge or blocked:
+        if not edge or blocked:
             ok = False
+
+    # SIGNAL PINS, BY LAYER
+    counts = {}
+    faults = []
+    for name in sorted(name for name, (use, _) in pins.items() if use not in SUPPLY):
+        use, rects = pins[name]
+        if not rects:
+            faults.append(f"{name}: no rectangle")
+        for layer, rect in rects:
+            count = counts.setdefault(layer, [0, 0, 0])
+            count[0] += 1
+            if not at_edge(size, rect):
+                faults.append(f"{name}: {layer} pin not at the die edge")
+                continue
+            count[1] += 1
+            if layer not in spacing:
+                faults.append(f"{name}: no spacing of layer {layer} in the technology LEF")
+                continue
+            if any(overlaps(opening(size, rect, spacing[layer], use), o) for o in obs.get(layer, [])):
+                count[2] += 1
+                faults.append(f"{name}: {layer} pin within {fmt(spacing[layer])} um of an obstruction")
+    for layer in sorted(counts):
+        total, edge, blocked = counts[layer]
+        lines.append(f"signal pins on {layer}: {total} pins, {edge} at the die edge, "
+                     f"{blocked} within spacing of an obstruction")
+    lines.extend(faults)
+    if faults:
+        ok = False
     return lines, ok
 
 
@@ -212,11 +243,18 @@ def fmt(value):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("command", choices=["cut", "check"])
-    parser.add_argument("lef")
-    parser.add_argument("out", nargs="?")
-    parser.add_argument("--tlef", required=True)
+    parser = argparse.ArgumentParser(
+        description="Cut every pin at the die edge out of its layer's obstruction in the block's abstract LEF, "
+                    "or check that every pin is open. Fails on a LEF that is not read as expected.")
+    parser.add_argument("command", choices=["cut", "check"],
+                        help="cut: write OUT, the abstract with each pin's opening cut out, then check OUT; "
+                             "check: pass only if every supply net has pins at the die edge, every signal pin "
+                             "lies at the die edge, and no obstruction of a pin's layer lies over the pin or "
+                             "within the layer's spacing of its sides (and of a signal pin's inner end)")
+    parser.add_argument("lef", help="abstract LEF as written with every layer obstructed over the outline (cut), "
+                                    "or the abstract to check (check)")
+    parser.add_argument("out", nargs="?", help="abstract LEF to write (cut only)")
+    parser.add_argument("--tlef", required=True, help="technology LEF, for each layer's spacing")
     args = parser.parse_args()
 
     spacing = layer_spacing(args.tlef)
@@ -228,11 +266,13 @@ def main():
             fail("cut needs an output file")
         outline = (0.0, 0.0, size[0], size[1])
         holes = {}
-        for net, rects in pins.items():
-            for layer, rect in edge_pins(size, rects):
+        for name, (use, rects) in pins.items():
+            for layer, rect in rects:
+                if not at_edge(size, rect):
+                    continue
                 if layer not in spacing:
-                    fail(f"no minimum spacing of layer {layer} in the technology LEF")
-                holes.setdefault(layer, []).append(opening(size, rect, spacing[layer]))
+                    fail(f"no spacing of layer {layer} in the technology LEF")
+                holes.setdefault(layer, []).append(opening(size, rect, spacing[layer], use))
         out_obs = []
         for layer, rects in obs.items():
             if layer in holes:
@@ -246,13 +286,13 @@ def main():
         open(args.out, "w").write("\n".join(new_lines) + "\n")
         for layer in sorted(holes):
             print(f"cut: {layer}: {len(holes[layer])} openings at the die edge, "
-                  f"{len(subtract(outline, holes[layer]))} obstruction rectangles")
+                  f"spacing {fmt(spacing[layer])} um, {len(subtract(outline, holes[layer]))} obstruction rectangles")
         size, pins, obs, obs_range = read_lef(new_lines)
 
     verdict, ok = check(size, pins, obs, spacing)
     for line in verdict:
         print(line)
-    print("ABSTRACT PINS PASS" if ok else "ABSTRACT PINS FAIL: a supply net has no pin at the die edge, or an obstruction covers one")
+    print("ABSTRACT PINS PASS" if ok else "ABSTRACT PINS FAIL: a supply net has no pin at the die edge, or a pin is not open from it")
     sys.exit(0 if ok else 1)
 
 
