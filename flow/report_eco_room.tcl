@@ -1,7 +1,3 @@
-# ROOM FOR THE PRODUCTION ECO
-# Nets that the production revision's 1.0 ns limit would catch, hold
-# endpoints that a 60 ps uncertainty would catch, and the cell density of
-# each region of the floorplan.
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $lib
@@ -18,6 +14,7 @@ source [file join [file dirname [info script]] cut_resistance.tcl]
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES_FILE)
 
 # TRANSITION
+# Pins that production's 1.0 ns limit would catch
 set over_10 0
 set over_15 0
 foreach pin [get_pins -hierarchical *] {
@@ -35,6 +32,7 @@ puts [format "pins with slew over 1.5 ns: %d" $over_15]
 puts [format "pins with slew from 1.0 to 1.5 ns: %d" $over_10]
 
 # HOLD
+# Endpoints that 60 ps of hold uncertainty, 20 ps more, would catch
 set near 0
 foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.02] {
   incr near

@@ -1,20 +1,8 @@
-# SUPPLY PINS AT THE DIE EDGE
-# A metal-only stage on the routed database. The met5 straps of the core
-# grid end at the outer edge of the ring, 1.34 um inside the die. Each strap
-# runs on to the west and the east die edge, and each strap end from the die
-# edge to the core edge becomes a pin of its net. These pins replace the ring
-# shapes as the block's supply pins: VSS lies inside VDD on both ring layers,
-# so the chip can reach the ring of only one net from outside the outline.
-#
-# Signals use met1 to met4 only, and a strap already meets its own net's
-# met4 ring side through via4, so the stage adds met5 shapes and pins and
-# nothing else. The database before the stage is written as DEF, for the
-# check that nothing else changed.
-#
-# Inputs: ROUTED_DB, START_DEF (written here), PINS_DB (written here).
-
 read_db $::env(ROUTED_DB)
 set block [ord::get_db_block]
+
+# The database as routed, for the check that only met5 and the supply pins
+# change here
 write_def $::env(START_DEF)
 
 set die [$block getDieArea]
@@ -52,14 +40,17 @@ foreach net_name {VDD VSS} {
     error "SUPPLY PINS: net $net_name has no met5 strap"
   }
 
-  # The ring's shapes stop being pins
+  # The ring's shapes stop being pins. VSS lies inside VDD on both ring
+  # layers, so the chip could reach only the VDD ring from outside.
   set old_pins [llength [$bterm getBPins]]
   foreach bpin [$bterm getBPins] {
     odb::dbBPin_destroy $bpin
   }
 
   # Each strap is drawn again from die edge to die edge, as one shape, and
-  # each end is a pin
+  # each end is a pin. The straps ended at the ring's outer edge, 1.34 um
+  # inside the die. No via is added, because each strap already meets its
+  # own net's met4 ring side through via4, and no signal runs on met5.
   set pins 0
   foreach strap $straps {
     lassign $strap swire x1 y1 x2 y2 shape

@@ -1,10 +1,9 @@
 #!/usr/bin/env python3
-"""Holds the routed design's own report to the targets that sign-off does not measure."""
 import argparse
 import re
 import sys
 
-parser = argparse.ArgumentParser()
+parser = argparse.ArgumentParser(description="Hold the routed design's own report to the targets that sign-off does not measure.")
 parser.add_argument("report", help="log of flow/report_route.tcl")
 parser.add_argument("--hold-area-pct", type=float, default=8.0)
 parser.add_argument("--clock-slew-ns", type=float, default=0.9)

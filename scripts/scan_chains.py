@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Trace the scan chains of a netlist and write the shift testbench's plusargs."""
-
 import argparse
 import os
 import re
@@ -84,7 +82,7 @@ def passes(cell):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Trace the scan chains of a netlist and write the shift testbench's plusargs.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--clocks", required=True, help="clock port of each chain, comma-separated")
     parser.add_argument("--stitch-log", help="log holding the stitch's 'Scan: chain N has M flops' lines")

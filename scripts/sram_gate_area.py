@@ -1,19 +1,7 @@
 #!/usr/bin/env python3
-"""Gate area behind each input pin of an SRAM macro, from the kit's SPICE.
-
-Traces every input pin of the macro's top subcircuit down the hierarchy to
-the transistors whose gate it drives, and prints, for each group of pins,
-the total gate area (W x L, um2) that the pin sees, the smallest single gate
-among them, and how many source or drain terminals the pin touches. The
-antenna rule divides the metal area on a net by the total gate area on it,
-so a gate area in the LEF below the total is conservative.
-
-    python3 scripts/sram_gate_area.py $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/spice/NAME.spice NAME
-"""
-
+import argparse
 import collections
 import re
-import sys
 
 
 def value(text):
@@ -24,9 +12,16 @@ def value(text):
 
 
 def main():
-    if len(sys.argv) != 3:
-        raise SystemExit(__doc__)
-    spice, top = sys.argv[1], sys.argv[2]
+    parser = argparse.ArgumentParser(
+        description="Print, for each group of input pins of an SRAM macro, the total gate area (W x L, um2) "
+                    "behind each pin, the smallest single gate and the source or drain terminals it touches, "
+                    "traced down the kit's SPICE netlist.",
+        epilog="example: python3 scripts/sram_gate_area.py "
+               "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/spice/NAME.spice NAME")
+    parser.add_argument("spice", help="the kit's SPICE netlist of the macro")
+    parser.add_argument("top", help="top subcircuit of the macro")
+    args = parser.parse_args()
+    spice, top = args.spice, args.top
     lines = []
     for raw in open(spice):
         raw = raw.rstrip("\n")
@@ -85,6 +80,8 @@ def main():
         groups.setdefault(re.sub(r"\[\d+\]$", "", pin), []).append(pin)
     print(f"{'pins':10s} {'count':>5s} {'total gate area (um2)':>22s} {'smallest gate':>14s} {'diffusion':>9s}")
     for group, pins in groups.items():
+        # The antenna ratio divides by the total gate area on a net, so a
+        # figure in the LEF below the total errs on the safe side
         totals = [sum(a for a, _ in gates[p]) for p in pins]
         if not all(totals):
             raise SystemExit(f"SRAM GATE AREA FAIL: a pin of {group} reaches no gate")

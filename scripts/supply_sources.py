@@ -1,14 +1,4 @@
 #!/usr/bin/env python3
-"""Feed points of the drop analysis from the supply pins of a layout's DEF.
-
-Prints the sources.VDD and sources.VSS lines of sign-off's [power] section:
-one point on each supply pin that touches the die edge, on the pin's centre
-line, INSET um inside the die edge, where the chip's strap meets it. Fails
-if a supply net has no such pin, or a pin port is not one rectangle.
-
-    python3 scripts/supply_sources.py build/flow/results/sky130hd/hawaiite_dec/base/6_final.def
-"""
-
 import argparse
 import re
 import sys
@@ -20,10 +10,14 @@ def fail(message):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("def_file")
-    parser.add_argument("--nets", default="VDD,VSS")
-    parser.add_argument("--inset", type=float, default=0.67)
+    parser = argparse.ArgumentParser(
+        description="Print the sources lines of sign-off's [power] section: one point on each supply pin "
+                    "at the die edge, on the pin's centre line. Fails if a supply net has no such pin.",
+        epilog="example: python3 scripts/supply_sources.py build/flow/results/sky130hd/hawaiite_dec/base/6_final.def")
+    parser.add_argument("def_file", help="DEF of the final layout")
+    parser.add_argument("--nets", default="VDD,VSS", help="supply nets, comma-separated")
+    parser.add_argument("--inset", type=float, default=0.67,
+                        help="distance of each point inside the die edge, where the chip's strap meets the pin (um)")
     args = parser.parse_args()
 
     text = open(args.def_file).read()
