@@ -40,21 +40,33 @@ proc counted_cell {inst} {
   return 0
 }
 
-proc connected {inst} {
+# A cell serves a pin when one of its signal nets reaches a port or a pin
+# of another cell that is not an antenna diode.
+proc serves_pin {inst} {
   foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+    set net [$iterm getNet]
+    if {[$iterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
       return 1
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {[$other_inst getId] != [$inst getId] && [[$other_inst getMaster] getType] ne "CORE_ANTENNACELL"} {
+        return 1
+      }
     }
   }
   return 0
 }
 
 array set start_master {}
-array set start_connected {}
+array set start_serves {}
 foreach inst [$block getInsts] {
   if {[counted_cell $inst]} {
     set start_master([$inst getName]) [[$inst getMaster] getName]
-    set start_connected([$inst getName]) [connected $inst]
+    set start_serves([$inst getName]) [serves_pin $inst]
   }
 }
 
@@ -75,6 +87,37 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: clock-tree cells and nets held: $clock_cells drivers"
+
+# TIE CELLS
+# Every tie cell and its nets are held too. Left free, the repair gives SRAM
+# pins on tie nets new ties of their own, round after round, and the locked
+# tie behind each keeps no load or its antenna diode alone.
+set tie_cells 0
+foreach inst [$block getInsts] {
+  set inputs 0
+  set outputs 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      incr outputs
+    } else {
+      incr inputs
+    }
+  }
+  if {$outputs == 0 || $inputs > 0} {
+    continue
+  }
+  set_dont_touch [get_cells [$inst getName]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+      set_dont_touch [get_nets [[$iterm getNet] getName]]
+    }
+  }
+  incr tie_cells
+}
+puts "ECO: tie cells and their nets held: $tie_cells cells"
 
 # PLACEMENT
 # Fillers make room for the new cells. Every other cell is locked, so that
@@ -107,12 +150,13 @@ check_placement -verbose
 
 # CELLS TOUCHED
 # Antenna diodes are counted, and also given apart, since sign-off's count
-# leaves them out. A start cell whose every signal pin lost its net (a tie
-# cell whose loads went to new ties) stays placed but is listed by name.
+# leaves them out. A new cell that serves no pin, or a start cell that no
+# longer does, is listed by name. Sign-off counts a start cell with no
+# connected signal pin as removed, although it stays placed.
 set added 0
 set diodes 0
 set resized 0
-set unconnected {}
+set idle {}
 array set seen {}
 foreach inst [$block getInsts] {
   if {![counted_cell $inst]} {
@@ -125,13 +169,16 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
       incr diodes
     }
+    if {![serves_pin $inst]} {
+      lappend idle $name
+    }
     continue
   }
   if {$start_master($name) ne [[$inst getMaster] getName]} {
     incr resized
   }
-  if {$start_connected($name) && ![connected $inst]} {
-    lappend unconnected $name
+  if {$start_serves($name) && ![serves_pin $inst]} {
+    lappend idle $name
   }
 }
 set removed 0
@@ -142,10 +189,10 @@ foreach name [array names start_master] {
 }
 set start_count [array size start_master]
 set touched [expr {$added + $resized}]
-puts [format "ECO: %d cells at the start (no fillers, taps, decaps or macros); added %d (%d antenna diodes), resized %d, removed %d, left unconnected %d" \
-  $start_count $added $diodes $resized $removed [llength $unconnected]]
-foreach name [lsort $unconnected] {
-  puts "ECO: left unconnected: $name"
+puts [format "ECO: %d cells at the start (no fillers, taps, decaps or macros); added %d (%d antenna diodes), resized %d, removed %d, serving no pin %d" \
+  $start_count $added $diodes $resized $removed [llength $idle]]
+foreach name [lsort $idle] {
+  puts "ECO: serving no pin: $name"
 }
 puts [format "ECO: touched %d cells, %.2f%% of the start" $touched [expr {100.0 * $touched / $start_count}]]
 
