@@ -328,3 +328,100 @@ the changed floorplan only.
      - sign-off ``frozen`` on the base revision against the routed layout
        before the stage, ``ir``, ``drc`` and ``lvs``; ``make
        check-abstract`` (run supply-pins)
+
+Review of the state-array split
+-------------------------------
+
+Release 1.1 starts detailed routing with overflow, leaves 74 windows of
+100 um over 65% and crowds the central channel, all beside the state array,
+whose 4,096 flops feed one 32-to-1 row read (run route-closure). The plan
+of a change was reviewed before any RTL was written, with the requirements
+and the plan only. It split the array into four quadrant arrays of 32 x 32
+flops, each with its own row gates and 16-to-1 read, held by a region in
+the central channel beside its own bank's row, and placed every SRAM port
+register at its pin. The trials that followed are in run data-flow. None
+did as well as release 1.1, so the change was not taken, and the fixes
+below are those that the trials carried.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30
+     - The row select pairs quadrants 0 and 2 and quadrants 1 and 3. Beside
+       their own banks' rows each pair stands two rows apart, so at least
+       82, 82, 146 and 82 new nets cross the four cuts of the central
+       channel (19 to 34% of their 426 tracks after adjustment), which run
+       at 63 to 96% already. No net joins a quadrant to its bank.
+     - serious
+     - Each pair in neighbouring places with the group finder between
+       the pairs: quadrants 0, 2, 1 and 3 beside bank 0, the list
+       memories, bank 1 and bank 2 (trial A), or quadrants 0 and 2 in the
+       channel north of the list row and 1 and 3 in the channel south of
+       it (trial B).
+     - trials A and B (run data-flow)
+   * - 31
+     - A region across the central channel beside a row leaves no site
+       within 150 um for the port 0 registers of its macros if it keeps
+       other cells out, and pushes repair and clock buffers into the
+       crossings.
+     - moderate
+     - Seen in trial A: the placer kept every other cell out of the
+       regions, exclusive and inclusive alike, and the rest of the logic
+       moved into the channels between rows. SRAM registers that stand
+       inside a region join its group.
+     - trials A and B
+   * - 32
+     - Port 1 address pins on the macros' outer short sides face the core
+       edge inside the halo, where no site lies.
+     - moderate
+     - Such a register goes to the nearest free site in the adjoining
+       channel or strip. The farthest stood 115 um from its target.
+     - trial C; ``make check-sram-registers``
+   * - 33
+     - 64 row gates become 128 and the flops change their names, so an
+       equivalence check that pairs registers by name cannot pair them.
+     - moderate
+     - Gates read as enables. A second form of the RTL kept every flop's
+       name (half-row gates in the array, a read module per quadrant). The
+       top-level proofs of both forms against release 1.1's RTL ended
+       without an answer, at 966 s for the second.
+     - ``make rtl-equivalence`` on the trial RTL (run data-flow)
+   * - 34
+     - A quadrant row enable that compares only ``set_y[4:0]`` also sets
+       (3, 5) on a set at (3, 37), and the row select must interleave the
+       quadrants' half rows.
+     - minor
+     - The trial RTL compares ``{set_y[5], set_x[5]}`` with the quadrant
+       and builds ``read_bits`` from east and west halves of row 2r + 1,
+       then of row 2r.
+     - decoder unit bench on the trial RTL (all five cases pass, 99.64
+       decisions in 100 cycles on the workload)
+   * - 35
+     - The finder and the set registers may be pulled 420 to 840 um from
+       the engine, adding up to 0.62 ns to paths whose slack the plan does
+       not give.
+     - moderate
+     - Measured after the clock tree of each trial: worst setup slack +0.50
+       to +0.64 ns, against +0.84 ns for release 1.1's layout at the same
+       step.
+     - trials C, E and F
+   * - 36
+     - The production ECO is not planned for; about 300 more buffers could
+       be needed at 1.0 ns.
+     - minor
+     - Not reached: no trial went past global routing.
+     - none
+
+The review found no fault in the read path (+5.75 ns of slack with the
+finder at one end), the set path to the row gates and flops (+7.0 ns), the
+gates' enable hold, the finder's cycle counts, scan shift and hold in
+shift, mode changes, resets alone and together, a set and a clear in one
+cycle, a set on the half row not written, or the area of the regions
+(52 to 53% full). These figures are its own estimates, from assumed delays
+per millimetre and per multiplexer level.

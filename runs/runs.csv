@@ -43,3 +43,10 @@ release-1.0,frozen RTL (clean checkout of 01ad395),release,0.334 (sign-off),0.00
 edge-pins,frozen RTL (trial on e7e983e),sign-off subset,0.437 (sign-off),,0.103,"16,917 tracks",0 (sign-off DRC: 2 ct.1_b markers),,met5 straps to the west and east die edges as supply pins; 0.40% drop fed there alone; not merged
 supply-pins,frozen RTL (working build of 8ebf44f),sign-off,0.318 (sign-off),0.00,0.105,"16,210 tracks",0,500770,make signoff SIGNOFF_FLAGS=--record; metal-only supply-pin stage; both revisions SIGNOFF PASS; drop 0.138% / 0.140% fed at the 362 strap ends; production +0.313 / +0.085
 release-1.1,frozen RTL (clean checkout of f09fa95),release,0.318 (sign-off),0.00,0.105,"16,210 tracks",0,500770,make release 32 min 57 s; SIGNOFF PASS under the release bars on both revisions (production +0.313 / +0.085); drop 0.138% / 0.140% at the supply pins
+data-flow-A,split state array (trial),global route,0.52 (after the tree),,0.10,"149,446 tracks",,,quadrants in regions in the central channel; all 818 SRAM registers at their pins; wire 5.203 m; not taken
+data-flow-B,split state array (trial),global route,0.59 (after the tree),,0.10,"475,673 tracks",,,quadrant pairs in the channels north and south of the list row; all SRAM registers at their pins; wire 8.250 m; not taken
+data-flow-C,split state array (trial),global route,0.64 (after the tree),,0.10,"31,030 tracks",,,quadrants free; all 818 SRAM registers at their pins; wire 3.831 m; not taken
+data-flow-D,split state array (trial),global route,-1.13 (after the tree),,0.10,"456,106 tracks",,,quadrants as in B; SRAM registers free; wire 8.034 m; not taken
+data-flow-E,split state array (trial),global route,0.53 (after the tree),,0.11,"18,401 tracks",,,split alone; wire 3.485 m; not taken
+data-flow-F,split state array (trial),global route,0.50 (after the tree),,0.11,"19,578 tracks",,,316 read-capture registers at their pins; wire 3.473 m; not taken
+data-flow-G,frozen RTL,global route,1.03 (after the tree),,0.10,"19,588 tracks",,,316 read-capture registers at their pins; wire 3.654 m; not taken
