@@ -199,6 +199,31 @@ between rows stay nearly empty. Fencing the units into the plan's regions,
 fencing the decoder, and holding each bank's logic beside its own row all
 made congestion worse (see the run records).
 
+State array and SRAM registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The overflow that global routing leaves lies mostly beside the state array:
+
+::
+
+  [INFO GRT-9010] 8575 gcell edges exceed the adjusted capacity by 16210 tracks; all have free tracks.
+  [INFO GRT-9011] Tightest area (621.0, 1476.6) (648.6, 1504.2) um: 146% of what detailed routing can fill; 9.1% of the die is above 100%.
+
+Its 4,096 flops feed one 32-to-1 row read, so the array and the group
+finder share 4,222 nets in one place. We tried splitting the read by
+quadrant, so that each quadrant could stand apart with only its selected
+half rows going to the finder, and holding each SRAM's port and
+read-capture registers at its pins (run data-flow, design review cases 30
+to 36). None of the seven trials did better at global routing. A quadrant
+needs about 36,000 um2, and the only regions of that size are the central
+channel beside a row, which is the only upright path through the block,
+or a channel between rows, 683 um long and 75 um high, where the
+quadrant's row and column nets span the whole channel. The placer keeps
+every other cell out of a region. Holding all 818 SRAM registers at their
+pins makes every bank bus gather from pins spread over 180 to 387 um of
+the macro edge, and raised the overflow by 69%. The array's read and the
+placement therefore stay as they are.
+
 The density of each planned region is its cell area over its row area,
 taps and fillers left out, on the routed layout (``make eco-room``, run
 route-floorplan). The west and east strips of the plan no longer exist.
