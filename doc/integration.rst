@@ -136,14 +136,25 @@ Routing blockage
 ~~~~~~~~~~~~~~~~
 
 Inside the block, signals use met1 to met4 and the supplies met4 and met5,
-with met5 straps across the whole block. The abstract obstructs li1 and met1
-to met4 over the whole outline, and met5 over the whole outline but for an
-opening at each supply pin: from the die edge to the core edge (x 0 to
-13.34 um at the west edge, 1,558.94 to 1,572.28 um at the east), and 1.6 um,
-met5's minimum spacing, above and below the pin. Nothing of the block lies
-in these openings but the pin. The chip routes nothing across the block on
-any layer and goes round it. The lines of one pin and its opening are quoted
-in run supply-pins.
+with met5 straps across the whole block. The abstract obstructs li1, met1 to
+met5 and the wells over the whole outline, except for an opening at every
+pin on the pin's own layer, so that the chip's router can reach each pin
+from outside the block:
+
+- A supply pin is open on met5 from the die edge to the core edge (x 0 to
+  13.34 um at the west edge, 1,558.94 to 1,572.28 um at the east), and
+  1.6 um above and below it.
+- A signal pin is open on its own layer (met2 on the north and south
+  edges, met3 on the west and east) from the die edge to 0.28 um (met2) or
+  0.40 um (met3) past its inner end, and by the same distance to each side.
+
+Each clearance is the largest figure in the layer's spacing table of the
+technology LEF. That LEF sets ``USEMINSPACING OBS OFF``, so a router keeps
+the wide-metal spacing from the obstruction, and metal that the chip adds
+in an opening can lie only on the pin. The chip routes nothing across the
+block on any layer and goes round it. ``make views`` cuts the openings, and
+``make check-abstract`` fails unless every pin of both revisions is open.
+The lines of one supply pin and its opening are quoted in run supply-pins.
 
 The block's own wires come close to its edges. Between the macro columns and
 the west and east die edges there is only the 13.3 um margin under the
@@ -552,9 +563,9 @@ Hand-off views
 its final database, one session for each corner, with the constraints
 without their driving cells, so that each Liberty view holds only its own
 corner's delays. They land in ``views`` and ``views-eco`` under the build
-folder, and ``make signoff`` builds both. The abstract is cut open over the
-supply pins by ``scripts/abstract_pins.py``, which fails unless every supply
-pin at the die edge is then clear of obstruction.
+folder, and ``make signoff`` builds both. The abstract is cut open over
+every pin by ``scripts/abstract_pins.py``, which fails unless every pin at
+the die edge is then clear of obstruction.
 
 .. list-table::
    :header-rows: 1
@@ -566,8 +577,8 @@ pin at the die edge is then clear of obstruction.
      - ``hawaiite_dec.gds``, with the SRAM layouts
      - none
    * - abstract
-     - ``hawaiite_dec.lef``, with the met5 obstruction cut open over each
-       supply pin (``uncut/hawaiite_dec.lef`` is the abstract as the tool
+     - ``hawaiite_dec.lef``, with the obstruction cut open over each pin on
+       its own layer (``uncut/hawaiite_dec.lef`` is the abstract as the tool
        writes it, for reference only)
      - none (written with the slow corner)
    * - timing
@@ -601,8 +612,6 @@ Limitations
   partial feeds only the west edge alone was run (0.40%).
 - The supply pins lie at the west and east edges only. A chip grid must
   bring both nets to each of those edges on met5, at the pins' heights.
-- The signal pins stay under the abstract's obstruction of their layers,
-  as in release 1.0; only the supply pins have openings.
 - Power (119.8 mW), the drop, every path through an SRAM and the views'
   minimum periods rest on the SRAM's typical-only view and are estimates.
 - The window densities are over the plan's 65% in 74 windows of 100 um
