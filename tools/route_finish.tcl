@@ -27,6 +27,37 @@ proc route_again {report} {
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
 route_again $report
 
+# TIE CELLS
+# Every tie cell and its nets are held through the repair below. Left free,
+# it gives SRAM pins on tie nets new ties of their own, and the tie behind
+# each keeps only its antenna diode.
+set tie_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set inputs 0
+  set outputs 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      incr outputs
+    } else {
+      incr inputs
+    }
+  }
+  if {$outputs == 0 || $inputs > 0} {
+    continue
+  }
+  set_dont_touch [get_cells [$inst getName]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+      set_dont_touch [get_nets [[$iterm getNet] getName]]
+    }
+  }
+  incr tie_cells
+}
+puts "Route: tie cells and their nets held: $tie_cells cells"
+
 # TIMING ON THE ROUTED WIRES
 # Setup and hold at both corners on extracted parasitics, with the hold
 # margin of the earlier repairs; each round is routed and kept only if it
