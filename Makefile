@@ -94,7 +94,8 @@ floorplan: $(FLOORPLAN_DB)
 # PLACEMENT
 # A first global placement, the scan stitch by location, pins by edge and the
 # global placement that CI judges.
-PLACE_INPUTS = $(STAMPS)/floorplan.sum flow/config.mk flow/scan_stitch.tcl flow/sram_slots.tcl flow/pins.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan.sum flow/config.mk flow/scan_stitch.tcl flow/sram_slots.tcl flow/pins.tcl \
+  flow/read_registers.tcl flow/read_registers_release.tcl
 
 $(STAMPS)/place.sum: FORCE $(FLOORPLAN_DB)
 	$(call stamp,$(PLACE_INPUTS))

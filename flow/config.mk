@@ -69,6 +69,10 @@ export IO_PLACER_V = met2
 # state array and its read multiplexer stay in one block, and the wires
 # that cross the macro rows are shorter (see the floorplan document).
 export PLACE_DENSITY = 0.80
+# Each SRAM's read-capture registers stand at its read-data pins before
+# global placement, and are legalized with the rest after it.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/read_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/read_registers_release.tcl
 export SCAN_CORE_CHAINS = 7
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
