@@ -139,7 +139,8 @@ ROUTE_DB = $(RESULTS)/5_route.odb
 # The kit's extraction rules for each corner, as sign-off reads them.
 KIT_RCX = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 CHECK_FAST_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(abspath $(SRAM_LIB_RUN))
-ROUTE_INPUTS = $(CTS_DB) flow/config.mk flow/route_setup.tcl flow/antennas.tcl tools/route_finish.tcl flow/cut_resistance.tcl
+ROUTE_INPUTS = $(CTS_DB) flow/config.mk flow/route_setup.tcl flow/edge_keepout.tcl flow/antennas.tcl tools/route_finish.tcl \
+  flow/cut_resistance.tcl
 
 $(STAMPS)/route.sum: FORCE $(CTS_DB)
 	$(call stamp,$(ROUTE_INPUTS))
@@ -218,9 +219,19 @@ check-eco: eco
 
 # CHECKS OF THE ROUTED DESIGN
 # The project's own checks of what sign-off does not measure: hold-buffer
-# area and the slew at every clock-tree pin, from the routed report.
-check-route: route
+# area and the slew at every clock-tree pin, from the routed report, and no
+# signal wire between the ring and the die edge but the pins' stubs.
+check-route: route gds
 	python3 scripts/check_route.py $(BUILD)/report_route.log
+	python3 scripts/edge_wires.py $(RESULTS)/6_final.def --lef $(TECH_LEF)
+
+# SRAM PIN REGISTERS
+# Distance from every SRAM pin to the flop that drives or takes it, on the
+# final layout.
+.PHONY: check-sram-registers
+check-sram-registers: gds
+	python3 scripts/sram_registers.py $(RESULTS)/6_final.def \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF_RUN) --liberty $(CHECK_LIBS)
 
 # PICTURE OF THE ROUTED DESIGN
 routed-image: gds

@@ -9,3 +9,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# EDGE KEEPOUT
+# Nothing but each signal pin's own stub may run between the core ring and
+# the die edge, where the chip's routing meets the block.
+source [file join [file dirname [info script]] edge_keepout.tcl]
