@@ -339,9 +339,10 @@ of a change was reviewed before any RTL was written, with the requirements
 and the plan only. It split the array into four quadrant arrays of 32 x 32
 flops, each with its own row gates and 16-to-1 read, held by a region in
 the central channel beside its own bank's row, and placed every SRAM port
-register at its pin. The trials that followed are in run data-flow. None
-did as well as release 1.1, so the change was not taken, and the fixes
-below are those that the trials carried.
+register at its pin. The trials that followed are in run data-flow. The
+split did not cut the overflow in any trial and was not taken. Of the
+placement, only the read-capture registers at their pins were kept. The
+fixes below are those that the trials carried.
 
 .. list-table::
    :header-rows: 1

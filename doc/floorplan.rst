@@ -214,15 +214,34 @@ finder share 4,222 nets in one place. We tried splitting the read by
 quadrant, so that each quadrant could stand apart with only its selected
 half rows going to the finder, and holding each SRAM's port and
 read-capture registers at its pins (run data-flow, design review cases 30
-to 36). None of the seven trials did better at global routing. A quadrant
+to 36). None of the eight trials did better at global routing. A quadrant
 needs about 36,000 um2, and the only regions of that size are the central
 channel beside a row, which is the only upright path through the block,
 or a channel between rows, 683 um long and 75 um high, where the
 quadrant's row and column nets span the whole channel. The placer keeps
 every other cell out of a region. Holding all 818 SRAM registers at their
 pins makes every bank bus gather from pins spread over 180 to 387 um of
-the macro edge, and raised the overflow by 69%. The array's read and the
-placement therefore stay as they are.
+the macro edge, and raised the overflow by 69%. The array's read
+therefore stays as it is, and only the read-capture registers are held at
+their pins.
+
+Read-capture registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+SRAM read data is valid only after the falling edge, so it has half a
+cycle to its register. Before the first global placement,
+``flow/read_registers.tcl`` finds each macro's read-data pins (``dout1`` of
+the banks, ``dout0`` of the list memories) and puts every register that
+takes one on the nearest free site just outside the halo, in the space that
+the pin faces. The 316 registers are held there through global placement
+and legalized with the rest afterwards. In release 1.1 these registers
+stood where the buses to the lanes and the pixel reader meet, up to
+2,000 um from their pins, and the reads were the worst setup paths
+(+0.318 ns). Held at the pins, they raise the setup slack to +0.895 ns in
+trial G, at the cost of 21% more overflow at global routing, which
+detailed routing still closes. Holding the address, control and
+write-data registers at their pins as well raised the overflow by a
+further 77%, so they stay free (run data-flow).
 
 The density of each planned region is its cell area over its row area,
 taps and fillers left out, on the routed layout (``make eco-room``, run
@@ -379,6 +398,14 @@ Pins
 
 Pins stand 10 um back from the macro edges at a channel mouth, on met3 on the
 west and east edges and on met2 on the north and south edges.
+
+No signal wire runs between the core ring's outer edge and the die edge,
+where the chip's own routing meets the block, but each pin's own stub.
+Before global routing ``flow/edge_keepout.tcl`` lays obstructions on met1
+to met4 over that strip (1.34 um deep on the west and east edges, 1.60 um
+on the north and south), with a window over each signal pin on its own
+layer, widened by one track pitch to each side. ``make check-route`` fails
+on any other wire or via there (``scripts/edge_wires.py``).
 
 Scan
 ----

@@ -11,9 +11,12 @@ worst setup path is an SRAM read whose data runs 952 um to its register.
 
 We split the array's read by quadrant in the RTL, placed the quadrants and
 the SRAM registers by the data flow, and judged each trial at global
-routing against the release 1.1 layout. No trial did as well, so release
-1.1's RTL and placement stay. The review of the change is in the design
-review (cases 30 to 36).
+routing against the release 1.1 layout. No trial cut the overflow, and the
+split is not taken: release 1.1's RTL stays. One placement change is taken.
+Holding only the read-capture registers at their pins (trial G) costs 21%
+more overflow at global routing, but detailed routing closes and sign-off
+reads +0.895 ns of setup slack against +0.318 ns in release 1.1. The
+review of the split is in the design review (cases 30 to 36).
 
 The change
 ----------
@@ -151,6 +154,14 @@ clock tree and its repair (hold margin 0.1 ns).
      - 3.654
      - 10.9%
      - +1.03
+   * - H
+     - 1.1
+     - free
+     - 498 read, address and control registers at their pins
+     - 34,574
+     - 3.924
+     - 12.2%
+     - +0.99
 
 Reading the trials
 ------------------
@@ -176,27 +187,29 @@ Reading the trials
   the 316 read-capture registers cost little wire, and with the 1.1 RTL it
   raised the slack after the tree from +0.84 to +1.03 ns, since the
   half-cycle reads are then short (trial G). It still left 21% more
-  overflow than release 1.1.
+  overflow than release 1.1. Holding the address and control registers as
+  well (trial H) raised the overflow by a further 77%, to 34,574 tracks.
 - The split alone. Without regions the placer puts the four quadrants
   together again beside the finder, as it did the whole array. The
   overflow rose by 14% (trial E) and the slack after the tree fell from
   +0.84 to +0.53 ns.
 
-The change is therefore not taken. Release 1.2 keeps release 1.1's RTL,
-floorplan and placement, and the targets that the trials missed stay
-listed (see the README): no overflow before detailed routing (best 16,210
-tracks, release 1.1), no window over 65% (74 windows), every channel cut
-under 60% (63 to 96%), and every SRAM register within 150 um of its pin
-(``make check-sram-registers``: 714 of 826 pins over 150 um on the release
-layout, worst 2,275 um; trial G's placement held the 316 read-capture
-registers at their pins but was not routed).
+The split is therefore not taken, and release 1.2 keeps release 1.1's
+RTL and floorplan. Its placement holds the 316 read-capture registers at
+their pins as trial G did (``flow/read_registers.tcl``), and its routing
+keeps out of the strip outside the core ring (run release-1.2). Trial G,
+routed to the end with that strip kept clear, closed detailed routing with
+no violation, and sign-off's ``slack`` and ``electrical`` checks passed on
+it with +0.895 ns of setup and +0.101 ns of hold slack. The targets that
+the trials missed stay listed (see the README): no overflow before
+detailed routing, no window over 65%, every channel cut under 60%, and the
+address, control and write-data registers within 150 um of their pins.
 
 Not checked
 -----------
 
-- The trials ran once each, at the flow's seed, and none went past global
-  routing. Trial G was not routed in detail, so its gain in slack was not
-  seen at sign-off.
+- The trials ran once each, at the flow's seed. Only trial G went past
+  global routing.
 - Both equivalence checks ended without an answer, so the trial RTL is not
   proved equal to the frozen RTL. The top-level testbench was not run on
   it; only the decoder unit bench was.
