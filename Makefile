@@ -216,6 +216,7 @@ check-eco: eco
 	  $(pnr_command) flow/report_route.tcl > $(BUILD)/report_eco.log 2>&1
 	grep -E '^worst slack|^tns|^clock pin slew|^register clock pins|^cells|^Parasitics' $(BUILD)/report_eco.log
 	python3 scripts/check_route.py $(BUILD)/report_eco.log
+	python3 scripts/edge_wires.py $(ECO_RESULTS)/6_final.def --lef $(TECH_LEF)
 
 # CHECKS OF THE ROUTED DESIGN
 # The project's own checks of what sign-off does not measure: hold-buffer
