@@ -197,6 +197,7 @@ $(ECO_DB): $(STAMPS)/eco.sum
 	ECO_START_DB=$(abspath $(RESULTS))/6_final.odb ECO_OUT_DB=$(abspath $@) \
 	  ECO_SDC="$(abspath constraints/func.sdc constraints/production.sdc)" \
 	  ECO_MAX_TRANSITION=0.9 ECO_HOLD_MARGIN=0.03 ECO_RCX_RULES=$(KIT_RCX).max.calibre \
+	  ECO_LEFS="$(TECH_LEF) $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(SRAM_LEF_RUN))" \
 	  ECO_DRC_REPORT=$(abspath $(BUILD))/eco_drc.rpt CUT_RESISTANCE_TCL=$(abspath flow/cut_resistance.tcl) \
 	  SLOW_LIB_FILES='$(CHECK_LIBS)' FAST_LIB_FILES='$(CHECK_FAST_LIBS)' \
 	  FILL_CELLS='sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8' \

@@ -116,11 +116,18 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 # on the routed wires.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/route_finish.tcl
 # Repair on the routed wires extracts with the kit's rules for the slow
-# corner and the kit's via resistance, as sign-off does. Sign-off still read
-# up to a fifth more transition on long nets (1.64 ns where this read
-# 1.42 ns), so the repair there holds transitions to 1.25 ns.
+# corner and the kit's via resistance, as sign-off does. It holds
+# transitions to 0.9 ns, a tenth under the production revision's 1.0 ns,
+# since sign-off read 3 to 8% more than this repair on most nets, and the
+# production ECO, which may only add cells round a frozen placement, could
+# not bring the base's pins from 0.9 to 1.0 ns under its aim. Held to
+# 1.25 ns, the base left 852 pins between 1.0 and 1.5 ns and the ECO 475
+# over 1.0 ns; held to 1.0 ns, the ECO left 21 at 1.00 to 1.05 ns, on ten
+# nets. Held to 0.8 ns, the repair never came under it and sign-off read
+# 146 pins over 1.5 ns on the nets that it had rebuffered. The 0.9 ns hold
+# costs setup slack in buffer chains on long nets (run read-registers).
 export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
-export ROUTE_MAX_TRANSITION = 1.25
+export ROUTE_MAX_TRANSITION = 0.9
 export CUT_RESISTANCE_TCL = $(FLOW_DIR)/cut_resistance.tcl
 export ROUTE_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
