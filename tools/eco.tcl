@@ -131,11 +131,129 @@ foreach inst [$block getInsts] {
 
 # REPAIR ON THE ROUTED WIRES
 # Transitions are held to ECO_MAX_TRANSITION in this extraction, since
-# sign-off's reads up to a fifth more on long routed nets.
+# sign-off's reads up to a fifth more on long routed nets. Every net is
+# priced exactly (-exact), as sign-off's extraction does: with the default
+# selective pricing, which reads most nets quickly, sign-off found 16 pins
+# at 1.00 to 1.07 ns that this repair had read under 0.9 ns.
 set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
 repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -skip_layers \
-  -extract_args [list -ext_model_file $::env(ECO_RCX_RULES)] \
+  -extract_args [list -ext_model_file $::env(ECO_RCX_RULES) -exact] \
   -route_args [list -output_drc $::env(ECO_DRC_REPORT)]
+
+# LAST PINS OVER THE LIMIT
+# The repair above reads transitions by this tool's extraction, which read
+# 3 to 16% less than sign-off's on some nets: on one, a buf_2 driving
+# 500 um along the east core edge beside the ring, 0.9 ns here and 1.05 ns
+# in sign-off. The open-source timer, given the layout as DEF, extracts and
+# times it as sign-off does (it read the same 1.046 ns there) and lists the
+# pins over the production limit. Each net whose driver is over the limit
+# gets a buf_8 beside the driver, which then drives all its loads, and only
+# the nets touched are routed again. A net that such a buffer already drives is not
+# buffered again; up to three passes are made.
+proc pins_over_limit {report} {
+  set pins {}
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line - pin]} {
+      lappend pins $pin
+    }
+  }
+  close $stream
+  return [lsort -unique $pins]
+}
+
+proc open_slew_report {work} {
+  set block [ord::get_db_block]
+  write_def $work/eco.def
+  set script [open $work/slew.tcl w]
+  puts $script "foreach lef {$::env(ECO_LEFS)} { read_lef \$lef }"
+  puts $script "read_def $work/eco.def"
+  puts $script "foreach lib {$::env(SLOW_LIB_FILES)} { read_liberty \$lib }"
+  puts $script "set ::clock_tree_built 1"
+  puts $script "foreach sdc {$::env(ECO_SDC)} { read_sdc \$sdc }"
+  puts $script "set_propagated_clock \[all_clocks\]"
+  puts $script "source $::env(CUT_RESISTANCE_TCL)"
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script "extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)"
+  puts $script "write_spef $work/eco.spef"
+  puts $script "read_spef $work/eco.spef"
+  puts $script "report_check_types -max_slew -violators -digits 4 > $work/slew.rpt"
+  close $script
+  file delete $work/eco.spef $work/slew.rpt
+  exec openroad -exit -no_init -threads 8 $work/slew.tcl > $work/slew.log 2>@1
+  if {![file exists $work/eco.spef] || ![file exists $work/slew.rpt]} {
+    error "ECO: the open-source timer wrote no extraction or no slew report (see $work/slew.log)"
+  }
+  return $work/slew.rpt
+}
+
+set work $::env(ECO_DRC_REPORT).open
+file mkdir $work
+set dbu [$block getDbUnitsPerMicron]
+foreach pass {1 2 3} {
+  set pins [pins_over_limit [open_slew_report $work]]
+  set nets {}
+  foreach name $pins {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set driver [$other getInst]
+      if {[$other isOutputSignal] && [[$driver getMaster] getType] ne "BLOCK" && ![string match eco_slew* [$driver getName]]} {
+        set entry [expr {[dict exists $nets [$net getName]] ? [dict get $nets [$net getName]] : [dict create driver $other loads {}]}]
+        if {[$iterm isOutputSignal]} {
+          dict set entry weak 1
+        } else {
+          dict lappend entry loads $iterm
+        }
+        dict set nets [$net getName] $entry
+      }
+    }
+  }
+  set weak [llength [lmap {name entry} $nets { if {[dict exists $entry weak]} { set name } else { continue } }]]
+  puts "ECO: pass $pass: [llength $pins] pins over the limit by the open-source timer, on [dict size $nets] nets, $weak with the driver over"
+  if {$weak == 0} {
+    break
+  }
+  global_route -start_incremental
+  set changed {}
+  dict for {name entry} $nets {
+    # Only a driver that is over the limit itself, too weak for its net,
+    # gets the buffer, beside it. A net with only loads over the limit has
+    # too long a wire: a buffer beside its driver, or halfway to the loads
+    # and legalized to the nearest free site, made such nets worse (run
+    # read-registers), so it is left and listed.
+    set driver [dict get $entry driver]
+    if {![dict exists $entry weak]} {
+      puts "ECO: left, only loads over the limit: $name"
+      continue
+    }
+    lassign [$driver getAvgXY] - x y
+    set place beside
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets $name] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_slew -net_name eco_slew]
+    puts "ECO: buf_8 $place [[$driver getInst] getName] on $name"
+    foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        lappend changed [$iterm getNet]
+      }
+    }
+  }
+  detailed_placement
+  foreach net [lsort -unique $changed] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1
+}
 
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {

@@ -63,10 +63,14 @@ puts "Route: tie cells and their nets held: $tie_cells cells"
 # margin of the earlier repairs; each round is routed and kept only if it
 # gains. The vias get the kit's resistance, and transitions are held to
 # ROUTE_MAX_TRANSITION: on long routed nets sign-off's extraction reads up
-# to a fifth more than this one.
+# to a fifth more than this one. Every net is priced exactly (-exact), as
+# sign-off's extraction does. With the default selective pricing two
+# nand4_1 gates of the group finder read under 1.0 ns here and 1.14 and
+# 1.17 ns in sign-off, and the production ECO, which may not resize a base
+# cell, could not mend them.
 source $::env(CUT_RESISTANCE_TCL)
 set_max_transition $::env(ROUTE_MAX_TRANSITION) [current_design]
 repair_routed_timing -hold_margin $::env(ROUTE_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $::env(ROUTE_RCX_RULES)] \
+  -extract_args [list -ext_model_file $::env(ROUTE_RCX_RULES) -exact] \
   -route_args [list -output_drc $report]
 route_again $report
