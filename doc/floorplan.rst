@@ -241,7 +241,11 @@ stood where the buses to the lanes and the pixel reader meet, up to
 trial G, at the cost of 21% more overflow at global routing, which
 detailed routing still closes. Holding the address, control and
 write-data registers at their pins as well raised the overflow by a
-further 77%, so they stay free (run data-flow).
+further 77%, so they stay free (run data-flow). The repair on the routed
+wires of release 1.2 holds transitions to 0.9 ns for the production
+revision's sake, and its buffer chains on long nets bring the setup slack
+down to +0.124 ns, on a path from the state array to ``scan_out[2]`` (run
+read-registers).
 
 The density of each planned region is its cell area over its row area,
 taps and fillers left out, on the routed layout (``make eco-room``, run
@@ -282,7 +286,7 @@ channel between rows counts level runs on met3 and half of met1, since cell
 pins and rails take the rest of met1. Straps are taken off the met4 tracks.
 ``scripts/channel_cuts.py`` prints the table.
 
-.. list-table:: Cuts of the routed layout (run route-floorplan)
+.. list-table:: Cuts of the routed layout of release 1.2 (run read-registers)
    :header-rows: 1
 
    * - Cut
@@ -290,33 +294,33 @@ pins and rails take the rest of met1. Straps are taken off the met4 tracks.
      - Tracks
      - Share
    * - central channel beside rows 1 to 5
-     - 404, 547, 507, 508, 359
+     - 442, 548, 480, 502, 327
      - 572
-     - 71, 96, 89, 89, 63%
+     - 77, 96, 84, 88, 57% (release 1.1: 71, 96, 89, 89, 63%)
    * - west edge beside rows 1 to 5
-     - 38, 19, 47, 34, 14
+     - 48, 29, 64, 37, 24
      - 32
-     - 44 to 147%
+     - 75 to 200%
    * - east edge beside rows 1 to 5
-     - 4, 9, 19, 16, 15
+     - 16, 19, 9, 9, 6
      - 29
-     - 14 to 66%
+     - 21 to 66%
    * - channels between rows, west
-     - 134, 236, 103, 182
+     - 147, 200, 217, 158
      - 239 to 255
-     - 53, 99, 40, 71%
+     - 58, 84, 85, 62%
    * - channels between rows, east
-     - 149, 131, 154, 124
+     - 155, 84, 147, 109
      - 239 to 255
-     - 58, 55, 60, 49%
+     - 61, 35, 58, 43%
    * - north and south strips
-     - 34, 34, 56, 35
+     - 45, 50, 73, 46
      - 71, 80
-     - 44 to 70%
+     - 58 to 91%
 
 The central channel beside every row but the south one stays above the 60%
-that the plan allows, by this count, and so does the west edge beside three
-rows. The count by bounding box overstates the load of a cut, and detailed
+that the plan allows, by this count, and so does the west edge beside every
+row. The count by bounding box overstates the load of a cut, and detailed
 routing closes on this layout with no violation. The rows carry the decoder's
 runs to the banks, the banks' SRAM nets (bank 0's logic stands four rows
 from its macros) and the three 32-bit buses that every bank brings to the

@@ -11,10 +11,9 @@ chains the four copies.
 These notes give what the chip team needs to place, supply, clock, reset,
 test and time the block. Figures that follow from the routed layout name the
 run that measured them, and change when the layout is rebuilt: run
-route-floorplan for the engineering sample's cells and signal wiring, run
-supply-pins for its supply pins and the drop fed at them, run
-eco-production for the production revision and run clock-report for the
-clock arrivals. Their records are in ``runs/``.
+read-registers for release 1.2's cells, signal wiring, production revision
+and clock arrivals, and run supply-pins for the supply pins, which release
+1.2 builds by the same stage. Their records are in ``runs/``.
 
 Revisions
 ---------
@@ -40,19 +39,21 @@ uncertainty and 1.0 ns of transition.
        flow's last steps up to the merged GDS; layout in
        ``results/sky130hd/hawaiite_dec/base/6_final.*`` under the build
        folder
-     - release 1.1 (run release-1.1)
+     - release 1.2 (run read-registers)
    * - production
      - hold uncertainty 60 ps, transition 1.0 ns
      - ``make eco``: the ECO script ``tools/eco.tcl`` on the routed base
        database with ``constraints/production.sdc``, then the flow's last
        steps; layout in ``results/sky130hd/hawaiite_dec/eco/6_final.*``
-     - release 1.1 (run release-1.1)
+     - release 1.2 (run read-registers)
 
-The ECO adds 766 cells (1.97% of the base's 38,787, fillers, taps and
-macros left out), resizes and moves none, and leaves every clock net and
-clock-tree cell as it was (run eco-production); on the base of release 1.1
-it adds the same cells in the same places, and the supply pins come with
-the base. ``make signoff`` builds both revisions from a clean checkout
+On release 1.2's base the ECO adds one cell, a ``buf_8`` on a net that
+sign-off reads over 1.0 ns (0.003% of the base's 40,163 cells, fillers,
+taps and macros left out), resizes and moves none, and leaves every clock
+net and clock-tree cell as it was; the base already holds the production
+hold margin, since its repair holds transitions to 0.9 ns and hold with a
+margin (run read-registers). On release 1.1's base it added 766 cells (run
+eco-production). The supply pins come with the base. ``make signoff`` builds both revisions from a clean checkout
 and runs the sign-off command on each, with ``signoff/hawaiite_dec.toml`` for
 the engineering sample and ``signoff/hawaiite_dec_eco.toml`` for production.
 
@@ -92,7 +93,7 @@ edges. Buses run from bit 31 (or 7) at the first place to bit 0 at the last.
      - ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``,
        ``m_axis_tdata[31:0]``
      - met3
-     - y 982.26 to 1,028.50 at a 1.36 pitch
+     - y 979.54 to 1,025.78 at a 1.36 pitch
      - 0.80 x 0.30
    * - north
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
@@ -117,20 +118,25 @@ edges. Buses run from bit 31 (or 7) at the first place to bit 0 at the last.
 
    * - x (um)
      - Pin
-   * - 707.71, 708.63
-     - ``rst_n``, ``test_mode``
-   * - 709.55, 710.47, 711.39, 712.31
-     - ``scan_out[7]``, ``scan_in[7]``, ``scan_in[2]``, ``scan_out[1]``
-   * - 766.59
+   * - 707.71, 708.63, 709.55, 710.47
+     - ``rst_n``, ``scan_in[7]``, ``test_mode``, ``scan_out[7]``
+   * - 711.39, 712.31
+     - ``scan_in[0]``, ``scan_in[2]``
+   * - 742.67, 743.59, 748.19, 749.11
+     - ``scan_in[3]``, ``scan_in[1]``, ``scan_out[0]``, ``scan_out[2]``
+   * - 763.83
      - ``scan_en``
-   * - 768.43, 769.35, 770.27, 774.87, 784.07
-     - ``scan_out[0]``, ``scan_in[1]``, ``scan_in[3]``, ``scan_out[2]``,
-       ``scan_in[0]``
-   * - 801.55
-     - ``scan_out[6]``
-   * - 860.43, 861.35, 862.27, 863.19, 864.11, 865.03
-     - ``scan_out[5]``, ``scan_in[6]``, ``scan_in[5]``, ``scan_out[4]``,
-       ``scan_in[4]``, ``scan_out[3]``
+   * - 794.19, 804.31, 806.15
+     - ``scan_out[1]``, ``scan_out[4]``, ``scan_in[5]``
+   * - 830.07, 837.43
+     - ``scan_in[6]``, ``scan_out[5]``
+   * - 863.19, 864.11, 865.03
+     - ``scan_out[6]``, ``scan_in[4]``, ``scan_out[3]``
+
+The placer sets each pin's place inside its edge's region from the cells
+that it drives, so the places above are those of release 1.2's layout; in
+release 1.1 the east group stood 2.72 um higher and the south test pins
+were in another order.
 
 Routing blockage
 ~~~~~~~~~~~~~~~~
@@ -160,36 +166,24 @@ The block's own wires come close to its edges. Between the macro columns and
 the west and east die edges there is only the 13.3 um margin under the
 supply ring, and the nets to the SRAMs' outer control pins run there on met2
 and met3, together with other nets that the router put there (design review
-case 24). On the routed layout of run route-floorplan, leaving out the nets
-of the pins themselves:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Nets with wire between core and die edge
-     - Nearest block wire to the die edge
-   * - west
-     - 54
-     - 0.16 um (met1, met2), 0.31 um (met3, met4)
-   * - east
-     - 98
-     - 0.16 um (met1, met2), 0.31 um (met3, met4)
-   * - north
-     - 57
-     - 1.32 um (met3, met4), 2.48 um (met1, met2)
-   * - south
-     - 13
-     - 1.55 um (met3, met4), 3.96 um (met2)
+case 24). They stay inside the ring's outer edge: obstructions on met1 to
+met4 keep every signal wire out of the strip between the ring's outer edge
+and the die edge, 1.34 um deep at the west and east edges and 1.60 um at the
+north and south, apart from each signal pin's own stub, and ``make
+check-route`` and ``make check-eco`` fail on any other wire or via there.
+On release 1.2's layout of both revisions the check found no net in the
+strip (run read-registers), so no block wire but a pin's stub lies nearer
+the die edge than 1.34 um (west, east) or 1.60 um (north, south). In
+release 1.1, 222 nets had wire in the margin and came as near as 0.16 um.
 
 These distances are above the minimum spacing of each layer, so a chip wire
 may run along the outline, and two copies may abut; where two copies abut
 at their west and east edges, their supply pins meet pins of the same net
-at the same heights. The block's met4 wires between the ring and the die
-edge run under the met5 strap ends, which added 12 fF to one of them and
-took 16 ps from the setup slack of release 1.1 (run supply-pins). A chip wire that needs
-more than the minimum spacing to its neighbour (wide metal) must stand off
-the outline by the difference. The margin itself is full and is never a
+at the same heights. The block's met4 wires in the margin run under the met5
+strap ends, which added 12 fF to one of them and took 16 ps from the setup
+slack of release 1.1 (run supply-pins). A chip wire that needs more than the
+minimum spacing to its neighbour (wide metal) must stand off the outline by
+the difference. The margin itself is full and is never a
 routing channel for the chip.
 
 Power
@@ -238,7 +232,11 @@ point on each pin, 0.67 um inside the die edge.
      - ``VDD``
      - ``VSS``
      - Run
-   * - one point on each supply pin (180 and 182)
+   * - one point on each supply pin (180 and 182), release 1.2
+     - 0.152% at most on either rail (2.74 mV)
+     -
+     - read-registers
+   * - one point on each supply pin, release 1.1
      - 0.138% (2.49 mV)
      - 0.140% (2.52 mV)
      - supply-pins
@@ -254,7 +252,7 @@ point on each pin, 0.67 um inside the die edge.
 
 The specification's limit of 3% per rail covers the whole path from the
 chip's supply to the block's cells, since the drops of the two levels add.
-Fed at its pins, the block takes 0.14% of it, which leaves 2.86% (51.5 mV)
+Fed at its pins, the block takes 0.15% of it, which leaves 2.85% (51.3 mV)
 to the chip's grid and its joins up to the pins. The drop is an estimate,
 because the SRAMs' power rests on their typical-only view and the 5 mW that
 the specification assumes for each. A chip that joins only some of the pins
@@ -262,9 +260,8 @@ raises the drop: fed at the west edge's pins alone it is 0.40% on each rail
 (7.2 mV, at the SRAMs of the east column; run supply-pins). Other partial
 feeds were not analysed.
 
-The power of one block on the workload is 119.8 mW at 75 MHz in the
-engineering sample and 119.9 mW in production (runs route-floorplan and
-eco-production). The SRAMs account for 91.6 mW of it, their Liberty power
+The power of one block on the workload is 120.2 mW at 75 MHz in both
+revisions of release 1.2 (run read-registers; release 1.1: 119.8 mW). The SRAMs account for 91.6 mW of it, their Liberty power
 and the specification's 5 mW each, so the figure is an estimate.
 
 Clocks
@@ -279,8 +276,8 @@ clock pin, and clock gates sit only inside.
 
 The arrivals below are the rising edge at every register and SRAM clock
 pin, counted from a sharp edge at the block's clock pin, without derates,
-on the routed layout with extracted wires (run clock-report,
-``make clock-report``). The production revision differs by 3 ps at most,
+on the routed layout with extracted wires (``make clock-report`` on
+release 1.2's layout, run read-registers). The production revision differs by 3 ps at most,
 since its trees are the same.
 
 .. list-table:: Clock arrival, engineering sample (ns)
@@ -296,55 +293,57 @@ since its trees are the same.
    * - ``clk``, registers
      - ss_100C_1v60
      - 10,415
-     - 2.622
-     - 3.178
-     - 2.850
-     - 0.556
+     - 2.739
+     - 3.624
+     - 2.972
+     - 0.884
    * - ``clk``, SRAMs
      - ss_100C_1v60
      - 20
-     - 2.614
-     - 3.035
-     - 2.790
-     - 0.421
+     - 2.704
+     - 3.139
+     - 2.839
+     - 0.435
    * - ``ring_clk``, registers
      - ss_100C_1v60
      - 271
-     - 1.099
-     - 1.110
-     - 1.103
-     - 0.011
+     - 1.315
+     - 1.333
+     - 1.324
+     - 0.018
    * - ``clk``, registers
      - ff_n40C_1v95
      - 10,415
-     - 0.959
-     - 1.157
-     - 1.053
-     - 0.198
+     - 0.965
+     - 1.298
+     - 1.070
+     - 0.334
    * - ``clk``, SRAMs
      - ff_n40C_1v95
      - 20
-     - 0.966
-     - 1.108
-     - 1.023
-     - 0.141
+     - 0.943
+     - 1.110
+     - 1.011
+     - 0.167
    * - ``ring_clk``, registers
      - ff_n40C_1v95
      - 271
-     - 0.423
-     - 0.431
-     - 0.426
-     - 0.008
+     - 0.520
+     - 0.527
+     - 0.523
+     - 0.006
 
 Skew here is the latest arrival less the earliest in the group. Taken
-together, registers and SRAMs of ``clk`` spread over 0.563 ns at the slow
-corner and 0.198 ns at the fast one. A slower edge at the clock pin adds
+together, registers and SRAMs of ``clk`` spread over 0.920 ns at the slow
+corner and 0.355 ns at the fast one (release 1.1: 0.563 and 0.198 ns); the
+latest registers sit behind a slow leaf buffer of the state array's row
+clocks, whose cause was not traced. A slower edge at the clock pin adds
 delay, as the Liberty views' clock-tree path tables give (at the slow
 corner, 0.11 ns more for a 0.22 ns edge).
 
 The sign-off command reports its own figures for the same trees, a clock
-latency of 3.198 ns and a skew of 0.583 ns for ``clk`` at the slow corner
-(its run on the layout of run route-floorplan). They count the registers of
+latency of 3.312 ns and a skew of 0.923 ns for ``clk`` at the slow corner
+(its record run on release 1.2's layout, run read-registers). They count the registers of
 this level only, not the SRAM clock pins, and are taken with the sign-off
 command's own settings, so they differ from the figures above.
 
@@ -527,8 +526,8 @@ share ``scan_en`` and ``test_mode``.
 
 The chain order is the one that the netlist of each revision holds.
 ``make signoff`` shifts a pattern through every chain of the routed netlist
-of each revision (``make scan-sim``), and all eight chains passed on the
-layouts of runs route-floorplan and eco-production.
+of each revision (``make scan-sim``), and all eight chains passed on both
+revisions of release 1.2 (run read-registers).
 
 Register ring
 -------------
@@ -612,14 +611,16 @@ Limitations
   partial feeds only the west edge alone was run (0.40%).
 - The supply pins lie at the west and east edges only. A chip grid must
   bring both nets to each of those edges on met5, at the pins' heights.
-- Power (119.8 mW), the drop, every path through an SRAM and the views'
+- Power (120.2 mW), the drop, every path through an SRAM and the views'
   minimum periods rest on the SRAM's typical-only view and are estimates.
 - The window densities are over the plan's 65% in 74 windows of 100 um
-  (densest 93.3%), though every planned region is under it.
-- Global routing ends with 16,210 tracks of overflow before detailed
+  (densest 99.0%), and the plan's north region ends at 69.9%.
+- Global routing ends with 19,736 tracks of overflow before detailed
   routing, which closes with no violation.
-- The central channel carries 63 to 96% of its tracks by the bounding-box
+- The central channel carries 57 to 96% of its tracks by the bounding-box
   count, over the plan's 60% (design review case 27).
+- The address, control and write-data registers of the SRAMs are up to
+  2,273 um from their pins; only the read-capture registers stand at them.
 - No metal fill is drawn.
 - The hand-off constraints refer their port delays to a register inside
   the block and cover the functional mode only. Scan shift is

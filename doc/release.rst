@@ -1,6 +1,119 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 rebuilds the base layout from the placement stage so that it
+follows the data flow at the SRAMs, keeps the block's wires off the strip
+where the chip's routing meets it, and opens every signal pin in the
+abstract. The RTL, the outline, the floorplan, the utilization and the
+edges and regions of the signal pins are those of release 1.1; the RTL is
+still the one frozen at ``c93f4e5``. Its sign-off figures come from the
+record run of commit ``a0514bf`` (run read-registers); the release run from
+a clean checkout is in run record release-1.2 (``runs/release-1.2.rst``).
+
+What changed since 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The 316 read-capture registers of the SRAMs are held at their read-data
+  pins through global placement (``flow/read_registers.tcl``), at most
+  46.8 um from them (medians 9.6 to 13.1 um for each macro's bus), where
+  release 1.1 had them up to 2,014 um away. The
+  SRAM reads are no longer the worst setup paths.
+- Obstructions on met1 to met4 keep every signal wire out of the strip
+  between the core ring's outer edge and the die edge, apart from each
+  pin's own stub (``flow/edge_keepout.tcl``). ``make check-route`` and
+  ``make check-eco`` fail on any other wire there
+  (``scripts/edge_wires.py``).
+- The abstract of both revisions is open over every signal pin as well as
+  the supply pins, and ``make check-abstract`` fails otherwise.
+- The base repair on the routed wires and the production ECO hold every
+  tie cell and its nets, so no tie cell is left serving no pin (release
+  1.1: 46 in the base and 10 more in production).
+- The base repair holds transitions to 0.9 ns, where release 1.1 held
+  1.25 ns, and both repairs price every net exactly in their extraction.
+  The production ECO then reads the layout with the open-source timer,
+  which extracts as sign-off does, and puts a ``buf_8`` beside each driver
+  that it reads over 1.0 ns (run read-registers).
+- ``make check-sram-registers`` measures every SRAM pin's distance to its
+  register (not part of ``make signoff``; it fails, see below).
+- The place of the signal pins inside their regions comes from the
+  placement, so it moved: the east group now runs from y 979.54 to
+  1,025.78 um (release 1.1: 982.26 to 1,028.50), and the south test pins
+  are in a new order (integration notes, Signal pins). The chip must take
+  release 1.2's abstract.
+- The headers of release 1.1's scripts moved into comments beside the code
+  and into the argument parsers' help.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - setup slack, slow corner, base (func / shift)
+     - +0.318 / +2.668 ns
+     - +0.124 / +2.526 ns
+   * - hold slack, fast corner, base / production
+     - +0.105 / +0.085 ns
+     - +0.103 / +0.083 ns
+   * - setup slack, production (func)
+     - +0.313 ns
+     - +0.124 ns (func, slow), +4.665 ns (func, fast)
+   * - transition, production
+     - no pin over 1.0 ns
+     - no pin over 1.0 ns
+   * - placed cells (sign-off), base
+     - 38,787
+     - 40,163
+   * - cells added by the ECO
+     - 766 (1.97%)
+     - 1 (0.003%)
+   * - tie cells serving no pin, base / production
+     - 46 / 56
+     - 0 / 0
+   * - signal nets between the core ring and the die edge
+     - 51
+     - 0
+   * - read-capture registers, farthest from its pin
+     - 2,014 um
+     - 46.8 um
+   * - global routing overflow (adjusted capacity)
+     - 16,210 tracks
+     - 19,736 tracks
+   * - north region density after repair
+     - 64.7%
+     - 69.9%
+   * - clock-tree pin slew, slow corner / sign-off's ``clk`` skew
+     - 0.531 / 0.583 ns
+     - 0.817 / 0.923 ns
+   * - static drop, worst rail; power
+     - 0.140%; 119.8 mW
+     - 0.152%; 120.2 mW
+   * - DRC, LVS, both revisions
+     - pass
+     - pass
+
+Open items of 1.2
+~~~~~~~~~~~~~~~~~
+
+Every item below is listed in the README with its figure and cause.
+
+- Release 1.2 misses one figure that release 1.1 met: the plan's north
+  region ends at 69.9% cell density after repair, over 65%.
+- Setup slack is +0.124 ns, against +0.318 ns in release 1.1, since the
+  routed repair holds transitions to 0.9 ns for the production revision.
+- Global routing overflow (19,736 tracks), 74 windows of 100 um over 65%,
+  central-channel cuts over 60%, and 402 SRAM address, control and
+  write-data pins over 150 um from their registers: targets of release
+  1.2 that the trials of run data-flow and run read-registers missed.
+- The clock tree's slowest pin (0.817 ns) and sign-off's ``clk`` skew
+  (0.923 ns) are worse than in release 1.1; the cause was not traced.
+- The lane's undecided mutant, the ideal feed points of the drop analysis
+  and the estimates that rest on the SRAM's typical-only view stay as
+  listed for release 1.0.
+
 Release 1.1
 -----------
 

@@ -49,4 +49,15 @@ data-flow-C,split state array (trial),global route,0.64 (after the tree),,0.10,"
 data-flow-D,split state array (trial),global route,-1.13 (after the tree),,0.10,"456,106 tracks",,,quadrants as in B; SRAM registers free; wire 8.034 m; not taken
 data-flow-E,split state array (trial),global route,0.53 (after the tree),,0.11,"18,401 tracks",,,split alone; wire 3.485 m; not taken
 data-flow-F,split state array (trial),global route,0.50 (after the tree),,0.11,"19,578 tracks",,,316 read-capture registers at their pins; wire 3.473 m; not taken
-data-flow-G,frozen RTL,global route,1.03 (after the tree),,0.10,"19,588 tracks",,,316 read-capture registers at their pins; wire 3.654 m; not taken
+data-flow-G,frozen RTL,global route,1.03 (after the tree),,0.10,"19,588 tracks",,,316 read-capture registers at their pins; wire 3.654 m; taken (run read-registers)
+read-registers-1,frozen RTL,sign-off (record),0.895,,0.101,"19,736 tracks",0,501689,read registers at their pins; base repair 1.25 ns; base SIGNOFF PASS; production FAIL: 475 pins over 1.0 ns
+read-registers-2,frozen RTL,sign-off (partial),0.838,,0.106,"19,736 tracks",0,,base repair 1.0 ns; production 16 pins over 1.0 ns (worst 1.069); ECO 366 cells
+read-registers-3,frozen RTL,ECO,,,,,,,base as 2; ECO aim 0.8 ns: 1565 cells (3.94%); not taken
+read-registers-4,frozen RTL,sign-off (partial),0.905,,0.107,"19,736 tracks",0,,base repair 0.8 ns: 146 pins over 1.5 ns in the base; production 40 over 1.0 ns; not taken
+read-registers-5,frozen RTL,sign-off (partial),0.826 (production),,0.083,"19,736 tracks",0,,ECO priced exactly: production 4 pins over 1.0 ns (two nand4_1)
+read-registers-6,frozen RTL,sign-off (partial),0.843,,0.103,"19,736 tracks",0,,base and ECO priced exactly: production 21 pins over 1.0 ns (worst 1.047)
+read-registers-7,frozen RTL,sign-off (partial),0.124,,0.103,"19,736 tracks",0,,base repair 0.9 ns exact: production 2 pins over 1.0 ns (one net along the east edge)
+read-registers-10,frozen RTL,sign-off (partial),0.124,,0.083,"19,736 tracks",0,,ECO buffers 32 drivers over 0.9 ns by the open-source timer: SRAM din0[29] rose to 1.282 ns; not taken
+read-registers-11,frozen RTL,sign-off (partial),0.844,,0.084,"19,736 tracks",0,,base as 6; ECO buffers 10 nets over 1.0 ns beside the driver: din0[16] 1.343 ns; not taken
+read-registers-12,frozen RTL,ECO,,,,,,,as 11 with buffers halfway on wire-limited nets: din0[16] 1.697 ns by the open-source timer; not taken
+read-registers-13,frozen RTL,sign-off (record),0.124,0.00,0.103,"19,736 tracks",0,505566,taken: base 0.9 ns exact; ECO 1 buf_8; both SIGNOFF PASS (commit a0514bf)

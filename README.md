@@ -12,69 +12,78 @@ the double-buffered coefficient banks.
 
 <img src="doc/routed.png" alt="Routed design" width="260">
 
-The picture is the routed layout of run route-floorplan: the ten SRAMs in two
-columns of five against the west and east core edges, and the logic and its
-wires in the central channel and the channels between the rows. The supply
-pins are the ends of the met5 straps at the west and east die edges
-(doc/supply_pins.png, the north-west corner of the final layout, from
-`make edge-image`).
+The picture is the routed layout of release 1.2 (run read-registers, from
+`make routed-image`): the ten SRAMs in two columns of five against the west
+and east core edges, and the logic and its wires in the central channel and
+the channels between the rows. The supply pins are the ends of the met5
+straps at the west and east die edges (doc/supply_pins.png, the north-west
+corner of the final layout, from `make edge-image`).
 
-**State: release 1.1, both revisions signed off.** The RTL is frozen at
-commit `c93f4e5` and the outline with it. The engineering-sample revision
-(base figures) routes with no violation, and a metal-only stage on the
-routed database then brings its supply pins to the west and east die edges
-(run supply-pins). The whole sign-off command on it ends SIGNOFF PASS. The
-production revision (60 ps of hold uncertainty, 1.0 ns of transition) is an
-ECO script on the routed base database (`make eco`, `tools/eco.tcl`) that
-adds 766 cells, 1.97% of the base's 38,787 (fillers, taps and macros left
-out), and resizes and moves none; its own sign-off configuration ends
-SIGNOFF PASS as well. `make release` from a clean checkout passes the
-release bars on both (doc/release.rst).
+**State: release 1.2 candidate at commit `a0514bf`; both revisions sign off
+in the record run.** The RTL is still the one frozen at commit `c93f4e5`,
+and the outline, the floorplan and the utilization are those of release
+1.1. Release 1.2 rebuilds the base layout from the placement stage: each
+SRAM's read-capture registers are held at its read-data pins, no signal
+wire runs between the core ring and the die edge but each pin's stub, the
+repair on the routed wires holds transitions to 0.9 ns, and the abstract
+opens every signal pin. The split of the state array that the congestion
+report called for was built and reviewed as a trial, but none of its
+layouts did better at global routing, so it was not taken (run data-flow).
+The engineering sample routes with no violation and its whole sign-off
+ends SIGNOFF PASS. The production revision (60 ps of hold uncertainty,
+1.0 ns of transition) is the ECO script on the routed base database
+(`make eco`, `tools/eco.tcl`); on this base it adds one `buf_8` (0.003% of the base's 40,163 cells) and resizes and moves none, and its own
+sign-off ends SIGNOFF PASS as well. `make release` from a clean checkout: see doc/release.rst. The new layout misses one
+figure that release 1.1 met, the plan's 65% cell density for the north
+region (69.9%), and its setup slack is lower (+0.124 ns against
++0.318 ns); both are listed under Open. Release 1.1 (`f09fa95`) stays
+buildable.
 
 ## Targets and results
 
-Release 1.1 is commit `f09fa95`; release 1.0 is commit `01ad395`
-(doc/release.rst). The sign-off figures of both revisions come from the
-record run of commit `8ebf44f` (`make signoff SIGNOFF_FLAGS=--record`,
-runs/supply-pins.rst), are in runs/signoff.csv, and were compared by the
-release run of `f09fa95` from a clean checkout (runs/release-1.1.rst), whose
-layout equals the record's line for line. The cells and signal wiring are those of runs
-route-floorplan (base) and eco-production (production), which every build
-repeats exactly; the supply pins and the drop fed at them are those of run
-supply-pins. Figures from other runs on the same layout name their run in
-the last column.
+The sign-off figures of both revisions come from the record run of commit
+`a0514bf` (`make signoff SIGNOFF_FLAGS=--record`, run read-registers) and
+are in runs/signoff.csv. The project's own figures (`make check-route`,
+`make eco-room`, `make check-sram-registers`, `make clock-report`,
+`scripts/channel_cuts.py`) were measured on the same build. Every build of
+that commit repeats the layout exactly at eight layout threads. Release
+1.1's figures are given where they differ; they come from its record run
+(commit `8ebf44f`, runs/supply-pins.rst).
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured, release 1.2 | Run |
 |---|---|---|---|
-| Core clock, setup | 13.333 ns at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | +0.318 ns (func), +2.668 ns (shift); +0.334 ns in release 1.0, 16 ps lost to the coupling of one margin net under the new strap ends (run supply-pins) | sign-off `slack` |
-| Hold | 0.04 ns uncertainty, fast corner too | +0.105 ns | sign-off `slack` |
+| Core clock, setup | 13.333 ns at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | +0.124 ns (func), +2.526 ns (shift); release 1.1 +0.318 ns. The worst path runs from the state array through a buffer chain to `scan_out[2]`; the repair's 0.9 ns transition hold costs about 0.7 ns here (run read-registers, build 7 against 6) | sign-off `slack` |
+| Hold | 0.04 ns uncertainty, fast corner too | +0.103 ns | sign-off `slack` |
 | Ring clock | 40 ns, 1 ns uncertainty | met in both modes | sign-off `slack` |
-| Port budgets | 6.0, 6.7 and 16 ns | met; port skew 0.23 ns | sign-off `slack`, `clocks` |
+| Port budgets | 6.0, 6.7 and 16 ns | met; port skew 0.22 ns | sign-off `slack`, `clocks` |
 | Max transition | 1.5 ns on core nets | no pin over | sign-off `electrical` |
 | Clock slew at typical | 150 ps (sign-off command) | 138 ps | sign-off `clocks` |
-| Clock-tree slew, slow corner | under 0.9 ns for the production revision | 0.531 ns | `make check-route` |
-| Static IR drop | 3% per rail, 5 mW per SRAM | 0.138% (`VDD`), 0.140% (`VSS`), fed only at the supply pins, one point on each | sign-off `ir`, run supply-pins |
+| Clock-tree slew, slow corner | under 0.9 ns for the production revision | 0.817 ns (release 1.1: 0.531 ns) | `make check-route`, `make check-eco` |
+| Static IR drop | 3% per rail, 5 mW per SRAM | 0.152% on the worst rail, fed only at the supply pins, one point on each | sign-off `ir` |
 | Supply pins | joinable by the chip | 362 met5 strap ends at the west and east die edges (180 `VDD`, 182 `VSS`), open in both revisions' abstracts | `make check-abstract`, run supply-pins |
-| Metal-only stage | only met5 and the supply pins change | 0 cells added, removed, resized or moved; li1 to via4, signal pins, clock trees and outline unchanged; routing of `VDD` and `VSS` changed | sign-off `frozen`, base |
-| Hold buffers | under 8% of cell area | 0.19% (delay cells included) | `make check-route` |
+| Signal pins | reachable by the chip | every signal pin open on its layer in both revisions' abstracts; no block wire in the strip between the core ring and the die edge but each pin's stub | `make check-abstract`, `make check-route`, `make check-eco` |
+| Metal-only stage | only met5 and the supply pins change | 0 cells added, removed, resized or moved; routing of `VDD` and `VSS` changed | sign-off `frozen`, base |
+| Hold buffers | under 8% of cell area | 0.49% (delay cells included) | `make check-route` |
 | Decision rate | at least 97 decisions in 100 cycles | 99.64 | sign-off `bench`, run `test=workload` |
 | Inverse transform | under 4,096 cycles a tile | 3,484 | sign-off `bench`, run `test=workload` |
-| Cells as placed | about 37,000 | 32,087 synthesized, 38,787 placed (sign-off's count), two lanes | sign-off `size`, `placement` |
+| Cells as placed | about 37,000 | 32,087 synthesized, 40,163 placed (sign-off's count), two lanes | sign-off `size`, `placement` |
 | Utilization at global placement | 48% | 47.6% | `make check-floorplan` |
 | Outline | 1.6:1, fixed at RTL freeze | 1,545.60 x 2,475.20 um core (1.601), frozen | `flow/config.mk` |
-| Global routing | no overflow before detailed routing | 16,210 tracks against the adjusted capacity, 4 against the unadjusted (not met) | run route-closure |
+| Global routing | no overflow before detailed routing | 19,736 tracks against the adjusted capacity (release 1.1: 16,210), not met | `make route` log, run read-registers |
 | Routing | no violation | 0 | `make route`, sign-off `routing` |
 | DRC, LVS | kit decks | both pass (no metal fill) | sign-off `drc`, `lvs` |
-| Power | | 120 mW at 75 MHz on the workload (estimate: SRAMs typical only) | sign-off `power` |
-| Room for the ECO | regions at most 65% after repair | 64.7% at most; 606 pins from 1.0 to 1.5 ns; no hold endpoint within 20 ps | `make eco-room`, run route-floorplan |
-| Window density | 65% (plan) | 74 windows of 100 um over 65%, densest 93.3% (not met) | `make eco-room`, runs route-floorplan and route-closure |
-| Clock insertion and skew | | `clk` 2.622 to 3.178 ns (ss), 0.959 to 1.157 ns (ff) at the registers; `ring_clk` 1.099 to 1.110 ns (ss) | `make clock-report`, run clock-report |
-| Production hold | 60 ps uncertainty | +0.085 ns | sign-off `slack`, production |
+| Power | | 120.2 mW at 75 MHz on the workload (estimate: SRAMs typical only) | sign-off `power` |
+| Window density | 65% after repair | 74 windows of 100 um over 65%, densest 99.0% (not met) | `make eco-room` |
+| Planned regions | at most 65% after repair | 69.9% in the north region (release 1.1: 64.7%), 53.8 to 56.6% elsewhere (not met) | `make eco-room` |
+| Channel cuts | under 60% of the tracks | central channel 77, 96, 84, 88, 57% beside rows 1 to 5 (not met) | `scripts/channel_cuts.py` |
+| SRAM registers | within 150 um of their pins | read-capture registers 46.8 um at most; 402 of 826 address, control and write-data pins over, worst 2,272.9 um (not met) | `make check-sram-registers` |
+| Clock insertion and skew | | `clk` 2.739 to 3.624 ns (ss), 0.965 to 1.298 ns (ff) at the registers; `ring_clk` 1.315 to 1.333 ns (ss) | `make clock-report` |
+| Production hold | 60 ps uncertainty | +0.083 ns | sign-off `slack`, production |
 | Production transition | 1.0 ns on core nets | no pin over | sign-off `electrical`, production |
-| Production setup | closed at both corners | +0.313 ns (func, slow), +3.958 ns (func, fast) | sign-off `slack`, production |
-| ECO instances | at most 3% added or resized | 766 cells added (707 buffers, 18 clock buffers, 10 tie cells, 31 antenna diodes), none resized or moved, 1.97% of the base's 38,787 cells; sign-off's count, without the diodes, 735 added and 4 removed (tie cells left unconnected), 1.86% of 39,553 placed cells | `make eco`, sign-off `frozen` and `goals` |
+| Production setup | closed at both corners | +0.124 ns (func, slow), +4.665 ns (func, fast) | sign-off `slack`, production |
+| ECO instances | at most 3% added or resized | 1 cell added (a `buf_8`), none resized or moved, 0.003% of the base's 40,163 cells; no tie cell left serving no pin | `make eco`, sign-off `frozen` and `goals` |
 | ECO limits | clock tree frozen, base cells moved only by legalization | clock trees, placement, pins and outline unchanged | sign-off `frozen`, production |
-| ECO hold buffers | under 8% of cell area | 0.19% (delay cells included) | `make check-eco` |
+| ECO hold buffers | under 8% of cell area | 0.49% (delay cells included) | `make check-eco` |
 
 ## Closed and open
 
@@ -99,58 +108,77 @@ Closed:
   (runs/verification-closure.rst).
 - The project's own checks (`make check-route`, `make check-eco`,
   `make xsim`) were each seen to fail on bad inputs, and three of them are
-  sign-off faults (runs/own-checks.rst).
+  sign-off faults (runs/own-checks.rst). The edge-strip check was seen to
+  fail on release 1.1's layout (51 nets), and the abstract check on an
+  uncut LEF and on a widened shape over a pin (run read-registers).
 - Integration notes (doc/integration.rst) and release notes
   (doc/release.rst).
 - The production revision: the ECO script, its own sign-off configuration
   (`signoff/hawaiite_dec_eco.toml`, with a `[frozen]` table against the base
-  layout and the 3% goal) and the count of cells it touched, reconciled
-  cell by cell with sign-off's count (runs/eco-production.rst).
+  layout and the 3% goal) and the count of cells it touched
+  (runs/eco-production.rst for release 1.1, run read-registers for 1.2).
 - Supply pins that the chip can join (release 1.1): a metal-only stage on
   the routed database (`flow/supply_pins.tcl`) runs the met5 straps on to
-  the west and east die edges, whose ends are the supply pins; the abstract
-  is open over them; the drop analysis is fed there alone and reads 0.14%;
-  sign-off's `frozen` check shows that nothing below met5 changed
-  (runs/supply-pins.rst).
+  the west and east die edges, whose ends are the supply pins; the drop
+  analysis is fed there alone; sign-off's `frozen` check shows that nothing
+  below met5 changed (runs/supply-pins.rst).
+- Release 1.2: the read-capture registers at the SRAM pins (at most 46.8 um
+  from them, against up to 2,014 um in release 1.1); no signal wire in the
+  strip between the core ring and the die edge but each pin's stub, checked
+  on both revisions; every signal pin open in the abstract; no tie cell
+  left serving no pin in either revision (release 1.1: 46 and 56); the
+  scripts' headers moved into comments and the parsers' help.
 - The SRAM LEF copy's gate area of 0.06 um2 has its basis in the Makefile
   and the floorplan document: it is below the 0.600 and 0.222 um2 that the
   macro's inputs drive in the kit's SPICE netlist, so antenna ratios into
   the macro are overstated.
 - The locked planned size (`cells = 74000`) is a ceiling, not a target; the
-  design's 38,787 placed cells lie below it.
+  design's placed cells lie below it.
 
 Open:
 
-- Global routing still ends with overflow before detailed routing: 16,210
-  tracks against the capacity that the flow's layer adjustments leave (4
-  against the unadjusted capacity). Its cause is the decoder's state array
-  and row finder, which share 4,222 nets in the central channel beside the
-  list row. Lower adjustments measured from the router's own use (4,140
-  tracks) left the router stalled at 7 violations, and bank regions or a
-  density cap on the state array made wire and overflow worse (run
-  route-closure). Detailed routing closes with no violation.
-- Window densities: the planned regions are under 65%, but 74 of the 100 um
-  windows are over it (densest 93.3%, in the state array), for the same
-  cause. Spreading the state array lengthened the wire by 14% and nearly
-  tripled the overflow. The ECO found room for its 766 cells without moving
-  a base cell (design review case 26).
-- Bank 0's logic stands beside the other banks, about 1,000 um from its own
-  SRAMs, because it shares more nets with the other banks, the transform
-  and the pixel output (up to 138, 129 and 131 a pair) than its 177 with
-  the SRAMs. Regions beside each bank's SRAMs cost 17% of wire and four
-  times the overflow, so the placer's choice is kept (run route-closure).
-- The central channel carries 63 to 96% of its tracks by the bounding-box
-  count, over the plan's 60%, though detailed routing closes (design review
-  case 27).
+- Global routing still ends with overflow before detailed routing: 19,736
+  tracks against the capacity that the flow's layer adjustments leave
+  (release 1.1: 16,210), with 11.1% of the die over 100%. Its cause is the
+  decoder's state array and row finder, which share 4,222 nets in the
+  central channel beside the list row. Eight trials of a state array split
+  by quadrant, with and without regions and SRAM registers at their pins,
+  did no better (best 18,401 tracks, trial E), and neither did lower layer
+  adjustments, bank regions and density caps on the state array (run
+  route-closure) or on the north region (32,008 and 33,800 tracks, run
+  read-registers). Holding the read-capture registers at their pins costs
+  21% of overflow; detailed routing closes with no violation.
+- Window densities and regions: 74 windows of 100 um are over 65%
+  (densest 99.0%, in the state array), and the plan's north region ends at
+  69.9% after repair, over the 65% that release 1.1 met (64.7%). The
+  read-capture registers moved the state array north; capping that
+  region's density made global routing worse (run read-registers).
+- The central channel carries 57 to 96% of its tracks by the bounding-box
+  count and the west edge 75 to 200%, over the plan's 60%, though detailed
+  routing closes.
+- SRAM registers: only the read-capture registers stand at their pins.
+  402 of the 826 address, control and write-data pins are over 150 um from
+  their registers (worst 2,272.9 um, bank 0's `csb1`), and `make
+  check-sram-registers` fails; it is not part of `make test` or `make
+  signoff`. Holding those registers at their pins raised the overflow by 69
+  and 77% (runs data-flow, trials C and H). Bank 0's logic stands beside
+  the other banks rather than its own SRAMs (run route-closure).
+- Setup slack fell to +0.124 ns, from +0.318 ns in release 1.1: the routed
+  repair holds transitions to 0.9 ns so that the production revision meets
+  1.0 ns, and its buffer chains on long nets cost about 0.7 ns on the worst
+  path (run read-registers).
+- The clock tree is worse than release 1.1's: the slowest tree pin reaches
+  0.817 ns at the slow corner (limit 0.9 ns, release 1.1: 0.531 ns), at a
+  leaf buffer of the state array's row clocks, and sign-off's skew for
+  `clk` is 0.923 ns (release 1.1: 0.583 ns). The cause was not traced.
+- The router's own extraction reads transitions 3 to 16% lower than
+  sign-off's, so the production ECO's last step relies on the open-source
+  timer's read, and it buffers only drivers that are over the limit
+  (tools/README.rst, run read-registers).
 - The drop is read with ideal feed points, one on each supply pin; the
-  chip's own grid and joins are not included, and of the partial feeds
-  only the west edge alone was run (0.40%; doc/integration.rst, Power). Electromigration at the strap
-  ends was not analysed (0.37 mA on average against 16.3 mA for a strap),
-  and no chip router has been run against the abstract, whose signal pins
-  still lie under the obstruction of their layers (runs/supply-pins.rst).
-- The production ECO leaves four base tie cells with no connection, which
-  sign-off counts as removed, and six ties that drive only an antenna
-  diode (runs/eco-production.rst).
+  chip's own grid and joins are not included. Electromigration at the strap
+  ends was not analysed, and no chip router has been run against the
+  abstract.
 - The lane's surviving mutant (`pair_b_first` of `u_lane1`, control draw)
   is neither caught nor proved equivalent. With free inputs it changes the
   lane's output, but only for a gap inside a column line, which the
@@ -158,6 +186,8 @@ Open:
   the equivalence checker ends with no answer after 1,200 s and 2,400 s
   (`make lane-mutant`, runs/verification-closure.rst). The sign-off mutant
   bar is met without it.
+- Power, the drop and every SRAM path rest on the SRAM's typical-only
+  timing view and are estimates.
 
 ## Running
 
