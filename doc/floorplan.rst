@@ -248,7 +248,8 @@ down to +0.124 ns, on a path from the state array to ``scan_out[2]`` (run
 read-registers).
 
 The density of each planned region is its cell area over its row area,
-taps and fillers left out, on the routed layout (``make eco-room``, run
+taps and fillers left out, on the routed layout of release 1.2 (``make
+eco-room``, run read-registers; release 1.1's in brackets, run
 route-floorplan). The west and east strips of the plan no longer exist.
 
 .. list-table:: Density by planned region, routed layout
@@ -259,25 +260,30 @@ route-floorplan). The west and east strips of the plan no longer exist.
      - Rows (um2)
      - Density
    * - north strip and central channel beside quadrant 0
-     - 65,507
+     - 70,747
      - 101,185
-     - 64.7%
+     - 69.9% (64.7%)
    * - channels above and below the list row, central channel beside it
-     - 177,305
+     - 162,373
      - 301,552
-     - 58.8%
+     - 53.8% (58.8%)
    * - channels from quadrant 1 to quadrant 3, central channel beside
        quadrants 1 and 2
-     - 202,552
+     - 215,487
      - 380,790
-     - 53.2%
+     - 56.6% (53.2%)
    * - central channel beside quadrant 3, south strip
-     - 55,403
+     - 56,960
      - 105,389
-     - 52.6%
+     - 54.0% (52.6%)
 
-Smaller windows are denser: 74 of the 100 um windows are over 65%, the
-densest at 93.3%, inside the state array.
+The north region is over the plan's 65%: with the read-capture registers
+at their pins the placer moved the state array further north, and holding
+that region's central part at a partial density of 72% or 85% during
+placement cost 62 to 71% more overflow at global routing (run
+read-registers). Smaller windows are denser: 74 of the 100 um windows are
+over 65%, the densest at 99.0%, inside the state array (release 1.1: 74,
+93.3%).
 
 Nets across a cut are counted from the bounding boxes of the placed nets. A
 cut across the central channel or a column's edge counts upright runs on

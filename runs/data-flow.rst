@@ -197,7 +197,7 @@ Reading the trials
 The split is therefore not taken, and release 1.2 keeps release 1.1's
 RTL and floorplan. Its placement holds the 316 read-capture registers at
 their pins as trial G did (``flow/read_registers.tcl``), and its routing
-keeps out of the strip outside the core ring (run release-1.2). Trial G,
+keeps out of the strip outside the core ring (run read-registers). Trial G,
 routed to the end with that strip kept clear, closed detailed routing with
 no violation, and sign-off's ``slack`` and ``electrical`` checks passed on
 it with +0.895 ns of setup and +0.101 ns of hold slack. The targets that

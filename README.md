@@ -208,11 +208,14 @@ of `make test`.
 Other targets: `make model` regenerates the test cases, `make detail-place`
 legalizes the placement and reports its timing and congestion, `make cts`,
 `make route` and `make gds` take the layout on, `make eco-room` measures the
-room left for the production ECO, `make eco` and `make check-eco` build and
+room left for the production ECO, `make check-sram-registers` measures
+every SRAM pin's distance to its register and fails over 150 um (it fails
+on release 1.2, see Open), `make eco` and `make check-eco` build and
 check the production revision, `make views` and `make views-eco` write the
 hand-off views of each revision (GDS, LEF, Liberty and SPEF for each corner,
 netlist, SDC), `make check-abstract` writes both and fails unless every
-supply pin is clear in each abstract, `make edge-image` draws the supply
+supply and signal pin is clear in each abstract, `make routed-image` draws
+the routed layout (doc/routed.png), `make edge-image` draws the supply
 pins at the north-west corner, `make clock-report` gives the insertion delay and skew of
 both clock trees at the slow and fast corners, `make signoff`
 rebuilds everything, both revisions included, and runs the sign-off command
