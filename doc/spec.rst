@@ -423,6 +423,25 @@ the outline was fixed from its synthesized area. Any later change to
 ``rtl/`` needs a reason from a report, a review finding or a failing test,
 named in its commit message, and the floorplan's outline does not follow it.
 
+For release 1.2 the freeze was lifted for one change, with global routing's
+congestion report as its reason:
+
+::
+
+  [INFO GRT-9010] 8575 gcell edges exceed the adjusted capacity by 16210 tracks; all have free tracks.
+  [INFO GRT-9011] Tightest area (621.0, 1476.6) (648.6, 1504.2) um: 146% of what detailed routing can fill; 9.1% of the die is above 100%.
+
+The overflow lies beside the state array, whose 4,096 flops feed one
+32-to-1 row read, so that the array and the group finder share 4,222 nets
+in one place. The change tried was one array, row read and clock gating per
+quadrant, with only the selected half rows going to the finder. Its trial
+RTL passed the decoder unit bench, but none of its layouts did better at
+global routing, and the equivalence checker gave no answer on it, so it was
+not taken: the RTL stays as frozen at ``c93f4e5``, and the freeze stands
+there. Release 1.2 changes only the layout, by holding each SRAM's
+read-capture registers at its read-data pins (the Hawaiite-DEC floorplan,
+State array and SRAM registers; run data-flow).
+
 .. include:: spec_decoder.rst
 
 .. include:: spec_transform.rst
