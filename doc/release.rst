@@ -11,7 +11,10 @@ abstract. The RTL, the outline, the floorplan, the utilization and the
 edges and regions of the signal pins are those of release 1.1; the RTL is
 still the one frozen at ``c93f4e5``. Its sign-off figures come from the
 record run of commit ``a0514bf`` (run read-registers); the release run from
-a clean checkout is in run record release-1.2 (``runs/release-1.2.rst``).
+a clean checkout of ``5889b31``, with an empty build folder, ended
+SIGNOFF PASS on ``hawaiite_dec`` and ``hawaiite_dec-eco`` under the release
+bars, every figure compared with the record (run record release-1.2,
+``runs/release-1.2.rst``). Release 1.2 is commit ``5889b31``.
 
 What changed since 1.1
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -36,8 +36,8 @@ Runs
    * - release-1.2
      - ``5889b31``
      - ``make release`` in a clean checkout beside the locked limits
-     - not finished when this record was written
-     - not known here
+     - 70 min 48 s, with a continuous-integration run beside it for 7 min; build, both revisions' views and both sign-off runs
+     - SIGNOFF PASS hawaiite_dec: 32 passed; not applicable: rebuilt, levels; SIGNOFF PASS hawaiite_dec-eco: 32 passed; not applicable: rebuilt, levels; record compared, 17 and 18 figures; faults 2 and 1 passed
 
 The clean builds' ``5_route.def`` and the ``6_final.def`` of both
 revisions equal the working build's line for line apart from their

@@ -19,8 +19,8 @@ the channels between the rows. The supply pins are the ends of the met5
 straps at the west and east die edges (doc/supply_pins.png, the north-west
 corner of the final layout, from `make edge-image`).
 
-**State: release 1.2 candidate at commit `a0514bf`; both revisions sign off
-in the record run.** The RTL is still the one frozen at commit `c93f4e5`,
+**State: release 1.2 (commit `5889b31`), both revisions signed off; figures
+from the record run of `a0514bf`.** The RTL is still the one frozen at commit `c93f4e5`,
 and the outline, the floorplan and the utilization are those of release
 1.1. Release 1.2 rebuilds the base layout from the placement stage: each
 SRAM's read-capture registers are held at its read-data pins, no signal
@@ -33,7 +33,7 @@ The engineering sample routes with no violation and its whole sign-off
 ends SIGNOFF PASS. The production revision (60 ps of hold uncertainty,
 1.0 ns of transition) is the ECO script on the routed base database
 (`make eco`, `tools/eco.tcl`); on this base it adds one `buf_8` (0.003% of the base's 40,163 cells) and resizes and moves none, and its own
-sign-off ends SIGNOFF PASS as well. `make release` from a clean checkout: see doc/release.rst. The new layout misses one
+sign-off ends SIGNOFF PASS as well. `make release` from a clean checkout of `5889b31`, with an empty build folder, ended SIGNOFF PASS on both revisions under the release bars (runs/release-1.2.rst). The new layout misses one
 figure that release 1.1 met, the plan's 65% cell density for the north
 region (69.9%), and its setup slack is lower (+0.124 ns against
 +0.318 ns); both are listed under Open. Release 1.1 (`f09fa95`) stays
