@@ -218,14 +218,32 @@ check-eco: eco
 	grep -E '^worst slack|^tns|^clock pin slew|^register clock pins|^cells|^Parasitics' $(BUILD)/report_eco.log
 	python3 scripts/check_route.py $(BUILD)/report_eco.log
 	python3 scripts/edge_wires.py $(ECO_RESULTS)/6_final.def --lef $(TECH_LEF)
+	$(call scan_geometry,$(ECO_RESULTS)/6_final.def,$(BUILD)/scan_geometry_eco.log)
+
+# SCAN CHAINS BY LOCATION
+# Each chain traced in a DEF, with its length, its scan-data wire and the
+# distance from its scan pins to its first and last flops. The chains of clk
+# must start and end within SCAN_END_LIMIT of their pins; the ring_clk chain
+# serves the ring node, about 1,000 um from the scan ports, and is measured
+# only. Chains of one clock differ by one flop at most.
+SCAN_END_LIMIT = 300
+CELL_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+define scan_geometry
+python3 scripts/scan_geometry.py $(1) --lef $(CELL_LEF) $(SRAM_LEF_RUN) --liberty $(CHECK_LIBS) \
+  --clocks $(SCAN_CLOCKS) --limit $(SCAN_END_LIMIT) --limit-clock clk > $(2) || { cat $(2); exit 1; }
+cat $(2)
+endef
 
 # CHECKS OF THE ROUTED DESIGN
 # The project's own checks of what sign-off does not measure: hold-buffer
-# area and the slew at every clock-tree pin, from the routed report, and no
-# signal wire between the ring and the die edge but the pins' stubs.
+# area and the slew at every clock-tree pin, from the routed report, no
+# signal wire between the ring and the die edge but the pins' stubs, and the
+# scan chains' ends at their pins.
 check-route: route gds
 	python3 scripts/check_route.py $(BUILD)/report_route.log
 	python3 scripts/edge_wires.py $(RESULTS)/6_final.def --lef $(TECH_LEF)
+	$(call scan_geometry,$(RESULTS)/6_final.def,$(BUILD)/scan_geometry.log)
 
 # SRAM PIN REGISTERS
 # Distance from every SRAM pin to the flop that drives or takes it, on the

@@ -55,9 +55,64 @@ foreach inst [$block getInsts] {
 }
 
 # ORDER BY LOCATION
-# One path for each clock: up the west half of the block in bands of 40 um
-# and back down the east half, alternating direction in each band, so that
-# it starts and ends at the south edge where the scan ports are.
+# The scan ports stand together at the middle of the south edge, so each
+# chain of clk is a loop of its own from there and back: the flops are
+# taken in order of their bearing from the middle of the south edge, west
+# to east, and cut into chains of equal count, each a wedge of the block.
+# A chain runs out through the western half of its wedge and back through
+# the eastern half, in bands of 40 um of distance from that point,
+# alternating direction in each band, so that it starts and ends near its
+# own ports.
+set ::apex_x $middle_x
+set ::apex_y [$die yMin]
+
+proc bearing {entry} {
+  lassign $entry inst x y
+  return [expr {atan2($y - $::apex_y, $x - $::apex_x)}]
+}
+
+proc distance_band {entry band} {
+  lassign $entry inst x y
+  return [expr {int(hypot($x - $::apex_x, $y - $::apex_y) / $band)}]
+}
+
+# Orders the entries of one half wedge along bands of distance, outward
+# or back, alternating the direction of bearing in each band.
+proc band_order {entries band outward} {
+  set keyed {}
+  foreach entry $entries {
+    set row [distance_band $entry $band]
+    set angle [bearing $entry]
+    set step [expr {$row % 2 ? -$angle : $angle}]
+    lappend keyed [list [expr {$outward ? $row : -$row}] $step [lindex $entry 0]]
+  }
+  set keyed [lsort -real -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  return [lmap entry $keyed { lindex $entry 2 }]
+}
+
+# Cuts the entries, west to east by bearing, into the given number of
+# wedges whose counts differ by one at most, and orders each as a loop.
+proc wedge_chains {entries count band} {
+  set keyed [lmap entry $entries { list [bearing $entry] $entry }]
+  set keyed [lsort -real -decreasing -index 0 $keyed]
+  set total [llength $keyed]
+  set chains {}
+  set first 0
+  for {set index 0} {$index < $count} {incr index} {
+    set length [expr {$total / $count + ($index < $total % $count)}]
+    set wedge [lmap entry [lrange $keyed $first [expr {$first + $length - 1}]] { lindex $entry 1 }]
+    incr first $length
+    set half [expr {($length + 1) / 2}]
+    set out [band_order [lrange $wedge 0 [expr {$half - 1}]] $band 1]
+    set back [band_order [lrange $wedge $half end] $band 0]
+    lappend chains [concat $out $back]
+  }
+  return $chains
+}
+
+# The ring_clk chain keeps its path through the whole block: up the west
+# half in bands of 40 um and back down the east half.
 proc path_key {entry middle_x band} {
   lassign $entry inst x y
   set half [expr {$x >= $middle_x}]
@@ -84,16 +139,7 @@ proc end_chain {chain} {
   return $chain
 }
 
-set clock_flops [path_order [dict get $flops clk] $middle_x $band]
-set chain_count $::env(SCAN_CORE_CHAINS)
-set flop_count [llength $clock_flops]
-set chains {}
-set first 0
-for {set index 0} {$index < $chain_count} {incr index} {
-  set length [expr {$flop_count / $chain_count + ($index < $flop_count % $chain_count)}]
-  lappend chains [end_chain [lrange $clock_flops $first [expr {$first + $length - 1}]]]
-  incr first $length
-}
+set chains [lmap chain [wedge_chains [dict get $flops clk] $::env(SCAN_CORE_CHAINS) $band] { end_chain $chain }]
 lappend chains [end_chain [path_order [dict get $flops ring_clk] $middle_x $band]]
 
 # STITCH
