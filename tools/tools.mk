@@ -24,15 +24,6 @@ FLOW_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE)
 pnr_command = $(PNR_EXE) -exit
 
 # CLOCK TREE
-# The tree builder's options. The leaves aim at 0.17 ns at the register
-# pins, the root nets get the non-default rule, and each integrated clock
-# gate may be copied so that every copy clocks a group of its registers
-# near by: a row gate of the state array clocks 64 registers spread over
-# about 500 by 900 um, and one tree behind a single gate gave the slowest
-# tree pins and the latest registers of release 1.2.
-export CTS_ARGS = -max_slew 0.17 -apply_ndr root_only -clone_clock_gates
-
-# CLOCK TREE
 # The tree builder's options: the leaves aim at 0.17 ns at the register
 # pins, and only the root nets get the non-default rule.
 export CTS_ARGS = -max_slew 0.17 -apply_ndr root_only
