@@ -193,13 +193,26 @@ set dbu [$block getDbUnitsPerMicron]
 foreach pass {1 2 3} {
   set pins [pins_over_limit [open_slew_report $work]]
   set nets {}
+  set ports {}
   foreach name $pins {
     set iterm [$block findITerm $name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    if {$iterm eq "NULL"} {
+      set bterm [$block findBTerm $name]
+      if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} {
+        dict set ports [[$bterm getNet] getName] $bterm
+      }
+      continue
+    }
+    if {[$iterm getNet] eq "NULL"} {
       continue
     }
     set net [$iterm getNet]
     if {[llength [$net getBTerms]] > 0} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          dict set ports [$net getName] $bterm
+        }
+      }
       continue
     }
     foreach other [$net getITerms] {
@@ -216,12 +229,29 @@ foreach pass {1 2 3} {
     }
   }
   set weak [llength [lmap {name entry} $nets { if {[dict exists $entry weak]} { set name } else { continue } }]]
-  puts "ECO: pass $pass: [llength $pins] pins over the limit by the open-source timer, on [dict size $nets] nets, $weak with the driver over"
-  if {$weak == 0} {
+  puts "ECO: pass $pass: [llength $pins] pins over the limit by the open-source timer, on [dict size $nets] nets, $weak with the driver over, [dict size $ports] behind an input pin"
+  if {$weak == 0 && [dict size $ports] == 0} {
     break
   }
   global_route -start_incremental
   set changed {}
+
+  # An input pin's net whose cells stand far from the pin is driven by the
+  # constraints' driving cell over all that wire. It gets a buf_8 at the
+  # pin, legalized to the nearest free site inside the core.
+  dict for {name bterm} $ports {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets $name] \
+      -location [list $x $y] -buffer_name eco_slew -net_name eco_slew]
+    puts "ECO: buf_8 at pin [$bterm getName] on $name"
+    foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        lappend changed [$iterm getNet]
+      }
+    }
+  }
   dict for {name entry} $nets {
     # Only a driver that is over the limit itself, too weak for its net,
     # gets the buffer, beside it. A net with only loads over the limit has
