@@ -122,7 +122,7 @@ detail-place: $(DETAILED_DB)
 # Both clock trees, then repair of setup and hold at both corners against
 # the port budgets that the built tree gives.
 CTS_DB = $(RESULTS)/4_cts.odb
-CTS_INPUTS = $(DETAILED_DB) flow/config.mk constraints/func.sdc flow/cts_setup.tcl flow/cts_repair.tcl
+CTS_INPUTS = $(DETAILED_DB) flow/config.mk constraints/func.sdc flow/cts_setup.tcl flow/cts_repair.tcl tools/tools.mk
 
 $(STAMPS)/cts.sum: FORCE $(DETAILED_DB)
 	$(call stamp,$(CTS_INPUTS))
@@ -244,6 +244,14 @@ check-route: route gds
 	python3 scripts/check_route.py $(BUILD)/report_route.log
 	python3 scripts/edge_wires.py $(RESULTS)/6_final.def --lef $(TECH_LEF)
 	$(call scan_geometry,$(RESULTS)/6_final.def,$(BUILD)/scan_geometry.log)
+
+# BUFFER CHAINS
+# Chains of three or more buffers and inverters, each driving only the next,
+# with their drive strengths, on the final layout of each revision.
+.PHONY: buffer-chains
+buffer-chains: gds eco
+	python3 scripts/buffer_chains.py $(RESULTS)/6_final.def --lef $(CELL_LEF) $(SRAM_LEF_RUN) --liberty $(CHECK_LIBS)
+	python3 scripts/buffer_chains.py $(ECO_RESULTS)/6_final.def --lef $(CELL_LEF) $(SRAM_LEF_RUN) --liberty $(CHECK_LIBS)
 
 # SRAM PIN REGISTERS
 # Distance from every SRAM pin to the flop that drives or takes it, on the

@@ -94,11 +94,11 @@ export CAP_MARGIN = 20
 # once routed (typical slew is about three quarters of slow). The hook
 # before it bounds the tree's other nets. Repair waits for the hook after
 # it, which reads the constraints again once the tree stands (FLOW_SDC).
+# The tree's own options (CTS_ARGS) stand in the tools include.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export FLOW_SDC := $(SDC_FILE)
-export CTS_ARGS = -max_slew 0.17 -apply_ndr root_only
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
@@ -127,6 +127,11 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/route_finish.tcl
 # 146 pins over 1.5 ns on the nets that it had rebuffered. The 0.9 ns hold
 # costs setup slack in buffer chains on long nets (run read-registers).
 export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# The routed repair also works every path under 0.35 ns of setup slack, on
+# the extracted wires: the estimates before routing read long nets at about
+# half their routed capacitance, so that paths through them, met by the
+# earlier repairs, come out of routing with little slack.
+export ROUTE_SETUP_MARGIN = 0.35
 export ROUTE_MAX_TRANSITION = 0.9
 export CUT_RESISTANCE_TCL = $(FLOW_DIR)/cut_resistance.tcl
 export ROUTE_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
