@@ -230,7 +230,7 @@ foreach pass {1 2 3} {
   }
   set weak [llength [lmap {name entry} $nets { if {[dict exists $entry weak]} { set name } else { continue } }]]
   puts "ECO: pass $pass: [llength $pins] pins over the limit by the open-source timer, on [dict size $nets] nets, $weak with the driver over, [dict size $ports] behind an input pin"
-  if {$weak == 0 && [dict size $ports] == 0} {
+  if {[dict size $nets] == 0 && [dict size $ports] == 0} {
     break
   }
   global_route -start_incremental
@@ -259,8 +259,34 @@ foreach pass {1 2 3} {
     # and legalized to the nearest free site, made such nets worse (run
     # read-registers), so it is left and listed.
     set driver [dict get $entry driver]
+    # A net with only loads over the limit, among other loads that are not,
+    # sheds those others to a buf_8 beside its driver, so that the driver
+    # keeps only the wire to the loads that were over. A net whose loads are
+    # all over is left and listed.
     if {![dict exists $entry weak]} {
-      puts "ECO: left, only loads over the limit: $name"
+      set over [lmap iterm [dict get $entry loads] { $iterm getName }]
+      set others {}
+      foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getName] ni $over
+            && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+          lappend others [get_pins [string map [list "\[" "\\\[" "\]" "\\\]"] [$iterm getName]]]
+        }
+      }
+      if {[llength $others] == 0} {
+        puts "ECO: left, only loads over the limit: $name"
+        continue
+      }
+      lassign [$driver getAvgXY] - x y
+      set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $others \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name eco_slew -net_name eco_slew]
+      puts "ECO: buf_8 beside [[$driver getInst] getName] takes [llength $others] other loads of $name"
+      lappend changed [$block findNet $name]
+      foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+          lappend changed [$iterm getNet]
+        }
+      }
       continue
     }
     lassign [$driver getAvgXY] - x y
