@@ -159,7 +159,13 @@ proc pins_over_limit {report} {
     }
   }
   close $stream
-  return [lsort -unique $pins]
+  set unique {}
+  foreach pin $pins {
+    if {$pin ni $unique} {
+      lappend unique $pin
+    }
+  }
+  return $unique
 }
 
 proc open_slew_report {work} {
@@ -259,15 +265,14 @@ foreach pass {1 2 3} {
     # and legalized to the nearest free site, made such nets worse (run
     # read-registers), so it is left and listed.
     set driver [dict get $entry driver]
-    # A net with only loads over the limit, among other loads that are not,
-    # sheds those others to a buf_8 beside its driver, so that the driver
-    # keeps only the wire to the loads that were over. A net whose loads are
-    # all over is left and listed.
+    # A net with only loads over the limit sheds every load but the worst
+    # one to a buf_8 beside its driver, so that the driver keeps only the
+    # wire to that load. A net with a single load is left and listed.
     if {![dict exists $entry weak]} {
-      set over [lmap iterm [dict get $entry loads] { $iterm getName }]
+      set worst [[lindex [dict get $entry loads] 0] getName]
       set others {}
       foreach iterm [[$block findNet $name] getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getName] ni $over
+        if {[$iterm isInputSignal] && [$iterm getName] ne $worst
             && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
           lappend others [get_pins [string map [list "\[" "\\\[" "\]" "\\\]"] [$iterm getName]]]
         }

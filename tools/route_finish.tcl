@@ -64,18 +64,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "Route: tie cells and their nets held: $tie_cells cells"
 
-# CLOCK TREE ON THE ROUTED WIRES
-# The tree is balanced on placement estimates. Routed and extracted at the
-# slow corner, its registers in the crowded north of the block arrive up
-# to 0.6 ns after those in the south, so the tree is balanced again on the
-# extracted wires, with 0.45 ns of skew as the aim. A round is kept only
-# where it gains, and the repair below mends the hold that it costs.
-source $::env(CUT_RESISTANCE_TCL)
-repair_clock_tree -max_skew 0.45 -rounds 4 -more_rounds \
-  -extract_args [list -ext_model_file $::env(ROUTE_RCX_RULES) -exact] \
-  -route_args [list -output_drc $report]
-route_again $report
-
 # TIMING ON THE ROUTED WIRES
 # Setup and hold at both corners on extracted parasitics, with the hold
 # margin of the earlier repairs; each round is routed and kept only if it
