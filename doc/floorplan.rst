@@ -242,15 +242,13 @@ trial G, at the cost of 21% more overflow at global routing, which
 detailed routing still closes. Holding the address, control and
 write-data registers at their pins as well raised the overflow by a
 further 77%, so they stay free (run data-flow). The repair on the routed
-wires of release 1.2 holds transitions to 0.9 ns for the production
-revision's sake, and its buffer chains on long nets bring the setup slack
-down to +0.124 ns, on a path from the state array to ``scan_out[2]`` (run
-read-registers).
+wires holds transitions to 0.9 ns for the production revision's sake (see
+Clock tree and repair below).
 
 The density of each planned region is its cell area over its row area,
-taps and fillers left out, on the routed layout of release 1.2 (``make
-eco-room``, run read-registers; release 1.1's in brackets, run
-route-floorplan). The west and east strips of the plan no longer exist.
+taps and fillers left out, on the routed layout of release 1.3 (``make
+eco-room``, run scan-clock; release 1.2's in brackets, run read-registers).
+The west and east strips of the plan no longer exist.
 
 .. list-table:: Density by planned region, routed layout
    :header-rows: 1
@@ -260,30 +258,33 @@ route-floorplan). The west and east strips of the plan no longer exist.
      - Rows (um2)
      - Density
    * - north strip and central channel beside quadrant 0
-     - 70,747
+     - 67,500
      - 101,185
-     - 69.9% (64.7%)
+     - 66.7% (69.9%)
    * - channels above and below the list row, central channel beside it
-     - 162,373
+     - 163,967
      - 301,552
-     - 53.8% (58.8%)
+     - 54.4% (53.8%)
    * - channels from quadrant 1 to quadrant 3, central channel beside
        quadrants 1 and 2
-     - 215,487
+     - 211,743
      - 380,790
-     - 56.6% (53.2%)
+     - 55.6% (56.6%)
    * - central channel beside quadrant 3, south strip
-     - 56,960
+     - 63,242
      - 105,389
-     - 54.0% (52.6%)
+     - 60.0% (54.0%)
 
-The north region is over the plan's 65%: with the read-capture registers
-at their pins the placer moved the state array further north, and holding
-that region's central part at a partial density of 72% or 85% during
-placement cost 62 to 71% more overflow at global routing (run
-read-registers). Smaller windows are denser: 74 of the 100 um windows are
-over 65%, the densest at 99.0%, inside the state array (release 1.1: 74,
-93.3%).
+The north region is still over the plan's 65%. With the read-capture
+registers at their pins the placer keeps half of the state array in the
+central channel beside quadrant 0, where the region stands at 60.2% after
+placement, and the clock tree, hold buffers and repair add about six
+points. Holding that channel at a partial density of 75% during placement
+brought it to 51.2% but left global routing 37,296 tracks short and
+detailed routing with about 15,000 violations (run scan-clock), as caps of
+72% and 85% had done in release 1.2 (run read-registers). Smaller windows
+are denser: 81 of the 100 um windows are over 65%, the densest at 95.1%,
+inside the state array (release 1.2: 74, 99.0%).
 
 Nets across a cut are counted from the bounding boxes of the placed nets. A
 cut across the central channel or a column's edge counts upright runs on
@@ -292,7 +293,7 @@ channel between rows counts level runs on met3 and half of met1, since cell
 pins and rails take the rest of met1. Straps are taken off the met4 tracks.
 ``scripts/channel_cuts.py`` prints the table.
 
-.. list-table:: Cuts of the routed layout of release 1.2 (run read-registers)
+.. list-table:: Cuts of the routed layout of release 1.3 (run scan-clock)
    :header-rows: 1
 
    * - Cut
@@ -300,33 +301,32 @@ pins and rails take the rest of met1. Straps are taken off the met4 tracks.
      - Tracks
      - Share
    * - central channel beside rows 1 to 5
-     - 442, 548, 480, 502, 327
+     - 418, 575, 468, 496, 378
      - 572
-     - 77, 96, 84, 88, 57% (release 1.1: 71, 96, 89, 89, 63%)
+     - 73, 101, 82, 87, 66% (release 1.2: 77, 96, 84, 88, 57%)
    * - west edge beside rows 1 to 5
-     - 48, 29, 64, 37, 24
+     - 47, 33, 68, 36, 23
      - 32
-     - 75 to 200%
+     - 72 to 213%
    * - east edge beside rows 1 to 5
-     - 16, 19, 9, 9, 6
+     - 14, 8, 5, 2, 12
      - 29
-     - 21 to 66%
+     - 7 to 48%
    * - channels between rows, west
-     - 147, 200, 217, 158
+     - 156, 187, 245, 121
      - 239 to 255
-     - 58, 84, 85, 62%
+     - 61, 78, 96, 47%
    * - channels between rows, east
-     - 155, 84, 147, 109
+     - 121, 74, 139, 61
      - 239 to 255
-     - 61, 35, 58, 43%
+     - 47, 31, 55, 24%
    * - north and south strips
-     - 45, 50, 73, 46
+     - 40, 43, 60, 48
      - 71, 80
-     - 58 to 91%
+     - 56 to 75%
 
-The central channel beside every row but the south one stays above the 60%
-that the plan allows, by this count, and so does the west edge beside every
-row. The count by bounding box overstates the load of a cut, and detailed
+The central channel beside every row stays above the 60% that the plan
+allows, by this count, and so does the west edge beside every row. The count by bounding box overstates the load of a cut, and detailed
 routing closes on this layout with no violation. The rows carry the decoder's
 runs to the banks, the banks' SRAM nets (bank 0's logic stands four rows
 from its macros) and the three 32-bit buses that every bank brings to the
@@ -421,14 +421,60 @@ Scan
 ----
 
 Every flop is replaced by its scan twin after the floorplan, with its scan
-enable on ``scan_en``. After a first global placement the flops are ordered
-along one path for each clock, up the west half of the block in bands of
-40 um and back down the east half, so that each chain starts and ends near
-the scan ports on the south edge. The ``clk`` flops are cut into chains 0 to
-6 of equal length (within one flop), and the ``ring_clk`` flops form chain 7.
-A chain never ends on the first stage of a synchronizer. The clock gates'
-test enable is ``scan_en`` in the RTL. ``scan_en`` reaches about 10,700 scan
-enables, and gets its buffer tree from timing repair after placement.
+enable on ``scan_en``. After a first global placement the flops are stitched
+by location (``flow/scan_stitch.tcl``). All scan ports stand together on
+the south edge below the central channel, so each ``clk`` chain is a loop
+of its own that starts and ends there:
+
+- The ``clk`` flops are sorted by their bearing from the middle of the
+  south edge, west to east, and cut into chains 0 to 6 of equal count
+  (within one flop). Each chain is thus a wedge of the block.
+- A chain runs outward through the western half of its wedge and back
+  through the eastern half, in bands of 40 um of distance from that point,
+  alternating direction in each band.
+- The ``ring_clk`` flops form chain 7 along one path up the west half of
+  the block and down the east half. They sit in the ring node, about
+  1,000 um from the scan ports, so chain 7 keeps that path.
+- A chain never ends on the first stage of a synchronizer.
+
+``make check-route`` and ``make check-eco`` trace every chain in the final
+DEF (``scripts/scan_geometry.py``) and fail when a ``clk`` chain's first or
+last flop lies more than 300 um from its pin, or when chains of one clock
+differ by more than one flop. Release 1.2 cut one block-wide path into
+seven pieces, so its chains ended up to 2,212 um from their ports, and
+twelve scan nets crossed the block.
+
+The clock gates' test enable is ``scan_en`` in the RTL. ``scan_en`` reaches
+about 10,700 scan enables, and gets its buffer tree from timing repair after
+placement.
+
+Clock tree and repair
+---------------------
+
+Both trees are built from their clock pins after placement, with leaves
+aimed at 0.17 ns of slew at the slow corner and the root nets on a
+non-default rule. The tree is balanced on placement estimates, which read
+the nets of the state array's row clocks at about half their routed
+capacitance. Each of the 64 row gates clocks 64 registers spread over
+about 500 by 900 um, and routing round the crowded north lengthens these
+nets most, so the registers in the north arrive up to 0.6 ns after those
+in the south (run scan-clock). Copies of the row gates for groups of their
+registers made the skew worse. Balancing the tree again on the extracted
+wires took the register skew to 0.51 ns only by weakening the leaves past
+sign-off's 150 ps at the typical corner, so the tree stays as built.
+
+The routed repair works setup to a margin of 0.35 ns and holds transitions
+to 0.9 ns. The transition aim is a choice made for the production
+revision, whose ECO may only add cells round a frozen placement and must
+end under 1.0 ns in sign-off, which reads 3 to 8% more than the router's
+extraction. Its cost is buffering of long nets that a looser aim would
+leave; in release 1.2 it cost up to 0.72 ns on the worst path. The setup
+margin gives that back where it matters: without it the worst path, a row
+select of the group finder fanned out through ``buf_2`` cells, was at
++0.24 ns by the router's reading, and with it sign-off reads +0.592 ns.
+Barring the two smallest buffers from all repairs instead left chains of
+``buf_4`` on the longest nets and raised the north region to 70.3%, so it
+was not taken.
 
 SRAM views
 ----------

@@ -3,7 +3,7 @@ Integration notes
 
 Hawaiite-DEC is delivered as one flat hard block, which the chip places four
 times, one decoder for each downlink channel. It runs on ``clk`` at 75 MHz
-and ``ring_clk`` at 25 MHz, holds ten SRAMs and about 39,000 placed cells on
+and ``ring_clk`` at 25 MHz, holds ten SRAMs and about 41,000 placed cells on
 a die of 1,572.28 x 2,502.40 um, and is joined to the chip by its signal
 pins, its supply pins at the west and east edges and the register ring that
 chains the four copies.
@@ -11,9 +11,9 @@ chains the four copies.
 These notes give what the chip team needs to place, supply, clock, reset,
 test and time the block. Figures that follow from the routed layout name the
 run that measured them, and change when the layout is rebuilt: run
-read-registers for release 1.2's cells, signal wiring, production revision
-and clock arrivals, and run supply-pins for the supply pins, which release
-1.2 builds by the same stage. Their records are in ``runs/``.
+scan-clock for release 1.3's cells, signal pins, scan chains, production
+revision and clock arrivals, and run supply-pins for the supply pins, which
+release 1.3 builds by the same stage. Their records are in ``runs/``.
 
 Revisions
 ---------
@@ -39,21 +39,22 @@ uncertainty and 1.0 ns of transition.
        flow's last steps up to the merged GDS; layout in
        ``results/sky130hd/hawaiite_dec/base/6_final.*`` under the build
        folder
-     - release 1.2 (run read-registers)
+     - release 1.3 (run scan-clock)
    * - production
      - hold uncertainty 60 ps, transition 1.0 ns
      - ``make eco``: the ECO script ``tools/eco.tcl`` on the routed base
        database with ``constraints/production.sdc``, then the flow's last
        steps; layout in ``results/sky130hd/hawaiite_dec/eco/6_final.*``
-     - release 1.2 (run read-registers)
+     - release 1.3 (run scan-clock)
 
-On release 1.2's base the ECO adds one cell, a ``buf_8`` on a net that
-sign-off reads over 1.0 ns (0.003% of the base's 40,163 cells, fillers,
-taps and macros left out), resizes and moves none, and leaves every clock
-net and clock-tree cell as it was; the base already holds the production
-hold margin, since its repair holds transitions to 0.9 ns and hold with a
-margin (run read-registers). On release 1.1's base it added 766 cells (run
-eco-production). The supply pins come with the base. ``make signoff`` builds both revisions from a clean checkout
+On release 1.3's base the ECO adds one cell, a ``buf_8`` that takes one
+of the two loads of a net whose wire sign-off reads over 1.0 ns (0.002% of
+the base's 40,778 cells, fillers, taps and macros left out), resizes and
+moves none, and leaves every clock net and clock-tree cell as it was; the
+base already holds the production hold margin, since its repair holds
+transitions to 0.9 ns and hold with a margin (run scan-clock). On release
+1.2's base it added one cell as well (run read-registers), and on release
+1.1's 766 (run eco-production). The supply pins come with the base. ``make signoff`` builds both revisions from a clean checkout
 and runs the sign-off command on each, with ``signoff/hawaiite_dec.toml`` for
 the engineering sample and ``signoff/hawaiite_dec_eco.toml`` for production.
 
@@ -93,7 +94,7 @@ edges. Buses run from bit 31 (or 7) at the first place to bit 0 at the last.
      - ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``,
        ``m_axis_tdata[31:0]``
      - met3
-     - y 979.54 to 1,025.78 at a 1.36 pitch
+     - y 976.82 to 1,023.06 at a 1.36 pitch
      - 0.80 x 0.30
    * - north
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
@@ -120,23 +121,28 @@ edges. Buses run from bit 31 (or 7) at the first place to bit 0 at the last.
      - Pin
    * - 707.71, 708.63, 709.55, 710.47
      - ``rst_n``, ``scan_in[7]``, ``test_mode``, ``scan_out[7]``
-   * - 711.39, 712.31
-     - ``scan_in[0]``, ``scan_in[2]``
-   * - 742.67, 743.59, 748.19, 749.11
-     - ``scan_in[3]``, ``scan_in[1]``, ``scan_out[0]``, ``scan_out[2]``
+   * - 738.99
+     - ``scan_in[0]``
    * - 763.83
      - ``scan_en``
-   * - 794.19, 804.31, 806.15
-     - ``scan_out[1]``, ``scan_out[4]``, ``scan_in[5]``
-   * - 830.07, 837.43
-     - ``scan_in[6]``, ``scan_out[5]``
-   * - 863.19, 864.11, 865.03
-     - ``scan_out[6]``, ``scan_in[4]``, ``scan_out[3]``
+   * - 771.19, 772.11, 773.95, 774.87
+     - ``scan_out[3]``, ``scan_out[2]``, ``scan_in[1]``, ``scan_out[0]``
+   * - 779.47, 784.07
+     - ``scan_in[2]``, ``scan_in[3]``
+   * - 786.83, 787.75
+     - ``scan_out[1]``, ``scan_in[4]``
+   * - 793.27, 794.19
+     - ``scan_in[5]``, ``scan_out[4]``
+   * - 802.47
+     - ``scan_out[5]``
+   * - 819.95, 824.55
+     - ``scan_in[6]``, ``scan_out[6]``
 
 The placer sets each pin's place inside its edge's region from the cells
-that it drives, so the places above are those of release 1.2's layout; in
-release 1.1 the east group stood 2.72 um higher and the south test pins
-were in another order.
+that it drives, so the places above are those of release 1.3's layout. In
+release 1.2 the east group stood 2.72 um higher and the south test pins
+were in another order, since each scan chain then ended wherever a cut of
+one block-wide path fell.
 
 Routing blockage
 ~~~~~~~~~~~~~~~~
@@ -171,8 +177,8 @@ met4 keep every signal wire out of the strip between the ring's outer edge
 and the die edge, 1.34 um deep at the west and east edges and 1.60 um at the
 north and south, apart from each signal pin's own stub, and ``make
 check-route`` and ``make check-eco`` fail on any other wire or via there.
-On release 1.2's layout of both revisions the check found no net in the
-strip (run read-registers), so no block wire but a pin's stub lies nearer
+On release 1.3's layout of both revisions the check found no net in the
+strip (run scan-clock), so no block wire but a pin's stub lies nearer
 the die edge than 1.34 um (west, east) or 1.60 um (north, south). In
 release 1.1, 222 nets had wire in the margin and came as near as 0.16 um.
 
@@ -232,7 +238,11 @@ point on each pin, 0.67 um inside the die edge.
      - ``VDD``
      - ``VSS``
      - Run
-   * - one point on each supply pin (180 and 182), release 1.2
+   * - one point on each supply pin (180 and 182), release 1.3
+     - 0.146% (2.63 mV)
+     - 0.148% (2.66 mV)
+     - scan-clock
+   * - the same, release 1.2
      - 0.152% at most on either rail (2.74 mV)
      -
      - read-registers
@@ -260,8 +270,8 @@ raises the drop: fed at the west edge's pins alone it is 0.40% on each rail
 (7.2 mV, at the SRAMs of the east column; run supply-pins). Other partial
 feeds were not analysed.
 
-The power of one block on the workload is 120.2 mW at 75 MHz in both
-revisions of release 1.2 (run read-registers; release 1.1: 119.8 mW). The SRAMs account for 91.6 mW of it, their Liberty power
+The power of one block on the workload is 120.1 mW at 75 MHz in the
+engineering sample of release 1.3 (run scan-clock; release 1.2: 120.2 mW). The SRAMs account for 91.6 mW of it, their Liberty power
 and the specification's 5 mW each, so the figure is an estimate.
 
 Clocks
@@ -277,8 +287,8 @@ clock pin, and clock gates sit only inside.
 The arrivals below are the rising edge at every register and SRAM clock
 pin, counted from a sharp edge at the block's clock pin, without derates,
 on the routed layout with extracted wires (``make clock-report`` on
-release 1.2's layout, run read-registers). The production revision differs by 3 ps at most,
-since its trees are the same.
+release 1.3's layout, both revisions, run scan-clock). The production
+revision differs by 3 ps at most, since its trees are the same.
 
 .. list-table:: Clock arrival, engineering sample (ns)
    :header-rows: 1
@@ -293,59 +303,62 @@ since its trees are the same.
    * - ``clk``, registers
      - ss_100C_1v60
      - 10,415
-     - 2.739
-     - 3.624
-     - 2.972
-     - 0.884
+     - 3.144
+     - 3.912
+     - 3.502
+     - 0.768
    * - ``clk``, SRAMs
      - ss_100C_1v60
      - 20
-     - 2.704
-     - 3.139
-     - 2.839
-     - 0.435
+     - 3.034
+     - 3.724
+     - 3.376
+     - 0.690
    * - ``ring_clk``, registers
      - ss_100C_1v60
      - 271
-     - 1.315
-     - 1.333
-     - 1.324
+     - 0.997
+     - 1.015
+     - 1.007
      - 0.018
    * - ``clk``, registers
      - ff_n40C_1v95
      - 10,415
-     - 0.965
-     - 1.298
-     - 1.070
-     - 0.334
+     - 1.126
+     - 1.367
+     - 1.249
+     - 0.241
    * - ``clk``, SRAMs
      - ff_n40C_1v95
      - 20
-     - 0.943
-     - 1.110
-     - 1.011
-     - 0.167
+     - 1.086
+     - 1.289
+     - 1.192
+     - 0.204
    * - ``ring_clk``, registers
      - ff_n40C_1v95
      - 271
-     - 0.520
-     - 0.527
-     - 0.523
-     - 0.006
+     - 0.386
+     - 0.400
+     - 0.393
+     - 0.013
 
 Skew here is the latest arrival less the earliest in the group. Taken
-together, registers and SRAMs of ``clk`` spread over 0.920 ns at the slow
-corner and 0.355 ns at the fast one (release 1.1: 0.563 and 0.198 ns); the
-latest registers sit behind a slow leaf buffer of the state array's row
-clocks, whose cause was not traced. A slower edge at the clock pin adds
-delay, as the Liberty views' clock-tree path tables give (at the slow
-corner, 0.11 ns more for a 0.22 ns edge).
+together, registers and SRAMs of ``clk`` spread over 0.878 ns at the slow
+corner and 0.281 ns at the fast one (release 1.2: 0.920 and 0.355 ns). The
+registers of the state array and the north of the block arrive last: the
+row clocks' nets there route longer and heavier than the tree builder
+estimates (run scan-clock). The whole tree is 0.53 ns later than release
+1.2's at the slow corner. A slower edge at the clock pin adds delay, as the
+Liberty views' clock-tree path tables give (at the slow corner, 0.11 ns
+more for a 0.22 ns edge).
 
 The sign-off command reports its own figures for the same trees, a clock
-latency of 3.312 ns and a skew of 0.923 ns for ``clk`` at the slow corner
-(its record run on release 1.2's layout, run read-registers). They count the registers of
-this level only, not the SRAM clock pins, and are taken with the sign-off
-command's own settings, so they differ from the figures above.
+latency of 3.754 ns and a skew of 0.778 ns for ``clk`` at the slow corner
+(its record run on release 1.3's layout, run scan-clock; release 1.2:
+3.312 and 0.923 ns). They count the registers of this level only, not the
+SRAM clock pins, and are taken with the sign-off command's own settings,
+so they differ from the figures above.
 
 Port timing
 ~~~~~~~~~~~
@@ -491,8 +504,14 @@ rules.
 Test
 ----
 
-Every flop is a scan flop, in eight chains that each start and end at the
-south edge. No chain crosses between the clocks.
+Every flop is a scan flop, in eight chains whose ports all stand on the
+south edge. No chain crosses between the clocks. The ``clk`` flops are
+split by their bearing from the middle of the south edge into seven wedges,
+chain 0 the westernmost and chain 6 the easternmost, and each chain runs
+out through its wedge and back, so that its first and last flops lie near
+its own pins. The ``ring_clk`` flops sit in the ring node at the west edge,
+and chain 7 runs there and back. Figures are from release 1.3's layout
+(run scan-clock).
 
 .. list-table::
    :header-rows: 1
@@ -501,18 +520,22 @@ south edge. No chain crosses between the clocks.
      - Clock
      - Flops
      - Ports
+     - scan_in to first flop, last flop to scan_out (um)
    * - 0 to 5
      - ``clk``
      - 1,488 each
      - ``scan_in[n]``, ``scan_out[n]``
+     - 130 at most
    * - 6
      - ``clk``
      - 1,487
      - ``scan_in[6]``, ``scan_out[6]``
+     - 22, 19
    * - 7
      - ``ring_clk``
      - 271
      - ``scan_in[7]``, ``scan_out[7]``
+     - 1,280, 994
 
 The block has two modes. In functional operation (``func``) ``scan_en`` and
 ``test_mode`` are both low. In scan shift (``shift``) both are high, and
@@ -527,7 +550,7 @@ share ``scan_en`` and ``test_mode``.
 The chain order is the one that the netlist of each revision holds.
 ``make signoff`` shifts a pattern through every chain of the routed netlist
 of each revision (``make scan-sim``), and all eight chains passed on both
-revisions of release 1.2 (run read-registers).
+revisions of release 1.3 (run scan-clock).
 
 Register ring
 -------------

@@ -1,6 +1,112 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 rebuilds the base layout from the placement stage to recover
+the setup margin that release 1.2 gave up and to trace its clock tree. The
+RTL is still the one frozen at ``c93f4e5``, and the outline, the floorplan
+and the utilization are those of release 1.2. Its sign-off figures come
+from the record run of commit ``ccd95cc`` (run scan-clock); the release run from a clean checkout is recorded in run release-1.3.
+
+What changed since 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Every ``clk`` scan chain is a loop of its own from the south scan ports
+  (``flow/scan_stitch.tcl``): its first and last flops lie within 130 um
+  of its pins, where release 1.2's chains ended up to 2,212 um away.
+  ``make check-route`` and ``make check-eco`` check this on the final
+  layouts (``scripts/scan_geometry.py``). The ``ring_clk`` chain is
+  unchanged.
+- The repair on the routed wires works setup to a margin of 0.35 ns, and
+  it bars the platform's cells that must not be placed, as the earlier
+  stages do. It still holds transitions to 0.9 ns.
+- The production ECO buffers an input pin's net at the pin, and a net with
+  only loads over 1.0 ns keeps its worst load and moves the others to a
+  ``buf_8`` beside its driver.
+- The clock tree was traced (floorplan document, Clock tree and repair).
+  The fixes tried did not meet its targets and were not taken; the tree is
+  built as in release 1.2.
+- The signal pins moved with the placement: the east group now runs from
+  y 976.82 to 1,023.06 um, and the south test pins are in a new order
+  (integration notes, Signal pins). The clock tree is 0.53 ns later at the
+  slow corner. The chip must take release 1.3's abstract and timing views.
+- ``make buffer-chains`` counts chains of small buffers in both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - setup slack, slow corner, base (func / shift)
+     - +0.124 / +2.526 ns
+     - +0.592 / +3.505 ns
+   * - hold slack, fast corner, base / production
+     - +0.103 / +0.083 ns
+     - +0.089 / +0.069 ns
+   * - setup slack, production (func)
+     - +0.124 ns
+     - +0.592 ns (func, slow), +4.757 ns (func, fast)
+   * - transition, production
+     - no pin over 1.0 ns
+     - no pin over 1.0 ns
+   * - scan chain ends, farthest from their pins (``clk`` chains)
+     - 2,212 um
+     - 130 um
+   * - clock-tree pin slew, slow corner / sign-off's ``clk`` skew
+     - 0.817 / 0.923 ns
+     - 0.583 / 0.778 ns
+   * - ``clk`` insertion at the registers, slow corner
+     - 2.739 to 3.624 ns
+     - 3.144 to 3.912 ns
+   * - north region density after repair
+     - 69.9%
+     - 66.7%
+   * - placed cells (sign-off), base
+     - 40,163
+     - 40,778
+   * - cells added by the ECO
+     - 1 (0.003%)
+     - 1 (0.002%)
+   * - global routing overflow (adjusted capacity)
+     - 19,736 tracks
+     - 22,183 tracks
+   * - read-capture registers, farthest from its pin
+     - 46.8 um
+     - 26.6 um
+   * - signal nets between the core ring and the die edge; tie cells
+       serving no pin
+     - 0; 0
+     - 0; 0
+   * - static drop, worst rail; power
+     - 0.152%; 120.2 mW
+     - 0.148%; 120.1 mW
+   * - DRC, LVS, both revisions
+     - pass
+     - pass
+
+Open items of 1.3
+~~~~~~~~~~~~~~~~~
+
+Every item below is listed in the README with its figure and cause.
+
+- The clock targets are missed: the slowest tree pin is 0.583 ns (target
+  0.531 ns) and sign-off's ``clk`` skew 0.778 ns (target 0.583 ns). The row
+  clocks of the state array route longer and heavier than the tree builder
+  estimates, most of all in the crowded north; gate copies and a second
+  balancing on the routed wires were tried (run scan-clock).
+- The north region ends at 66.7% after repair, over the plan's 65%; a
+  density cap there left detailed routing with about 15,000 violations.
+- Global routing overflow (22,183 tracks), 81 windows of 100 um over 65%,
+  central-channel cuts over 60%, and 401 SRAM address, control and
+  write-data pins over 150 um from their registers stay listed with their
+  new figures.
+- The lane's undecided mutant, the ideal feed points of the drop analysis
+  and the estimates that rest on the SRAM's typical-only view stay as
+  listed for release 1.0.
+
 Release 1.2
 -----------
 

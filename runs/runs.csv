@@ -61,3 +61,15 @@ read-registers-10,frozen RTL,sign-off (partial),0.124,,0.083,"19,736 tracks",0,,
 read-registers-11,frozen RTL,sign-off (partial),0.844,,0.084,"19,736 tracks",0,,base as 6; ECO buffers 10 nets over 1.0 ns beside the driver: din0[16] 1.343 ns; not taken
 read-registers-12,frozen RTL,ECO,,,,,,,as 11 with buffers halfway on wire-limited nets: din0[16] 1.697 ns by the open-source timer; not taken
 read-registers-13,frozen RTL,sign-off (record),0.124,0.00,0.103,"19,736 tracks",0,505566,taken: base 0.9 ns exact; ECO 1 buf_8; both SIGNOFF PASS (commit a0514bf)
+scan-clock-A,frozen RTL,detailed route,0.29,,,"21,009 tracks",0,,scan chains as wedge loops from the south ports; tree builder's gate copies (20); skew 0.881 ns; north 65.1%; not taken
+scan-clock-B1,frozen RTL,detailed route,0.23,,,"21,009 tracks",0,,A with the tree balanced on routed wires: round used probe_p_8 and was undone (DRT-0073); not taken
+scan-clock-B2,frozen RTL,global route,,,,"25,649 tracks",,,wire estimates at slow-corner extraction values; detailed routing stuck at 60-75 violations; stopped
+scan-clock-C,frozen RTL,detailed route,0.69,,,"23,953 tracks",0,,213 gate copies for register groups within 400 um; skew 1.563 ns; not taken
+scan-clock-C2,frozen RTL,detailed route,0.60,,,"23,247 tracks",0,,439 gate copies within 300 um; skew 1.910 ns; not taken
+scan-clock-D1,frozen RTL,detailed route,0.24,,0.09,"22,183 tracks",0,,tree balanced on routed wires with barred cells: skew 0.691 ns; north 66.1%; not taken
+scan-clock-E1,frozen RTL,detailed route,0.14,,0.10,"19,971 tracks",0,,D1 without buf_1/buf_2/clkbuf_1/clkbuf_2 in repair: buf_4 chains; north 70.3%; not taken
+scan-clock-F1,frozen RTL,detailed route,0.35,,0.10,"22,183 tracks",0,,D1 with setup margin 0.35 ns; tree balancing judged by skew undone; north 66.7%
+scan-clock-F2,frozen RTL,detailed route,,,,"37,296 tracks",,,F1 with the north channel at 75% in placement (51.2% there); about 15000 violations after pass 5; stopped
+scan-clock-G1,frozen RTL,sign-off (record),0.61,,0.09,"22,183 tracks",0,,D1 with setup margin; sign-off clocks failed: 192 ps at typical on 3571 pins; stopped
+scan-clock-I1,frozen RTL,detailed route,,,,"22,183 tracks",0,,G1 with the balancing held to 0.25 ns of leaf slew: round undone; stopped
+scan-clock-I,frozen RTL,sign-off (record),0.592,0.00,0.089,"22,183 tracks",0,506452,taken: G1 without the balancing on routed wires; ECO 1 buf_8; both SIGNOFF PASS (commit ccd95cc)

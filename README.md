@@ -12,78 +12,75 @@ the double-buffered coefficient banks.
 
 <img src="doc/routed.png" alt="Routed design" width="260">
 
-The picture is the routed layout of release 1.2 (run read-registers, from
+The picture is the routed layout of release 1.3 (run scan-clock, from
 `make routed-image`): the ten SRAMs in two columns of five against the west
 and east core edges, and the logic and its wires in the central channel and
 the channels between the rows. The supply pins are the ends of the met5
 straps at the west and east die edges (doc/supply_pins.png, the north-west
 corner of the final layout, from `make edge-image`).
 
-**State: release 1.2 (commit `5889b31`), both revisions signed off; figures
-from the record run of `a0514bf`.** The RTL is still the one frozen at commit `c93f4e5`,
-and the outline, the floorplan and the utilization are those of release
-1.1. Release 1.2 rebuilds the base layout from the placement stage: each
-SRAM's read-capture registers are held at its read-data pins, no signal
-wire runs between the core ring and the die edge but each pin's stub, the
-repair on the routed wires holds transitions to 0.9 ns, and the abstract
-opens every signal pin. The split of the state array that the congestion
-report called for was built and reviewed as a trial, but none of its
-layouts did better at global routing, so it was not taken (run data-flow).
-The engineering sample routes with no violation and its whole sign-off
-ends SIGNOFF PASS. The production revision (60 ps of hold uncertainty,
-1.0 ns of transition) is the ECO script on the routed base database
-(`make eco`, `tools/eco.tcl`); on this base it adds one `buf_8` (0.003% of the base's 40,163 cells) and resizes and moves none, and its own
-sign-off ends SIGNOFF PASS as well. `make release` from a clean checkout of `5889b31`, with an empty build folder, ended SIGNOFF PASS on both revisions under the release bars (runs/release-1.2.rst). The new layout misses one
-figure that release 1.1 met, the plan's 65% cell density for the north
-region (69.9%), and its setup slack is lower (+0.124 ns against
-+0.318 ns); both are listed under Open. Release 1.1 (`f09fa95`) stays
-buildable.
+**State: release 1.3, both revisions signed off in the record run (SIGNOFF PASS); figures from
+the record run of `ccd95cc`.** The RTL is still the one frozen at commit
+`c93f4e5`, and the outline, the floorplan and the utilization are those of
+release 1.1. Release 1.3 rebuilds the base layout from the placement stage:
+every `clk` scan chain is a loop of its own from the south scan ports, so
+that it starts and ends within 130 um of its pins, and the repair on the
+routed wires works setup to a margin of 0.35 ns. Setup slack rises from
++0.124 to +0.592 ns. The clock tree was traced to the state array's
+row clocks, whose nets route longer and heavier than the tree builder
+estimates in the crowded north; the fixes tried for it were not taken, and
+its slew and skew targets stay open, as does the north region's density
+(66.7%). The production revision (60 ps of hold uncertainty, 1.0 ns of
+transition) is the ECO script on the routed base database (`make eco`,
+`tools/eco.tcl`); on this base it adds one `buf_8` and resizes and moves
+none. Release 1.2 (`5889b31`) stays buildable.
 
 ## Targets and results
 
 The sign-off figures of both revisions come from the record run of commit
-`a0514bf` (`make signoff SIGNOFF_FLAGS=--record`, run read-registers) and
+`ccd95cc` (`make signoff SIGNOFF_FLAGS=--record`, run scan-clock) and
 are in runs/signoff.csv. The project's own figures (`make check-route`,
 `make eco-room`, `make check-sram-registers`, `make clock-report`,
-`scripts/channel_cuts.py`) were measured on the same build. Every build of
-that commit repeats the layout exactly at eight layout threads. Release
-1.1's figures are given where they differ; they come from its record run
-(commit `8ebf44f`, runs/supply-pins.rst).
+`make buffer-chains`, `scripts/channel_cuts.py`) were measured on the same
+layout, which a build from a clean checkout repeated line for line (run
+scan-clock). Release 1.2's figures are given where they differ; they come
+from its record run (commit `a0514bf`, run read-registers).
 
-| Target | Specification | Measured, release 1.2 | Run |
+| Target | Specification | Measured, release 1.3 | Run |
 |---|---|---|---|
-| Core clock, setup | 13.333 ns at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | +0.124 ns (func), +2.526 ns (shift); release 1.1 +0.318 ns. The worst path runs from the state array through a buffer chain to `scan_out[2]`; the repair's 0.9 ns transition hold costs about 0.7 ns here (run read-registers, build 7 against 6) | sign-off `slack` |
-| Hold | 0.04 ns uncertainty, fast corner too | +0.103 ns | sign-off `slack` |
+| Core clock, setup | 13.333 ns at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | +0.592 ns (func), +3.505 ns (shift); release 1.2 +0.124 ns. The worst path runs from the group finder's row select through its fan-out to a row register; the routed repair works setup to a 0.35 ns margin (run scan-clock) | sign-off `slack` |
+| Hold | 0.04 ns uncertainty, fast corner too | +0.089 ns (release 1.2: +0.103 ns) | sign-off `slack` |
 | Ring clock | 40 ns, 1 ns uncertainty | met in both modes | sign-off `slack` |
-| Port budgets | 6.0, 6.7 and 16 ns | met; port skew 0.22 ns | sign-off `slack`, `clocks` |
+| Port budgets | 6.0, 6.7 and 16 ns | met; port skew 0.31 ns | sign-off `slack`, `clocks` |
 | Max transition | 1.5 ns on core nets | no pin over | sign-off `electrical` |
-| Clock slew at typical | 150 ps (sign-off command) | 138 ps | sign-off `clocks` |
-| Clock-tree slew, slow corner | under 0.9 ns for the production revision | 0.817 ns (release 1.1: 0.531 ns) | `make check-route`, `make check-eco` |
-| Static IR drop | 3% per rail, 5 mW per SRAM | 0.152% on the worst rail, fed only at the supply pins, one point on each | sign-off `ir` |
+| Clock slew at typical | 150 ps (sign-off command) | 142 ps | sign-off `clocks` |
+| Clock-tree slew, slow corner | under 0.9 ns for the production revision; 0.531 ns (release 1.1) aimed at | 0.583 ns (release 1.2: 0.817 ns); the 0.531 ns aim is not met | `make check-route`, `make check-eco` |
+| Static IR drop | 3% per rail, 5 mW per SRAM | 0.148% on the worst rail, fed only at the supply pins, one point on each | sign-off `ir` |
 | Supply pins | joinable by the chip | 362 met5 strap ends at the west and east die edges (180 `VDD`, 182 `VSS`), open in both revisions' abstracts | `make check-abstract`, run supply-pins |
 | Signal pins | reachable by the chip | every signal pin open on its layer in both revisions' abstracts; no block wire in the strip between the core ring and the die edge but each pin's stub | `make check-abstract`, `make check-route`, `make check-eco` |
+| Scan chains | each begins and ends near its own ports; chains of one clock within one flop | `clk` chains 0 to 6 of 1,488 or 1,487 flops, first and last flops 16 to 130 um from their pins (release 1.2: up to 2,212 um); `ring_clk` chain 7 ends about 1,000 um away, in the ring node | `make check-route`, `make check-eco` |
 | Metal-only stage | only met5 and the supply pins change | 0 cells added, removed, resized or moved; routing of `VDD` and `VSS` changed | sign-off `frozen`, base |
-| Hold buffers | under 8% of cell area | 0.49% (delay cells included) | `make check-route` |
+| Hold buffers | under 8% of cell area | 0.95% (delay cells included) | `make check-route` |
 | Decision rate | at least 97 decisions in 100 cycles | 99.64 | sign-off `bench`, run `test=workload` |
 | Inverse transform | under 4,096 cycles a tile | 3,484 | sign-off `bench`, run `test=workload` |
-| Cells as placed | about 37,000 | 32,087 synthesized, 40,163 placed (sign-off's count), two lanes | sign-off `size`, `placement` |
+| Cells as placed | about 37,000 | 32,087 synthesized, 40,778 placed (sign-off's count), two lanes | sign-off `size`, `placement` |
 | Utilization at global placement | 48% | 47.6% | `make check-floorplan` |
 | Outline | 1.6:1, fixed at RTL freeze | 1,545.60 x 2,475.20 um core (1.601), frozen | `flow/config.mk` |
-| Global routing | no overflow before detailed routing | 19,736 tracks against the adjusted capacity (release 1.1: 16,210), not met | `make route` log, run read-registers |
+| Global routing | no overflow before detailed routing | 22,183 tracks against the adjusted capacity (release 1.2: 19,736), not met | `make route` log, run scan-clock |
 | Routing | no violation | 0 | `make route`, sign-off `routing` |
 | DRC, LVS | kit decks | both pass (no metal fill) | sign-off `drc`, `lvs` |
-| Power | | 120.2 mW at 75 MHz on the workload (estimate: SRAMs typical only) | sign-off `power` |
-| Window density | 65% after repair | 74 windows of 100 um over 65%, densest 99.0% (not met) | `make eco-room` |
-| Planned regions | at most 65% after repair | 69.9% in the north region (release 1.1: 64.7%), 53.8 to 56.6% elsewhere (not met) | `make eco-room` |
-| Channel cuts | under 60% of the tracks | central channel 77, 96, 84, 88, 57% beside rows 1 to 5 (not met) | `scripts/channel_cuts.py` |
-| SRAM registers | within 150 um of their pins | read-capture registers 46.8 um at most; 402 of 826 address, control and write-data pins over, worst 2,272.9 um (not met) | `make check-sram-registers` |
-| Clock insertion and skew | | `clk` 2.739 to 3.624 ns (ss), 0.965 to 1.298 ns (ff) at the registers; `ring_clk` 1.315 to 1.333 ns (ss) | `make clock-report` |
-| Production hold | 60 ps uncertainty | +0.083 ns | sign-off `slack`, production |
+| Power | | 120.1 mW at 75 MHz on the workload (estimate: SRAMs typical only) | sign-off `power` |
+| Window density | 65% after repair | 81 windows of 100 um over 65%, densest 95.1% (not met) | `make eco-room` |
+| Planned regions | at most 65% after repair | 66.7% in the north region (release 1.2: 69.9%), 54.4 to 60.0% elsewhere (not met) | `make eco-room` |
+| Channel cuts | under 60% of the tracks | central channel 73, 101, 82, 87, 66% beside rows 1 to 5 (not met) | `scripts/channel_cuts.py` |
+| SRAM registers | within 150 um of their pins | read-capture registers 26.6 um at most; 401 of 826 address, control and write-data pins over, worst 2,282.8 um (not met) | `make check-sram-registers` |
+| Clock insertion and skew | sign-off skew at most 0.583 ns (release 1.1) aimed at | `clk` 3.144 to 3.912 ns (ss), 1.126 to 1.367 ns (ff) at the registers, both revisions; `ring_clk` 0.997 to 1.015 ns (ss); sign-off's `clk` skew 0.778 ns (release 1.2: 0.923 ns), not met | `make clock-report`, sign-off `clocks` |
+| Production hold | 60 ps uncertainty | +0.069 ns (release 1.2: +0.083 ns) | sign-off `slack`, production |
 | Production transition | 1.0 ns on core nets | no pin over | sign-off `electrical`, production |
-| Production setup | closed at both corners | +0.124 ns (func, slow), +4.665 ns (func, fast) | sign-off `slack`, production |
-| ECO instances | at most 3% added or resized | 1 cell added (a `buf_8`), none resized or moved, 0.003% of the base's 40,163 cells; no tie cell left serving no pin | `make eco`, sign-off `frozen` and `goals` |
+| Production setup | closed at both corners | +0.592 ns (func, slow), +4.757 ns (func, fast) | sign-off `slack`, production |
+| ECO instances | at most 3% added or resized | 1 cell added (a `buf_8`), none resized or moved, 0.002% of the base's 40,778 cells; no tie cell left serving no pin | `make eco`, sign-off `frozen` and `goals` |
 | ECO limits | clock tree frozen, base cells moved only by legalization | clock trees, placement, pins and outline unchanged | sign-off `frozen`, production |
-| ECO hold buffers | under 8% of cell area | 0.49% (delay cells included) | `make check-eco` |
+| ECO hold buffers | under 8% of cell area | 0.95% (delay cells included) | `make check-eco` |
 
 ## Closed and open
 
@@ -128,6 +125,14 @@ Closed:
   on both revisions; every signal pin open in the abstract; no tie cell
   left serving no pin in either revision (release 1.1: 46 and 56); the
   scripts' headers moved into comments and the parsers' help.
+- Release 1.3: every `clk` scan chain is a loop of its own from the south
+  scan ports, its first and last flops 16 to 130 um from its pins
+  (release 1.2: up to 2,212 um), checked in both revisions by `make
+  check-route` and `make check-eco`, which failed on release 1.2's layout;
+  the routed repair works setup to a 0.35 ns margin, so setup rises to
+  +0.592 ns (release 1.1: +0.318 ns); the production ECO buffers input
+  pins' nets at the pin and splits wire-limited nets; `make buffer-chains`
+  counts chains of small buffers (run scan-clock).
 - The SRAM LEF copy's gate area of 0.06 um2 has its basis in the Makefile
   and the floorplan document: it is below the 0.600 and 0.222 um2 that the
   macro's inputs drive in the kit's SPICE netlist, so antenna ratios into
@@ -137,40 +142,40 @@ Closed:
 
 Open:
 
-- Global routing still ends with overflow before detailed routing: 19,736
+- Global routing still ends with overflow before detailed routing: 22,183
   tracks against the capacity that the flow's layer adjustments leave
-  (release 1.1: 16,210), with 11.1% of the die over 100%. Its cause is the
-  decoder's state array and row finder, which share 4,222 nets in the
-  central channel beside the list row. Eight trials of a state array split
-  by quadrant, with and without regions and SRAM registers at their pins,
-  did no better (best 18,401 tracks, trial E), and neither did lower layer
-  adjustments, bank regions and density caps on the state array (run
-  route-closure) or on the north region (32,008 and 33,800 tracks, run
-  read-registers). Holding the read-capture registers at their pins costs
-  21% of overflow; detailed routing closes with no violation.
-- Window densities and regions: 74 windows of 100 um are over 65%
-  (densest 99.0%, in the state array), and the plan's north region ends at
-  69.9% after repair, over the 65% that release 1.1 met (64.7%). The
-  read-capture registers moved the state array north; capping that
-  region's density made global routing worse (run read-registers).
-- The central channel carries 57 to 96% of its tracks by the bounding-box
-  count and the west edge 75 to 200%, over the plan's 60%, though detailed
+  (release 1.2: 19,736). Its cause is the decoder's state array and row
+  finder, which share 4,222 nets in the central channel beside the list
+  row. Trials of a state array split by quadrant, layer adjustments, bank
+  regions and density caps did no better (runs data-flow, route-closure,
+  read-registers, scan-clock); detailed routing closes with no violation.
+- Window densities and regions: 81 windows of 100 um are over 65%
+  (densest 95.1%, in the state array), and the plan's north region ends at
+  66.7% after repair (release 1.2: 69.9%; 1.1: 64.7%). It is 60.2% after
+  placement, and the clock tree, hold buffers and repair add the rest. A
+  cap of 75% on that channel during placement brought it to 51.2% but left
+  detailed routing with about 15,000 violations (run scan-clock), as caps
+  of 72% and 85% had in release 1.2.
+- The central channel carries 66 to 101% of its tracks by the bounding-box
+  count and the west edge 72 to 213%, over the plan's 60%, though detailed
   routing closes.
-- SRAM registers: only the read-capture registers stand at their pins.
-  402 of the 826 address, control and write-data pins are over 150 um from
-  their registers (worst 2,272.9 um, bank 0's `csb1`), and `make
-  check-sram-registers` fails; it is not part of `make test` or `make
-  signoff`. Holding those registers at their pins raised the overflow by 69
-  and 77% (runs data-flow, trials C and H). Bank 0's logic stands beside
-  the other banks rather than its own SRAMs (run route-closure).
-- Setup slack fell to +0.124 ns, from +0.318 ns in release 1.1: the routed
-  repair holds transitions to 0.9 ns so that the production revision meets
-  1.0 ns, and its buffer chains on long nets cost about 0.7 ns on the worst
-  path (run read-registers).
-- The clock tree is worse than release 1.1's: the slowest tree pin reaches
-  0.817 ns at the slow corner (limit 0.9 ns, release 1.1: 0.531 ns), at a
-  leaf buffer of the state array's row clocks, and sign-off's skew for
-  `clk` is 0.923 ns (release 1.1: 0.583 ns). The cause was not traced.
+- SRAM registers: only the read-capture registers stand at their pins
+  (26.6 um at most). 401 of the 826 address, control and write-data pins
+  are over 150 um from their registers (worst 2,282.8 um, bank 0's
+  `csb1`), and `make check-sram-registers` fails; it is not part of `make
+  test` or `make signoff`. Holding those registers at their pins raised the
+  overflow by 69 and 77% (runs data-flow, trials C and H).
+- Clock tree: the slowest tree pin is 0.583 ns at the slow corner
+  (release 1.2: 0.817 ns; aim 0.531 ns, release 1.1's) and sign-off's skew
+  for `clk` is 0.778 ns (release 1.2: 0.923 ns; aim 0.583 ns), both not
+  met. The cause is traced: each row gate of the state array clocks 64
+  registers spread over about 500 by 900 um, and these nets route longer
+  and about twice as heavy as the tree builder estimates, most of all in
+  the crowded north, so the north arrives late. The tree builder's gate
+  copies, gate copies by script, slow-corner wire estimates and a second
+  balancing on the routed wires were built; none kept sign-off's clock
+  slew and lowered the skew (run scan-clock). The tree is 0.44 ns later
+  than release 1.2's by sign-off's latency.
 - The router's own extraction reads transitions 3 to 16% lower than
   sign-off's, so the production ECO's last step relies on the open-source
   timer's read, and it buffers only drivers that are over the limit
@@ -210,7 +215,7 @@ legalizes the placement and reports its timing and congestion, `make cts`,
 `make route` and `make gds` take the layout on, `make eco-room` measures the
 room left for the production ECO, `make check-sram-registers` measures
 every SRAM pin's distance to its register and fails over 150 um (it fails
-on release 1.2, see Open), `make eco` and `make check-eco` build and
+on release 1.3, see Open), `make buffer-chains` counts chains of small buffers in both revisions, `make eco` and `make check-eco` build and
 check the production revision, `make views` and `make views-eco` write the
 hand-off views of each revision (GDS, LEF, Liberty and SPEF for each corner,
 netlist, SDC), `make check-abstract` writes both and fails unless every
