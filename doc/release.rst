@@ -8,7 +8,11 @@ Release 1.3 rebuilds the base layout from the placement stage to recover
 the setup margin that release 1.2 gave up and to trace its clock tree. The
 RTL is still the one frozen at ``c93f4e5``, and the outline, the floorplan
 and the utilization are those of release 1.2. Its sign-off figures come
-from the record run of commit ``ccd95cc`` (run scan-clock); the release run from a clean checkout is recorded in run release-1.3.
+from the record run of commit ``ccd95cc`` (run scan-clock); ``make release`` from a clean checkout of
+``a46cb06``, with an empty build folder, ended SIGNOFF PASS on
+``hawaiite_dec`` and ``hawaiite_dec-eco`` under the release bars, every
+figure compared with the record (run release-1.3). Release 1.3 is commit
+``a46cb06``.
 
 What changed since 1.2
 ~~~~~~~~~~~~~~~~~~~~~~

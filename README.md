@@ -19,7 +19,7 @@ the channels between the rows. The supply pins are the ends of the met5
 straps at the west and east die edges (doc/supply_pins.png, the north-west
 corner of the final layout, from `make edge-image`).
 
-**State: release 1.3, both revisions signed off in the record run (SIGNOFF PASS); figures from
+**State: release 1.3 (commit `a46cb06`), both revisions signed off; figures from
 the record run of `ccd95cc`.** The RTL is still the one frozen at commit
 `c93f4e5`, and the outline, the floorplan and the utilization are those of
 release 1.1. Release 1.3 rebuilds the base layout from the placement stage:
@@ -33,7 +33,9 @@ its slew and skew targets stay open, as does the north region's density
 (66.7%). The production revision (60 ps of hold uncertainty, 1.0 ns of
 transition) is the ECO script on the routed base database (`make eco`,
 `tools/eco.tcl`); on this base it adds one `buf_8` and resizes and moves
-none. Release 1.2 (`5889b31`) stays buildable.
+none. `make release` from a clean checkout of `a46cb06`, with an empty
+build folder, ended SIGNOFF PASS on both revisions under the release bars
+(runs/release-1.3.rst). Release 1.2 (`5889b31`) stays buildable.
 
 ## Targets and results
 
