@@ -33,6 +33,97 @@ set_dont_use $::env(DONT_USE_CELLS)
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
 route_again $report
 
+# CLOCK DRIVERS
+# Nets of the clock tree route longer than the tree builder estimates, most
+# round the crowded north, where an inv_4 of a row clock drove 509 um of wire
+# to 0.81 ns at its loads, and a leaf to 183 ps at register clock pins at the
+# typical corner, over sign-off's 150 ps. Each driver whose register clock
+# pins read over ROUTE_LEAF_SLEW, or whose other loads read over
+# ROUTE_CLOCK_SLEW, at the slow corner on the extracted wires takes the
+# smallest larger size of its kind that the excess asks for. Only the
+# resized drivers are legalized, and only their nets are routed again.
+source $::env(CUT_RESISTANCE_TCL)
+set block [ord::get_db_block]
+foreach round {1 2} {
+  extract_parasitics -for_timing -ext_model_file $::env(ROUTE_RCX_RULES) -exact
+  set resized {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set excess 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        continue
+      }
+      set slew [get_property [sta::find_pin [$iterm getName]] slew_max]
+      set target [expr {[[$iterm getMTerm] getSigType] eq "CLOCK" ? $::env(ROUTE_LEAF_SLEW) : $::env(ROUTE_CLOCK_SLEW)}]
+      set excess [expr {max($excess, $slew / $target)}]
+    }
+    if {$driver eq "" || $excess <= 1.0
+        || ![regexp {^(sky130_fd_sc_hd__(?:clk)?(?:inv|buf))_(\d+)$} [[$driver getMaster] getName] - kind size]} {
+      continue
+    }
+    set needed [expr {$size * $excess}]
+    set sizes {}
+    foreach cell [get_lib_cells ${kind}_*] {
+      if {[regexp "^${kind}_(\\d+)\$" [get_name $cell] - other] && $other > $size} {
+        lappend sizes $other
+      }
+    }
+    set choice ""
+    foreach other [lsort -integer $sizes] {
+      set choice ${kind}_$other
+      if {$other >= $needed} {
+        break
+      }
+    }
+    if {$choice ne ""} {
+      puts [format "Route: %s (%s) drives %s to %.2f times its aim, now %s" [$driver getName] [[$driver getMaster] getName] [$net getName] $excess $choice]
+      lappend resized $driver $choice
+    }
+  }
+  puts "Route: round $round: [expr {[llength $resized] / 2}] clock drivers resized"
+  if {![llength $resized]} {
+    break
+  }
+  global_route -start_incremental
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set changed {}
+  foreach {inst cell} $resized {
+    replace_cell [$inst getName] $cell
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        lappend changed [$iterm getNet]
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net [lsort -unique $changed] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $report -verbose 1
+  route_again $report
+}
+
 # TIE CELLS
 # Every tie cell and its nets are held through the repair below. Left free,
 # it gives SRAM pins on tie nets new ties of their own, and the tie behind
@@ -74,7 +165,6 @@ puts "Route: tie cells and their nets held: $tie_cells cells"
 # nand4_1 gates of the group finder read under 1.0 ns here and 1.14 and
 # 1.17 ns in sign-off, and the production ECO, which may not resize a base
 # cell, could not mend them.
-source $::env(CUT_RESISTANCE_TCL)
 set_max_transition $::env(ROUTE_MAX_TRANSITION) [current_design]
 repair_routed_timing -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN) \
   -extract_args [list -ext_model_file $::env(ROUTE_RCX_RULES) -exact] \
