@@ -95,7 +95,7 @@ floorplan: $(FLOORPLAN_DB)
 # A first global placement, the scan stitch by location, pins by edge and the
 # global placement that CI judges.
 PLACE_INPUTS = $(STAMPS)/floorplan.sum flow/config.mk flow/scan_stitch.tcl flow/sram_slots.tcl flow/pins.tcl \
-  flow/read_registers.tcl flow/read_registers_release.tcl
+  flow/read_registers.tcl flow/read_registers_release.tcl flow/after_global_place.tcl flow/spares.tcl
 
 $(STAMPS)/place.sum: FORCE $(FLOORPLAN_DB)
 	$(call stamp,$(PLACE_INPUTS))
@@ -211,6 +211,7 @@ eco: $(ECO_GDS)
 
 # The routed-design checks again on the production revision, against its
 # own constraints: hold-buffer area and the slew at every clock-tree pin.
+# Its spare cells must stand exactly as in the base revision.
 check-eco: eco
 	ROUTED_DB=$(abspath $(ECO_RESULTS))/6_final.odb CHECK_SDC="$(abspath constraints/func.sdc constraints/production.sdc)" \
 	  SLOW_LIB_FILES='$(CHECK_LIBS)' FAST_LIB_FILES='$(CHECK_FAST_LIBS)' RCX_RULES_FILE=$(KIT_RCX).max.calibre \
@@ -219,6 +220,7 @@ check-eco: eco
 	python3 scripts/check_route.py $(BUILD)/report_eco.log
 	python3 scripts/edge_wires.py $(ECO_RESULTS)/6_final.def --lef $(TECH_LEF)
 	$(call scan_geometry,$(ECO_RESULTS)/6_final.def,$(BUILD)/scan_geometry_eco.log)
+	python3 scripts/spare_cover.py $(ECO_RESULTS)/6_final.def --lef $(CELL_LEF) $(SRAM_LEF_RUN) --start $(RESULTS)/6_final.def
 
 # SCAN CHAINS BY LOCATION
 # Each chain traced in a DEF, with its length, its scan-data wire and the
@@ -238,12 +240,14 @@ endef
 # CHECKS OF THE ROUTED DESIGN
 # The project's own checks of what sign-off does not measure: hold-buffer
 # area and the slew at every clock-tree pin, from the routed report, no
-# signal wire between the ring and the die edge but the pins' stubs, and the
-# scan chains' ends at their pins.
-check-route: route gds
+# signal wire between the ring and the die edge but the pins' stubs, the
+# scan chains' ends at their pins, and the spare cells' reach, ties and
+# placement, which must not change after global placement.
+check-route: route gds $(PLACED_DEF)
 	python3 scripts/check_route.py $(BUILD)/report_route.log
 	python3 scripts/edge_wires.py $(RESULTS)/6_final.def --lef $(TECH_LEF)
 	$(call scan_geometry,$(RESULTS)/6_final.def,$(BUILD)/scan_geometry.log)
+	python3 scripts/spare_cover.py $(RESULTS)/6_final.def --lef $(CELL_LEF) $(SRAM_LEF_RUN) --start $(PLACED_DEF)
 
 # BUFFER CHAINS
 # Chains of three or more buffers and inverters, each driving only the next,
@@ -352,12 +356,29 @@ eco-room: route
 SIGNOFF_OUT ?= build/signoff/hawaiite_dec
 SIGNOFF_FLAGS ?=
 
+# Each segment of the supply grid in a sign-off run's drop analysis, against
+# the technology LEF's DC current-density limits. The SRAM's LEF gives the
+# supply bars that the grid's vias land on.
+define current_density
+python3 scripts/current_density.py --ir $(1) --def $(2) --lef $(TECH_LEF) $(SRAM_KIT)/lef/$(SRAM).lef
+endef
+
 signoff: gds check-route check-floorplan check-eco check-abstract
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(abspath $(RESULTS))/6_final.odb
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(abspath $(ECO_RESULTS))/6_final.odb
 	$(MAKE) --no-print-directory xsim
 	signoff run signoff/hawaiite_dec.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	$(call current_density,$(SIGNOFF_OUT)/ir,$(RESULTS)/6_final.def)
 	signoff run signoff/hawaiite_dec_eco.toml --out $(SIGNOFF_OUT)-eco $(SIGNOFF_FLAGS)
+	$(call current_density,$(SIGNOFF_OUT)-eco/ir,$(ECO_RESULTS)/6_final.def)
+
+# SUPPLY CURRENT DENSITY
+# The same check on the last sign-off outputs of both revisions, without
+# running sign-off.
+.PHONY: current-density
+current-density:
+	$(call current_density,$(SIGNOFF_OUT)/ir,$(RESULTS)/6_final.def)
+	$(call current_density,$(SIGNOFF_OUT)-eco/ir,$(ECO_RESULTS)/6_final.def)
 
 # RELEASE
 # The same as sign-off, under the release bars, so that any open item fails

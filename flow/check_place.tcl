@@ -8,12 +8,36 @@ set dbu [$block getDbUnitsPerMicron]
 set faults {}
 
 # CONSTRAINTS
-# Every endpoint is timed and every input and output has its budget.
+# Every endpoint is timed and every input and output has its budget. The
+# spare flops are the only registers without a clock, since their clock pins
+# stay tied low until a metal-only change uses them.
 set report $::env(CHECK_REPORT)
-check_setup -verbose > $report
-if {[file size $report] > 0} {
+check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -unconstrained_endpoints -loops \
+  -generated_clocks -clock_gating > $report
+check_setup -verbose -no_clock > $report.clocks
+set unclocked {}
+set spare_clocks 0
+set channel [open $report.clocks]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line] || [string trim $line] eq ""} {
+    continue
+  }
+  set pin [string trim $line]
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+  if {[regexp {^spare_\d+_dff_\d+/CLK$} $pin] && $net ne "" && [regexp {^spare_\d+_low$} [get_full_name $net]]} {
+    incr spare_clocks
+  } else {
+    lappend unclocked $line
+  }
+}
+close $channel
+if {[file size $report] > 0 || [llength $unclocked]} {
+  set out [open $report a]
+  puts $out [join $unclocked \n]
+  close $out
   lappend faults "constraints leave gaps, see $report"
 }
+puts "Spare flops with their clock pins tied low: $spare_clocks"
 
 # MACROS
 # Each macro is fixed, inside the core, on the manufacturing grid and clear

@@ -72,7 +72,14 @@ export PLACE_DENSITY = 0.80
 # Each SRAM's read-capture registers stand at its read-data pins before
 # global placement, and are legalized with the rest after it.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/read_registers.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/read_registers_release.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
+# Spare clusters go in after global placement, so that every standard cell
+# of the final layout lies within 200 um of a whole cluster. Every bin of
+# 10 um with rows is planned to lie within 170 um of a cluster's centre. A
+# cell lies within 10 um of its bin's centre, and a cluster's farthest cell
+# within about 14 um of its centre, which leaves 6 um (see the floorplan
+# document).
+export SPARE_REACH = 170
 export SCAN_CORE_CHAINS = 7
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
@@ -132,6 +139,14 @@ export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 # half their routed capacitance, so that paths through them, met by the
 # earlier repairs, come out of routing with little slack.
 export ROUTE_SETUP_MARGIN = 0.35
+# Clock-tree drivers are sized up once routed where their loads read over
+# these at the slow corner: 0.24 ns at register clock pins, since on the
+# worst leaf sign-off read 183 ps at the typical corner against 0.325 ns
+# here, so 0.24 ns keeps such pins near 135 ps, under sign-off's 150 ps;
+# and 0.5 ns elsewhere in the tree, which keeps every tree pin well under the
+# production revision's 0.9 ns and under release 1.1's 0.531 ns.
+export ROUTE_LEAF_SLEW = 0.24
+export ROUTE_CLOCK_SLEW = 0.5
 export ROUTE_MAX_TRANSITION = 0.9
 export CUT_RESISTANCE_TCL = $(FLOW_DIR)/cut_resistance.tcl
 export ROUTE_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre

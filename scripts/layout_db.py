@@ -84,7 +84,7 @@ def classify(cell):
 
 # LEF
 def read_lef(paths):
-    """Returns each macro's size and each pin's direction and shape box."""
+    """Returns each macro's size and class and each pin's direction and shape box."""
     macros = {}
     for path in paths:
         macro = pin = None
@@ -94,9 +94,11 @@ def read_lef(paths):
                 continue
             if words[0] == "MACRO":
                 macro = words[1]
-                macros[macro] = {"size": None, "pins": {}}
+                macros[macro] = {"size": None, "class": None, "pins": {}}
             elif macro is None:
                 continue
+            elif words[0] == "CLASS" and pin is None:
+                macros[macro]["class"] = " ".join(word for word in words[1:] if word != ";")
             elif words[0] == "SIZE":
                 macros[macro]["size"] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
@@ -125,64 +127,106 @@ def place_point(x, y, orient, width, height):
 
 
 # DEF
+# Wiring after a net's first segment (its NEW lines, most of a routed DEF)
+# is dropped unread, since no reader here uses it.
 def statements(path):
     pending = []
     start = None
     for number, line in enumerate(open(path), 1):
-        words = WORD.findall(line)
+        if pending and line.lstrip().startswith("NEW "):
+            if ";" not in line:
+                continue
+            line = line[line.index(";"):]
+        words = WORD.findall(line) if '"' in line else line.replace(";", " ; ").split()
         if not words:
             continue
         if not pending and words[0] == "END":
             yield number, words
             continue
-        for word in words:
-            if start is None:
-                start = number
-            if word == ";":
-                yield start, pending
-                pending = []
-                start = None
-            else:
-                pending.append(word)
+        if start is None:
+            start = number
+        while ";" in words:
+            cut = words.index(";")
+            pending.extend(words[:cut])
+            yield start, pending
+            pending = []
+            words = words[cut + 1:]
+            start = number if words else None
+        pending.extend(words)
     if pending:
         raise Unreadable(f"statement from line {start} has no end")
 
 
-def read_def(path):
+def placement(words, line, name):
+    """Returns the placement status of a component and, unless unplaced, its point and orientation."""
+    for index, word in enumerate(words):
+        if words[index - 1] != "+":
+            continue
+        if word == "UNPLACED":
+            return word, None
+        if word in ("PLACED", "FIXED", "COVER"):
+            if index + 5 >= len(words) or words[index + 1] != "(" or words[index + 4] != ")" \
+                    or words[index + 5] not in ORIENTS:
+                raise Unreadable(f"line {line}: {name}: unreadable placement")
+            try:
+                return word, (float(words[index + 2]), float(words[index + 3]), words[index + 5])
+            except ValueError:
+                raise Unreadable(f"line {line}: {name}: unreadable placement") from None
+    return None, None
+
+
+def read_def_layout(path, last=None):
+    """Returns units, components (master and placement), their placement status, ports, nets and pin places.
+    With last, the name of a section, reading stops at the end of that section."""
     units = None
     components = {}
+    statuses = {}
     ports = {}
     nets = {}
     pin_places = {}
     section = None
+    declared = read = 0
+    read_sections = set()
     ended = False
     for line, words in statements(path):
         if section:
             if words[0] == "END":
+                if section in ("COMPONENTS", "PINS", "NETS") and read != declared:
+                    raise Unreadable(f"{section} declares {declared} statements and holds {read}")
+                read_sections.add(section)
+                if section == last:
+                    break
                 section = None
-            elif section == "COMPONENTS":
+                continue
+            if section in ("COMPONENTS", "PINS", "NETS"):
+                if words[0] != "-" or len(words) < (3 if section == "COMPONENTS" else 2):
+                    raise Unreadable(f"line {line}: unreadable statement in {section}")
+                read += 1
+            if section == "COMPONENTS":
                 name, master = plain(words[1]), words[2]
-                placement = None
-                for index, word in enumerate(words):
-                    if word in ("PLACED", "FIXED", "COVER") and words[index - 1] == "+":
-                        if words[index + 1] != "(" or words[index + 5] not in ORIENTS:
-                            raise Unreadable(f"line {line}: component {name}: unreadable placement")
-                        placement = (float(words[index + 2]) / units, float(words[index + 3]) / units,
-                                     words[index + 5])
-                components[name] = (master, placement)
+                status, place = placement(words, line, f"component {name}")
+                if place:
+                    place = (place[0] / units, place[1] / units, place[2])
+                components[name] = (master, place)
+                statuses[name] = status
             elif section == "PINS":
-                direction = words[words.index("DIRECTION") + 1] if "DIRECTION" in words else None
-                ports[plain(words[1])] = direction
+                name = plain(words[1])
+                ports[name] = words[words.index("DIRECTION") + 1] if "DIRECTION" in words else None
                 for index, word in enumerate(words):
                     if word in ("PLACED", "FIXED", "COVER") and words[index - 1] == "+" and words[index + 1] == "(":
-                        pin_places[plain(words[1])] = (float(words[index + 2]) / units, float(words[index + 3]) / units)
+                        pin_places[name] = (float(words[index + 2]) / units, float(words[index + 3]) / units)
             elif section == "NETS":
                 connections = []
                 index = 2
                 while index < len(words) and words[index] == "(":
-                    end = words.index(")", index)
+                    shape = words[index + 3:index + 6]
+                    end = index + 3 if shape[:1] == [")"] else index + 5 if shape == ["+", "SYNTHESIZED", ")"] else None
+                    if end is None:
+                        raise Unreadable(f"line {line}: net {plain(words[1])}: unreadable connection")
                     connections.append((plain(words[index + 1]), plain(words[index + 2])))
                     index = end + 1
+                if index < len(words) and words[index] != "+":
+                    raise Unreadable(f"line {line}: net {plain(words[1])}: unreadable connection")
                 nets[plain(words[1])] = connections
             continue
         if words[0] == "UNITS":
@@ -190,14 +234,25 @@ def read_def(path):
         elif words[0] in ("COMPONENTS", "PINS", "NETS"):
             if units is None:
                 raise Unreadable(f"line {line}: {words[0]} before UNITS")
+            if len(words) < 2 or not words[1].isdigit():
+                raise Unreadable(f"line {line}: {words[0]} has no count")
             section = words[0]
+            declared = int(words[1])
+            read = 0
         elif words[0] in ("SPECIALNETS", "VIAS", "NONDEFAULTRULES", "BLOCKAGES", "PROPERTYDEFINITIONS",
                           "REGIONS", "GROUPS", "FILLS", "SCANCHAINS", "STYLES", "SLOTS", "PINPROPERTIES"):
             section = words[0]
         elif words == ["END", "DESIGN"]:
             ended = True
-    if not components or not nets or not ended:
+    if last and last not in read_sections:
+        raise Unreadable(f"no {last} in the DEF")
+    if not last and (not components or not nets or not ended):
         raise Unreadable("no COMPONENTS, NETS or END DESIGN in the DEF")
+    return units, components, statuses, ports, nets, pin_places
+
+
+def read_def(path):
+    _, components, _, ports, nets, pin_places = read_def_layout(path)
     return components, ports, nets, pin_places
 
 
