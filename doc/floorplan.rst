@@ -448,6 +448,118 @@ The clock gates' test enable is ``scan_en`` in the RTL. ``scan_en`` reaches
 about 10,700 scan enables, and gets its buffer tree from timing repair after
 placement.
 
+Spare cells
+-----------
+
+The chip carries four decoders, so a logic change after the base layers are
+made must go in through the metal layers, on gates that already stand near
+the logic that changes. The base layout therefore holds clusters of spare
+cells over all of the block's logic.
+
+The mix follows the functions that the synthesized netlist uses most
+(``synth/hawaiite_dec.v`` of the frozen RTL, counted over all drive
+strengths): 10,686 flops, of which 870 have a reset or a set and 1,349 an
+enable, that is a 2:1 mux in front of the D pin; 10,303 AND-OR and OR-AND
+gates (``o21a`` 4,244, ``a22oi`` 2,333, ``a22o`` 1,654, ``o21ai`` 1,296,
+``a21oi`` 776); 1,847 two-input NAND and 1,035 two-input NOR gates; 1,673
+inverters; and 714 XOR and XNOR gates.
+A non-inverting ``o21a`` or ``a22o`` is the inverting gate and an inverter.
+
+.. list-table:: Spare clusters
+   :header-rows: 1
+
+   * - Kind
+     - Full cluster
+     - Small cluster
+   * - ``inv``
+     - 2 ``inv_2``
+     - 1 ``inv_1``
+   * - ``nand2``
+     - 2 ``nand2_2``
+     - 1 ``nand2_1``
+   * - ``nor2``
+     - 2 ``nor2_2``
+     - 1 ``nor2_1``
+   * - ``aoi``
+     - ``a22oi_2``
+     - ``a22oi_1``
+   * - ``oai``
+     - ``o21ai_2``
+     - ``o21ai_1``
+   * - ``mux``
+     - ``mux2_2``
+     - ``mux2_1``
+   * - ``xor``
+     - ``xor2_2``
+     - ``xor2_1``
+   * - ``buf``
+     - ``buf_4``
+     - ``buf_4``
+   * - ``dff``
+     - ``sdfrtp_1``, the design's scan flop with reset
+     - ``sdfrtp_1``
+   * - ``tie``
+     - ``conb_1``
+     - ``conb_1``
+   * - Area
+     - 123.9 um2
+     - 86.3 um2
+
+The gates of a full cluster are of drive 2 and its buffer of drive 4, since
+a spare is wired to logic up to 200 um away, farther than the gate that it
+stands in for. Where the logic is crowded a cluster is small: one cell of
+each kind at the smallest drive, with the same buffer and flop. That is
+every cluster in the north region, the block's most crowded (60.2% at
+placement and 66.7% after repair in release 1.3, the only region over the
+plan's 65%), and every cluster whose 100 um window holds over 60% of cell
+area at placement (``SPARE_CROWDED``). Full clusters in the north raised the
+region to 67.1 and 67.2% (run spares).
+
+The count follows from one rule: every standard cell lies within 200 um
+(Manhattan, to the farthest cell of the cluster) of a cluster that holds
+every kind. The clusters are planned so that every 10 um bin of rows lies
+within 170 um of a cluster's centre, since a cell lies within 10 um of its
+bin's centre and a cluster's farthest cell within about 14 um of its own.
+
+- In the central channel, 178 um wide, a cluster on the middle line reaches
+  170 - 89 = 81 um along the channel, so clusters stand at most 162 um
+  apart, 16 of them over the channel's 2,475 um.
+- In a channel between macro rows, 87 um high, a cluster reaches 127 um
+  along it, so each 683 um arm needs three, less what the central
+  channel's clusters cover.
+- The north and south strips, 24 and 27 um high, need two an arm.
+
+This gives 48 clusters, 25 of them small, 5,007 um2 or 1.06% of the
+standard-cell area at placement. The figure is not aimed at. It is what the
+200 um reach costs, and it lies within the 1 to 2% usual for spare cells.
+
+Placement is by ``flow/spares.tcl``, once global placement has spread the
+logic and before repair, legalization and the clock tree. It takes the
+regions in turn (the central channel, then the arms of each channel between
+rows and of the strips) and covers what earlier clusters leave out of
+reach. In a region, the clusters stand on the middle line, as many as a
+greedy cover along it needs, and at the quantiles of the placed cell area
+along the line where those cover it too, so that they follow the logic.
+Each cell of a cluster takes the free span of row nearest the cluster's
+centre, in rows within 30 um of it, and is fixed there. The tie cell stands
+between two of the cluster's small gates with one empty site on each side,
+since a ``conb_1`` abutting some cells breaks npc.2 and a single site holds
+no other cell.
+
+Every input of a cluster, the flop's clock, reset, scan data and scan
+enable too, is on the net ``spare_<cluster>_low`` from the cluster's own
+tie cell, so its flop is held in reset and never toggles, and every output
+is open. The spares are named ``spare_<cluster>_<kind>_<index>``, marked
+dont_touch and go in after the scan stitch, so they stay out of the chains,
+and no later repair, the clock tree or the production ECO can move, resize
+or remove them. The placed-design check accepts the spare flops' tied clock
+pins as the only register clock pins without a clock.
+``scripts/spare_cover.py``, in ``make check-route`` and ``make check-eco``,
+measures the largest distance from any standard cell to the nearest whole
+cluster and fails over 200 um. It also fails when a spare is missing,
+moved, of another cell or rewired against the placed design (the base) or
+the base (the production revision).
+
 Clock tree and repair
 ---------------------
 

@@ -80,6 +80,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
 # within about 14 um of its centre, which leaves 6 um (see the floorplan
 # document).
 export SPARE_REACH = 170
+# A cluster in the north region, or where its 100 um window holds over 60% of
+# cell area at placement, is the small one (see the floorplan document).
+export SPARE_CROWDED = 0.6
 export SCAN_CORE_CHAINS = 7
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
@@ -143,10 +146,12 @@ export ROUTE_SETUP_MARGIN = 0.35
 # these at the slow corner: 0.24 ns at register clock pins, since on the
 # worst leaf sign-off read 183 ps at the typical corner against 0.325 ns
 # here, so 0.24 ns keeps such pins near 135 ps, under sign-off's 150 ps;
-# and 0.5 ns elsewhere in the tree, which keeps every tree pin well under the
-# production revision's 0.9 ns and under release 1.1's 0.531 ns.
+# and 0.56 ns elsewhere in the tree, under release 1.3's 0.583 ns. A lower
+# aim of 0.5 ns sized 27 drivers of the state array's row clocks, whose
+# registers then lost the late clock that their row-select paths had used,
+# and the routed repair buffered those paths over the north (run spares).
 export ROUTE_LEAF_SLEW = 0.24
-export ROUTE_CLOCK_SLEW = 0.5
+export ROUTE_CLOCK_SLEW = 0.56
 export ROUTE_MAX_TRANSITION = 0.9
 export CUT_RESISTANCE_TCL = $(FLOW_DIR)/cut_resistance.tcl
 export ROUTE_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre

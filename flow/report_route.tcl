@@ -60,15 +60,25 @@ foreach pin [get_pins -hierarchical *] {
 }
 puts [format "clock pin slew max %.3f ns at %s over %d pins" $worst $worst_pin [array size measured]]
 
+# The spare flops' clock pins are tied low until a metal-only change uses
+# them, so they are counted apart.
 set register_pins 0
 set missed 0
+set spare_pins 0
 foreach pin [all_registers -clock_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {[regexp {^spare_\d+_dff_\d+/CLK$} [get_full_name $pin]] && $net ne "NULL"
+      && [regexp {^spare_\d+_low$} [$net getName]]} {
+    incr spare_pins
+    continue
+  }
   incr register_pins
   if {![info exists measured([get_full_name $pin])]} {
     incr missed
   }
 }
 puts [format "register clock pins %d, %d of them not measured" $register_pins $missed]
+puts [format "spare flops with their clock pins tied low: %d" $spare_pins]
 report_clock_skew
 
 # CELLS AND AREA

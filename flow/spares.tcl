@@ -12,10 +12,11 @@ set bin [expr {10 * $dbu}]
 
 # CLUSTER MIX
 # Kind, master and count, the widest first so that a cluster packs tightly.
-# The tie cell stands between the two inverters, a site apart from each: a
+# The tie cell stands between two small gates, a site apart from each: a
 # conb_1 abutting some cells breaks npc.2, and a gap of one site holds no
-# other cell.
-set spare_mix {
+# other cell. Where the logic is crowded a cluster holds one cell of each
+# kind at the smallest drive, 86.3 um2 in place of 123.9 um2.
+set full_mix {
   dff   sky130_fd_sc_hd__sdfrtp_1 1
   xor   sky130_fd_sc_hd__xor2_2   1
   aoi   sky130_fd_sc_hd__a22oi_2  1
@@ -25,7 +26,17 @@ set spare_mix {
   nor2  sky130_fd_sc_hd__nor2_2   2
   buf   sky130_fd_sc_hd__buf_4    1
 }
-set tie_unit {inv_0 sky130_fd_sc_hd__inv_2 tie_0 sky130_fd_sc_hd__conb_1 inv_1 sky130_fd_sc_hd__inv_2}
+set full_tie {inv_0 sky130_fd_sc_hd__inv_2 tie_0 sky130_fd_sc_hd__conb_1 inv_1 sky130_fd_sc_hd__inv_2}
+set small_mix {
+  dff   sky130_fd_sc_hd__sdfrtp_1 1
+  mux   sky130_fd_sc_hd__mux2_1   1
+  xor   sky130_fd_sc_hd__xor2_1   1
+  aoi   sky130_fd_sc_hd__a22oi_1  1
+  buf   sky130_fd_sc_hd__buf_4    1
+  oai   sky130_fd_sc_hd__o21ai_1  1
+  nor2  sky130_fd_sc_hd__nor2_1   1
+}
+set small_tie {inv_0 sky130_fd_sc_hd__inv_1 tie_0 sky130_fd_sc_hd__conb_1 nand2_0 sky130_fd_sc_hd__nand2_1}
 
 # LOGIC BY BIN
 # Cell area in bins of 10 um, from the global placement. Cells that the
@@ -36,7 +47,9 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   set iy [expr {(([$box yMin] + [$box yMax]) / 2) / $bin}]
   for {set ix [expr {[$box xMin] / $bin}]} {$ix <= ([$box xMax] - 1) / $bin} {incr ix} {
-    set row_bin($ix,$iy) 1
+    set span [expr {min(($ix + 1) * $bin, [$box xMax]) - max($ix * $bin, [$box xMin])}]
+    set area [expr {double($span) * [$box dy]}]
+    set row_bin($ix,$iy) [expr {[info exists row_bin($ix,$iy)] ? $row_bin($ix,$iy) + $area : $area}]
   }
 }
 array set logic {}
@@ -296,9 +309,43 @@ proc spare_slot {row target width} {
   return $best
 }
 
+# CROWDED PLACES
+# The north region (the strip above bank 0 and the central channel beside
+# it) is the block's most crowded, and every cluster there is small, as is
+# any cluster whose 100 um window holds over SPARE_CROWDED of cell area at
+# placement.
+set bank0_box [[dict get $slots {u_bank0 west}] getBBox]
+set north_boxes [list [list [$core xMin] [$bank0_box yMax] [$core xMax] [$core yMax]] \
+  [list $central_x0 [$bank0_box yMin] $central_x1 [$bank0_box yMax]]]
+proc spare_crowded {x y} {
+  upvar north_boxes north_boxes logic logic row_bin row_bin bin bin block block
+  foreach box $north_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  set cells 0.0
+  set rows 0.0
+  set ix [expr {$x / $bin}]
+  set iy [expr {$y / $bin}]
+  for {set i [expr {$ix - 5}]} {$i < $ix + 5} {incr i} {
+    for {set j [expr {$iy - 5}]} {$j < $iy + 5} {incr j} {
+      if {[info exists logic($i,$j)]} {
+        set cells [expr {$cells + $logic($i,$j)}]
+      }
+      if {[info exists row_bin($i,$j)]} {
+        set rows [expr {$rows + $row_bin($i,$j)}]
+      }
+    }
+  }
+  return [expr {$rows > 0 && $cells / $rows > $::env(SPARE_CROWDED)}]
+}
+
 # CLUSTERS
 # Each piece of a cluster takes the free span nearest the centre in the rows
 # within 30 um of it.
+set small_clusters 0
 set band [expr {30 * $dbu}]
 set spare_cells 0
 set spare_area 0.0
@@ -306,12 +353,14 @@ set cluster 0
 foreach centre $ordered {
   lassign $centre cx cy
   set pieces {}
-  foreach {kind master_name count} $spare_mix {
+  set small [spare_crowded $cx $cy]
+  foreach {kind master_name count} [expr {$small ? $small_mix : $full_mix}] {
     for {set j 0} {$j < $count} {incr j} {
       lappend pieces [list ${kind}_$j $master_name]
     }
   }
-  lappend pieces $tie_unit
+  lappend pieces [expr {$small ? $small_tie : $full_tie}]
+  incr small_clusters $small
   set members {}
   foreach piece $pieces {
     set width 0
@@ -391,6 +440,7 @@ foreach net [$block getNets] {
 
 # COVER AT PLACEMENT
 lassign [spare_farthest $bins $centres] worst
+puts "SPARES: $small_clusters small clusters where the logic is crowded"
 puts [format "SPARES: %d clusters, %d cells, %.0f um2 (%.2f%% of the %.0f um2 of cells at global placement)" \
   $cluster $spare_cells [expr {$spare_area / $dbu / $dbu}] [expr {100 * $spare_area / $cell_area}] [expr {$cell_area / $dbu / $dbu}]]
 puts [format "SPARES: row bins within %.0f um of a cluster centre (reach %.0f um)" [expr {double($worst) / $dbu}] $::env(SPARE_REACH)]

@@ -8,20 +8,37 @@ import numpy
 
 from layout_db import Design, Unreadable, read_def_layout, read_lef
 
-# Master and cells of each kind in a cluster. The tie cell drives the
-# cluster's low net and is not one of the logic kinds that make it complete.
-PLAN = {
-    "inv": ("sky130_fd_sc_hd__inv_2", 2),
-    "nand2": ("sky130_fd_sc_hd__nand2_2", 2),
-    "nor2": ("sky130_fd_sc_hd__nor2_2", 2),
-    "aoi": ("sky130_fd_sc_hd__a22oi_2", 1),
-    "oai": ("sky130_fd_sc_hd__o21ai_2", 1),
-    "mux": ("sky130_fd_sc_hd__mux2_2", 1),
-    "xor": ("sky130_fd_sc_hd__xor2_2", 1),
-    "buf": ("sky130_fd_sc_hd__buf_4", 1),
-    "dff": ("sky130_fd_sc_hd__sdfrtp_1", 1),
-    "tie": ("sky130_fd_sc_hd__conb_1", 1),
+# Master and cells of each kind in a cluster, for the full cluster and for
+# the small one that stands where the logic is crowded. The tie cell drives
+# the cluster's low net and is not one of the logic kinds that make it
+# complete.
+PLANS = {
+    "full": {
+        "inv": ("sky130_fd_sc_hd__inv_2", 2),
+        "nand2": ("sky130_fd_sc_hd__nand2_2", 2),
+        "nor2": ("sky130_fd_sc_hd__nor2_2", 2),
+        "aoi": ("sky130_fd_sc_hd__a22oi_2", 1),
+        "oai": ("sky130_fd_sc_hd__o21ai_2", 1),
+        "mux": ("sky130_fd_sc_hd__mux2_2", 1),
+        "xor": ("sky130_fd_sc_hd__xor2_2", 1),
+        "buf": ("sky130_fd_sc_hd__buf_4", 1),
+        "dff": ("sky130_fd_sc_hd__sdfrtp_1", 1),
+        "tie": ("sky130_fd_sc_hd__conb_1", 1),
+    },
+    "small": {
+        "inv": ("sky130_fd_sc_hd__inv_1", 1),
+        "nand2": ("sky130_fd_sc_hd__nand2_1", 1),
+        "nor2": ("sky130_fd_sc_hd__nor2_1", 1),
+        "aoi": ("sky130_fd_sc_hd__a22oi_1", 1),
+        "oai": ("sky130_fd_sc_hd__o21ai_1", 1),
+        "mux": ("sky130_fd_sc_hd__mux2_1", 1),
+        "xor": ("sky130_fd_sc_hd__xor2_1", 1),
+        "buf": ("sky130_fd_sc_hd__buf_4", 1),
+        "dff": ("sky130_fd_sc_hd__sdfrtp_1", 1),
+        "tie": ("sky130_fd_sc_hd__conb_1", 1),
+    },
 }
+KINDS = {kind: {plan[kind][0] for plan in PLANS.values()} for kind in PLANS["full"]}
 TIE = "tie"
 TIE_PIN = "LO"
 SPARE = re.compile(r"spare_(\d+)_([a-z0-9]+)_(\d+)")
@@ -50,26 +67,30 @@ def area(macros, components, names):
 
 
 def lacking(members):
-    """What a cluster's logic kinds miss against the plan, from its cells by (kind, j)."""
-    notes = []
-    for kind, (master, count) in PLAN.items():
-        if kind == TIE:
-            continue
-        for j in range(count):
-            cell = members.get((kind, j))
-            if cell is None:
-                notes.append(f"no {kind}_{j}")
-            elif cell[0] != master:
-                notes.append(f"{kind}_{j} is not {master}")
-            elif cell[1] is None:
-                notes.append(f"{kind}_{j} is not placed")
-        notes.extend(f"extra {kind}_{j}" for other, j in sorted(members) if other == kind and j >= count)
-    return notes
+    """What a cluster's logic kinds miss against the plan that it comes nearest, from its cells by (kind, j)."""
+    best = None
+    for plan in PLANS.values():
+        notes = []
+        for kind, (master, count) in plan.items():
+            if kind == TIE:
+                continue
+            for j in range(count):
+                cell = members.get((kind, j))
+                if cell is None:
+                    notes.append(f"no {kind}_{j}")
+                elif cell[0] != master:
+                    notes.append(f"{kind}_{j} is not {master}")
+                elif cell[1] is None:
+                    notes.append(f"{kind}_{j} is not placed")
+            notes.extend(f"extra {kind}_{j}" for other, j in sorted(members) if other == kind and j >= count)
+        if best is None or len(notes) < len(best):
+            best = notes
+    return best
 
 
 parser = argparse.ArgumentParser(description=(
     "Check the spare cells of a routed DEF. Spares are found by name (spare_<cluster>_<kind>_<j>) and grouped "
-    "by cluster. A cluster is complete when it holds each logic kind of the plan in the planned count and "
+    "by cluster. A cluster is complete when it holds each logic kind of the full or the small plan in that plan's count and "
     "master. Every other standard cell is measured to its nearest complete cluster, where the distance to a "
     "cluster is the largest Manhattan distance from the cell's centre to the centre of any spare in it. Taps, "
     "fill, decap cells and macros are not measured and are left out of the standard-cell area that the spare "
@@ -101,7 +122,7 @@ try:
     spares = {}
     for name in sorted(named):
         match = SPARE.fullmatch(name)
-        if not match or match.group(2) not in PLAN:
+        if not match or match.group(2) not in KINDS:
             faults.append(f"{name} is named as a spare but is of no kind of the plan")
             continue
         cluster, kind, j = int(match.group(1)), match.group(2), int(match.group(3))
@@ -117,8 +138,8 @@ try:
         master = components[name][0]
         if statuses[name] != "FIXED":
             faults.append(f"{name} is {statuses[name] or 'UNPLACED'}, not FIXED")
-        if master != PLAN[kind][0]:
-            faults.append(f"{name} is {master}, not {PLAN[kind][0]}")
+        if master not in KINDS[kind]:
+            faults.append(f"{name} is {master}, not {' or '.join(sorted(KINDS[kind]))}")
         views = macros[master]["pins"]
         for pin in sorted(pins_of[name] - set(views)):
             faults.append(f"{name}/{pin} is connected but {master} has no such pin")
