@@ -249,6 +249,13 @@ check-route: route gds $(PLACED_DEF)
 	$(call scan_geometry,$(RESULTS)/6_final.def,$(BUILD)/scan_geometry.log)
 	python3 scripts/spare_cover.py $(RESULTS)/6_final.def --lef $(CELL_LEF) $(SRAM_LEF_RUN) --start $(PLACED_DEF)
 
+# SPARE MAP
+# The spare clusters of the base layout, as the table that the integration
+# notes include.
+.PHONY: spare-map
+spare-map: gds
+	python3 scripts/spare_cover.py $(RESULTS)/6_final.def --lef $(CELL_LEF) $(SRAM_LEF_RUN) --map doc/spare_map.rst
+
 # BUFFER CHAINS
 # Chains of three or more buffers and inverters, each driving only the next,
 # with their drive strengths, on the final layout of each revision.

@@ -55,8 +55,12 @@ foreach layer [$tech getLayers] {
 
 # PIN WINDOWS
 # Each signal pin keeps a window on its own layer, its extent along the edge
-# widened by one track pitch to each side, so that its stub leaves it
-# straight inwards and keeps its spacing to the obstruction.
+# widened to each side by the track pitch less the wire width, so that its
+# stub leaves it straight inwards and keeps its spacing to the obstruction.
+# The track between two pins two pitches apart stays obstructed: with a full
+# pitch the windows of neighbours joined, and the router brought one net
+# down its neighbour's track and across to its own pin in the strip
+# (ring_out_data[4], run spares).
 set windows [dict create]
 set pin_count 0
 foreach bterm [$block getBTerms] {
@@ -69,7 +73,7 @@ foreach bterm [$block getBTerms] {
       if {$layer eq "NULL" || [lsearch -exact $layers $layer] < 0} {
         continue
       }
-      set clearance [$layer getPitch]
+      set clearance [expr {[$layer getPitch] - [$layer getWidth]}]
       foreach strip $strips {
         lassign $strip side x0 y0 x1 y1 axis
         if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {

@@ -103,6 +103,7 @@ parser.add_argument("def_file", help="routed DEF")
 parser.add_argument("--lef", nargs="+", required=True, help="cell and SRAM LEF")
 parser.add_argument("--start", help="earlier DEF of the same layout, whose spares must stand unchanged")
 parser.add_argument("--limit", type=float, default=200.0, help="largest distance in um to a complete cluster")
+parser.add_argument("--map", help="also write the clusters as a reStructuredText table to this file")
 args = parser.parse_args()
 
 try:
@@ -275,6 +276,21 @@ for fault in faults[:SHOWN_FAULTS]:
     print(f"FAIL: {fault}")
 if len(faults) > SHOWN_FAULTS:
     print(f"FAIL: {len(faults) - SHOWN_FAULTS} more faults")
+
+# SPARE MAP
+if args.map:
+    with open(args.map, "w") as table:
+        table.write(f".. Written by scripts/spare_cover.py --map from {args.def_file}.\n\n"
+                    ".. list-table:: Spare clusters of the base layout (um from the die origin)\n"
+                    "   :header-rows: 1\n\n"
+                    "   * - Cluster\n     - Plan\n     - Centre x\n     - Centre y\n     - Cells\n")
+        for cluster, members in sorted(clusters.items()):
+            centres = [design.centre(cell[2]) for cell in members.values() if cell[1] is not None]
+            plan = "full" if members.get(("inv", 0), ("",))[0] == PLANS["full"]["inv"][0] else "small"
+            x = sum(point[0] for point in centres) / len(centres)
+            y = sum(point[1] for point in centres) / len(centres)
+            table.write(f"   * - {cluster}\n     - {plan}\n     - {x:.1f}\n     - {y:.1f}\n     - {len(members)}\n")
+
 verdict = "FAIL" if faults else "PASS"
 print(f"SPARE COVER {verdict}: {plural(len(faults), 'fault')}, {len(complete)} of {len(clusters)} clusters complete")
 sys.exit(1 if faults else 0)
