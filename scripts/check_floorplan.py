@@ -285,6 +285,12 @@ def clock_root(inst):
 
 
 scan_flops = {name for name, c in components.items() if re.search(r"__s(e?)df", c[0])}
+# Spare flops stay out of the chains until a metal-only change uses them:
+# their clock, scan data and scan enable are tied to their cluster's low net.
+spare_flops = {name for name in scan_flops if re.fullmatch(r"spare_\d+_dff_\d+", name)
+               and all(pin_net.get((name, pin)) == f"spare_{name.split('_')[1]}_low" for pin in ("CLK", "SCD", "SCE"))}
+scan_flops -= spare_flops
+print(f"spare flops out of the chains: {len(spare_flops)}")
 plain_flops = [name for name, c in components.items() if re.search(r"__(e?)df", c[0])]
 if plain_flops:
     fault(f"{len(plain_flops)} flops were not replaced by scan flops")

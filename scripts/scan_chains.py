@@ -114,6 +114,12 @@ def main():
                 sinks.setdefault(net, []).append((name, pin))
 
     scan_flops = {name for name, (cell, _) in instances.items() if re.search(r"__s(e?)df", cell)}
+    # Spare flops stay out of the chains until a metal-only change uses them:
+    # their clock, scan data and scan enable are on their cluster's low net.
+    spare_flops = {name for name in scan_flops if re.fullmatch(r"spare_\d+_dff_\d+", name)
+                   and all(root(instances[name][1].get(pin, "")) == root(f"spare_{name.split('_')[1]}_low")
+                           for pin in ("CLK", "SCD", "SCE"))}
+    scan_flops -= spare_flops
     plain_flops = [name for name, (cell, _) in instances.items() if re.search(r"__(e?)df|__dl[xr]", cell)]
     if plain_flops:
         faults.append(f"{len(plain_flops)} flops or latches are not scan flops, such as {plain_flops[0]}")

@@ -280,7 +280,7 @@ if len(faults) > SHOWN_FAULTS:
 # SPARE MAP
 if args.map:
     with open(args.map, "w") as table:
-        table.write(f".. Written by scripts/spare_cover.py --map from {args.def_file}.\n\n"
+        table.write(f".. Written by make spare-map (scripts/spare_cover.py --map) from {args.def_file}.\n\n"
                     ".. list-table:: Spare clusters of the base layout (um from the die origin)\n"
                     "   :header-rows: 1\n\n"
                     "   * - Cluster\n     - Plan\n     - Centre x\n     - Centre y\n     - Cells\n")
