@@ -1,32 +1,32 @@
 name,figure,value
 hawaiite_dec,bench_decision_rate_pct,99.64
 hawaiite_dec,bench_transform_cycles,3484
-hawaiite_dec,cell_area_um2,506452
+hawaiite_dec,cell_area_um2,509095
 hawaiite_dec,core_area_um2,3.82567e+06
 hawaiite_dec,die_area_um2,3.93447e+06
-hawaiite_dec,excepted_endpoints,2324
+hawaiite_dec,excepted_endpoints,2326
 hawaiite_dec,exceptions,16
-hawaiite_dec,hold_slack_ns,0.088751
+hawaiite_dec,hold_slack_ns,0.093267
 hawaiite_dec,max_delays_ns,13.3
 hawaiite_dec,period_ns,13.333
-hawaiite_dec,power_mw,120.072
-hawaiite_dec,setup_slack_ns,0.591665
+hawaiite_dec,power_mw,119.95
+hawaiite_dec,setup_slack_ns,0.677232
 hawaiite_dec,synth_cells,32097
-hawaiite_dec,timed_endpoints,48362
-hawaiite_dec,wire_length_um,2.81855e+06
+hawaiite_dec,timed_endpoints,48363
+hawaiite_dec,wire_length_um,2.74122e+06
 hawaiite_dec-eco,bench_decision_rate_pct,99.64
 hawaiite_dec-eco,bench_transform_cycles,3484
-hawaiite_dec-eco,cell_area_um2,506467
+hawaiite_dec-eco,cell_area_um2,509095
 hawaiite_dec-eco,core_area_um2,3.82567e+06
 hawaiite_dec-eco,die_area_um2,3.93447e+06
-hawaiite_dec-eco,eco_touched_pct,0.00245224
-hawaiite_dec-eco,excepted_endpoints,2324
+hawaiite_dec-eco,eco_touched_pct,0
+hawaiite_dec-eco,excepted_endpoints,2326
 hawaiite_dec-eco,exceptions,16
-hawaiite_dec-eco,hold_slack_ns,0.068751
+hawaiite_dec-eco,hold_slack_ns,0.073267
 hawaiite_dec-eco,max_delays_ns,13.3
 hawaiite_dec-eco,period_ns,13.333
-hawaiite_dec-eco,power_mw,120.072
-hawaiite_dec-eco,setup_slack_ns,0.591665
+hawaiite_dec-eco,power_mw,119.95
+hawaiite_dec-eco,setup_slack_ns,0.677232
 hawaiite_dec-eco,synth_cells,32097
-hawaiite_dec-eco,timed_endpoints,48362
-hawaiite_dec-eco,wire_length_um,2.81851e+06
+hawaiite_dec-eco,timed_endpoints,48363
+hawaiite_dec-eco,wire_length_um,2.74122e+06
