@@ -1,6 +1,121 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 adds spare cells to the base layout, so that a logic change
+after the masks of a revision are made can go in through the metal layers
+alone, and proves it with a trial change on the production revision. The
+RTL is still the one frozen at ``c93f4e5``, and the outline, the floorplan,
+the pins and the utilization are those of release 1.3. Its sign-off figures
+come from the record run of commit ``bc9b7e2`` (run spares); ``make
+release`` from a clean checkout of ``ec7aa11`` ended SIGNOFF PASS on
+``hawaiite_dec`` and ``hawaiite_dec-eco`` under the release bars, every
+figure compared with the record (run release-1.4). Release 1.4 is commit
+``ec7aa11``.
+
+What changed since 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+- 48 clusters of spare cells are fixed after global placement over every
+  region where logic stands (``flow/spares.tcl``; floorplan notes, Spare
+  cells). A full cluster holds two ``inv_2``, ``nand2_2`` and ``nor2_2``, an
+  ``a22oi_2``, ``o21ai_2``, ``mux2_2``, ``xor2_2``, ``buf_4`` and
+  ``sdfrtp_1``; the 25 clusters in crowded places hold one cell of each
+  kind at the smallest drive. Their inputs are tied low through each
+  cluster's own tie cell, their outputs are open, and their flops are held
+  in reset and stay out of the scan chains. ``make check-route`` and
+  ``make check-eco`` fail when a standard cell lies over 200 um from a
+  whole cluster or a spare changed after placement
+  (``scripts/spare_cover.py``). The integration notes give the map.
+- The clock tree's drivers whose loads read over 0.56 ns, or 0.24 ns at
+  register clock pins, on the routed wires are sized up, and only their nets
+  are routed again. The tree is 0.35 ns earlier at the slow corner.
+- The edge keep-out leaves each signal pin only its own track in the strip
+  between the core ring and the die edge.
+- A trial metal-only change on the production revision (``eco/``,
+  ``flow/metal_change.tcl``, ``make metal-change``) rewires spares only and
+  routes only the nets that it changes, with its own sign-off configuration
+  (run metal-change). It is not a release.
+- ``make signoff`` holds the supply grid's segment currents to the
+  technology LEF's DC limits on both rails of both revisions
+  (``scripts/current_density.py``).
+- The signal pins are where release 1.3 put them. The timing views change,
+  since the clock tree is earlier, and the abstract is the same but for the
+  cells under it, so the chip must take release 1.4's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - setup slack, slow corner, base (func / shift)
+     - +0.592 / +3.505 ns
+     - +0.677 / +2.961 ns
+   * - hold slack, fast corner, base / production
+     - +0.089 / +0.069 ns
+     - +0.093 / +0.073 ns
+   * - clock-tree pin slew, slow corner / sign-off's ``clk`` skew
+     - 0.583 / 0.778 ns
+     - 0.543 / 0.667 ns
+   * - sign-off's ``clk`` latency / clock slew at typical
+     - 3.754 ns / 142 ps
+     - 3.342 ns / 136 ps
+   * - north region density after repair; windows over 65%
+     - 66.7%; 81
+     - 66.4%; 80
+   * - spare clusters; spare cells; farthest cell from a whole cluster
+     - none
+     - 48; 549 (5,007 um2); 188.9 um
+   * - placed cells (sign-off), base
+     - 40,778
+     - 39,980, of which 549 spares
+   * - cells added by the ECO
+     - 1 (0.002%)
+     - 0
+   * - global routing overflow (adjusted capacity)
+     - 22,183 tracks
+     - 20,984 tracks
+   * - scan chain ends, farthest from their pins (``clk`` chains)
+     - 130 um
+     - 127 um
+   * - read-capture registers, farthest from its pin
+     - 26.6 um
+     - 24.8 um
+   * - signal nets between the core ring and the die edge; tie cells
+       serving no pin
+     - 0; 0
+     - 0; 0
+   * - static drop, worst rail; power
+     - 0.148%; 120.1 mW
+     - 0.150%; 120.0 mW
+   * - supply current density, worst segment against its DC limit
+     - not analysed
+     - 98.4% (via4 onto an SRAM's ``vssd1`` bar)
+   * - DRC, LVS, both revisions
+     - pass
+     - pass
+
+Open items of 1.4
+~~~~~~~~~~~~~~~~~
+
+Every item below is listed in the README with its figure and cause.
+
+- The clock aims of release 1.1 are still missed, though both figures fell:
+  the slowest tree pin is 0.543 ns (aim 0.531 ns) and sign-off's ``clk``
+  skew 0.667 ns (aim 0.583 ns).
+- The north region ends at 66.4%, over the plan's 65%, and 80 windows of
+  100 um are over 65%.
+- Global routing overflow (20,984 tracks), central-channel cuts over 60%,
+  and 401 SRAM address, control and write-data pins over 150 um from their
+  registers stay listed with their new figures.
+- The worst via of the supply grid carries 98.4% of its DC limit.
+- The lane's undecided mutant, the ideal feed points of the drop analysis
+  and the estimates that rest on the SRAM's typical-only view stay as
+  listed for release 1.0.
+
 Release 1.3
 -----------
 

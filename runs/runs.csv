@@ -73,3 +73,10 @@ scan-clock-F2,frozen RTL,detailed route,,,,"37,296 tracks",,,F1 with the north c
 scan-clock-G1,frozen RTL,sign-off (record),0.61,,0.09,"22,183 tracks",0,,D1 with setup margin; sign-off clocks failed: 192 ps at typical on 3571 pins; stopped
 scan-clock-I1,frozen RTL,detailed route,,,,"22,183 tracks",0,,G1 with the balancing held to 0.25 ns of leaf slew: round undone; stopped
 scan-clock-I,frozen RTL,sign-off (record),0.592,0.00,0.089,"22,183 tracks",0,506452,taken: G1 without the balancing on routed wires; ECO 1 buf_8; both SIGNOFF PASS (commit ccd95cc)
+spares-A,frozen RTL,clock tree,,,,,,,spare clusters over placed logic at 160 um (46); cover check failed at the tree (4 cells up to 258 um)
+spares-B,frozen RTL,sign-off (partial),0.677,,0.102,"21,958 tracks",0,,every row bin covered at 160 um (50 clusters); north 67.2%; tree pin 0.805 ns; sign-off clock slew 183 ps at typical
+spares-C,frozen RTL,detailed route,0.57,,0.10,"22,024 tracks",0,,B at 170 um (48) with routed clock drivers at 0.5 ns; 932 repair buffers after the tree lost its late rows; north 67.1%; 82 windows
+spares-D,frozen RTL,sign-off (partial),0.193,,0.104,"22,810 tracks",0,,C with the clusters before the main global placement; north 69.4%; port buffer of s_axis_tvalid lost
+spares-E,frozen RTL,sign-off (partial),0.700,,0.097,"20,984 tracks",0,,small clusters where crowded; clock drivers at 0.56 ns; north 66.3%; edge strip check failed (ring_out_data[4])
+spares-F,frozen RTL,detailed route,0.29,,0.10,"20,646 tracks",0,,E with an incremental global placement round the clusters; north 67.7%
+spares-G,frozen RTL,sign-off (record),0.677,0.00,0.093,"20,984 tracks",0,509095,taken: E with edge windows of one track a pin; north 66.4%; ECO 0 cells; both SIGNOFF PASS (commit bc9b7e2)
