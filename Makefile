@@ -527,6 +527,72 @@ LANE_FEED ?= rules
 lane-mutant:
 	$(call lane_mutant_check,$(LANE_MUTANT),$(LANE_FEED))
 
+# METAL-ONLY CHANGE
+# A trial change of the production revision that a metal mask set alone
+# could carry. The RTL change (eco/trial_change.patch) is applied to a copy
+# of the sources, which is synthesized as the base is. The change file
+# (eco/trial_change.tcl) rewires spare cells on a copy of the routed
+# production database, and only the nets that it changes are routed again
+# (flow/metal_change.tcl). The layout is a variant of the flow's results,
+# finished by the flow's last steps.
+.PHONY: trial-synth metal-change signoff-trial
+TRIAL = $(BUILD)/trial
+TRIAL_PATCH = eco/trial_change.patch
+TRIAL_CHANGE = eco/trial_change.tcl
+TRIAL_SOURCES = $(addprefix $(TRIAL)/source/,$(DESIGN_FILES))
+TRIAL_NETLIST = $(TRIAL)/synth/hawaiite_dec.v
+TRIAL_RESULTS = $(BUILD)/results/sky130hd/hawaiite_dec/trial
+TRIAL_DB = $(TRIAL_RESULTS)/6_1_fill.odb
+TRIAL_GDS = $(TRIAL_RESULTS)/6_final.gds
+TRIAL_LOG = $(BUILD)/logs/sky130hd/hawaiite_dec/trial/6_0_metal_change.log
+
+$(STAMPS)/trial_synth.sum: FORCE $(SRAM_LIB_RUN)
+	$(call stamp,$(SYNTH_INPUTS) $(TRIAL_PATCH),$(DESIGN_FILES) $(DESIGN_INCLUDES))
+
+$(TRIAL_NETLIST): $(STAMPS)/trial_synth.sum
+	rm -rf $(TRIAL)/source
+	mkdir -p $(TRIAL)/source $(TRIAL)/synth
+	cp --parents $(DESIGN_FILES) $(TRIAL)/source
+	patch -p1 -d $(TRIAL)/source < $(TRIAL_PATCH)
+	SYNTH_SOURCES='$(TRIAL_SOURCES)' SYNTH_INCLUDES='$(addprefix $(TRIAL)/source/,$(DESIGN_INCLUDES))' \
+	  SYNTH_OUT_DIR=$(abspath $(TRIAL)/synth) $(synth_command) > $(TRIAL)/synth/synth.log 2>&1 \
+	  || { tail -20 $(TRIAL)/synth/synth.log; exit 1; }
+	python3 scripts/count_cells.py $@ > $(TRIAL)/synth/units.rst
+
+trial-synth: $(TRIAL_NETLIST)
+
+# The routing layers and their adjustments are the flow's own.
+config_value = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
+
+$(STAMPS)/trial.sum: FORCE $(ECO_GDS)
+	$(call stamp,$(ECO_RESULTS)/6_final.odb $(TRIAL_CHANGE) flow/metal_change.tcl flow/config.mk tools/tools.mk)
+
+$(TRIAL_DB): $(STAMPS)/trial.sum
+	mkdir -p $(TRIAL_RESULTS) $(dir $(TRIAL_LOG))
+	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc $(TRIAL_RESULTS)/
+	METAL_START_DB=$(abspath $(ECO_RESULTS))/6_final.odb METAL_CHANGE=$(abspath $(TRIAL_CHANGE)) METAL_OUT_DB=$(abspath $@) \
+	  METAL_DRC_REPORT=$(abspath $(TRIAL_RESULTS))/6_0_metal_change_drc.rpt METAL_THREADS=$(LAYOUT_THREADS) \
+	  MIN_ROUTING_LAYER=$(call config_value,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call config_value,MAX_ROUTING_LAYER) \
+	  MIN_CLK_ROUTING_LAYER=$(call config_value,MIN_CLK_ROUTING_LAYER) \
+	  ROUTE_ADJUST_MET1=$(call config_value,ROUTE_ADJUST_MET1) ROUTE_ADJUST_MET2=$(call config_value,ROUTE_ADJUST_MET2) \
+	  ROUTE_ADJUST_MET3=$(call config_value,ROUTE_ADJUST_MET3) ROUTE_ADJUST_MET4=$(call config_value,ROUTE_ADJUST_MET4) \
+	  $(pnr_command) flow/metal_change.tcl > $(TRIAL_LOG) 2>&1 || { tail -20 $(TRIAL_LOG); exit 1; }
+	grep '^METAL CHANGE' $(TRIAL_LOG)
+	grep -q '^METAL CHANGE DONE' $(TRIAL_LOG)
+
+$(TRIAL_GDS): $(TRIAL_DB)
+	$(FLOW) FLOW_VARIANT=trial do-6_final.sdc do-6_report do-gds
+
+metal-change: $(TRIAL_GDS)
+
+# The trial's own sign-off, of what a change of the metal masks can alter.
+# The rtl check and the testbench are left out, since both compare with the
+# frozen RTL that the trial changes, and so are the checks of cells and
+# supplies, which the frozen check holds to the production revision.
+signoff-trial: trial-synth metal-change
+	signoff run signoff/hawaiite_dec_trial.toml -D layout=$(BUILD) --only frozen,equiv,timing,routing,antenna,drc,lvs \
+	  --out $(SIGNOFF_OUT)-trial $(SIGNOFF_FLAGS)
+
 # CI AND TESTS
 ci: check-place check-floorplan early equivalence scan-sim xsim
 

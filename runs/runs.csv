@@ -80,3 +80,4 @@ spares-D,frozen RTL,sign-off (partial),0.193,,0.104,"22,810 tracks",0,,C with th
 spares-E,frozen RTL,sign-off (partial),0.700,,0.097,"20,984 tracks",0,,small clusters where crowded; clock drivers at 0.56 ns; north 66.3%; edge strip check failed (ring_out_data[4])
 spares-F,frozen RTL,detailed route,0.29,,0.10,"20,646 tracks",0,,E with an incremental global placement round the clusters; north 67.7%
 spares-G,frozen RTL,sign-off (record),0.677,0.00,0.093,"20,984 tracks",0,509095,taken: E with edge windows of one track a pin; north 66.4%; ECO 0 cells; both SIGNOFF PASS (commit bc9b7e2)
+metal-change,frozen RTL + eco/trial_change.patch,sign-off (trial),0.677,,0.073,,0,509095,trial metal-only change on build G's production revision: 9 nets routed again on spares of clusters 18 and 26; frozen equiv timing routing antenna drc lvs pass (14); first change not in the densest central window
