@@ -3,17 +3,18 @@ Integration notes
 
 Hawaiite-DEC is delivered as one flat hard block, which the chip places four
 times, one decoder for each downlink channel. It runs on ``clk`` at 75 MHz
-and ``ring_clk`` at 25 MHz, holds ten SRAMs and about 41,000 placed cells on
+and ``ring_clk`` at 25 MHz, holds ten SRAMs and about 40,000 placed cells on
 a die of 1,572.28 x 2,502.40 um, and is joined to the chip by its signal
 pins, its supply pins at the west and east edges and the register ring that
 chains the four copies.
 
 These notes give what the chip team needs to place, supply, clock, reset,
 test and time the block. Figures that follow from the routed layout name the
-run that measured them, and change when the layout is rebuilt: run
-scan-clock for release 1.3's cells, signal pins, scan chains, production
-revision and clock arrivals, and run supply-pins for the supply pins, which
-release 1.3 builds by the same stage. Their records are in ``runs/``.
+run that measured them, and change when the layout is rebuilt: run spares
+for release 1.4's cells, spare cells, scan chains, production revision,
+clock arrivals and supply currents, run scan-clock for the signal pins,
+which release 1.4 keeps, and run supply-pins for the supply pins, which
+release 1.4 builds by the same stage. Their records are in ``runs/``.
 
 Revisions
 ---------
@@ -39,22 +40,21 @@ uncertainty and 1.0 ns of transition.
        flow's last steps up to the merged GDS; layout in
        ``results/sky130hd/hawaiite_dec/base/6_final.*`` under the build
        folder
-     - release 1.3 (run scan-clock)
+     - release 1.4 (run spares)
    * - production
      - hold uncertainty 60 ps, transition 1.0 ns
      - ``make eco``: the ECO script ``tools/eco.tcl`` on the routed base
        database with ``constraints/production.sdc``, then the flow's last
        steps; layout in ``results/sky130hd/hawaiite_dec/eco/6_final.*``
-     - release 1.3 (run scan-clock)
+     - release 1.4 (run spares)
 
-On release 1.3's base the ECO adds one cell, a ``buf_8`` that takes one
-of the two loads of a net whose wire sign-off reads over 1.0 ns (0.002% of
-the base's 40,778 cells, fillers, taps and macros left out), resizes and
-moves none, and leaves every clock net and clock-tree cell as it was; the
-base already holds the production hold margin, since its repair holds
-transitions to 0.9 ns and hold with a margin (run scan-clock). On release
-1.2's base it added one cell as well (run read-registers), and on release
-1.1's 766 (run eco-production). The supply pins come with the base. ``make signoff`` builds both revisions from a clean checkout
+On release 1.4's base the ECO adds, resizes and moves no cell, and leaves
+every clock net, clock-tree cell and spare cell as it was: the base already
+holds the production hold margin and every transition under 1.0 ns, since
+its repair holds transitions to 0.9 ns and hold with a margin (run spares).
+On the bases of releases 1.3 and 1.2 it added one ``buf_8`` (runs
+scan-clock and read-registers), and on release 1.1's 766 (run
+eco-production). The supply pins come with the base. ``make signoff`` builds both revisions from a clean checkout
 and runs the sign-off command on each, with ``signoff/hawaiite_dec.toml`` for
 the engineering sample and ``signoff/hawaiite_dec_eco.toml`` for production.
 
@@ -139,7 +139,8 @@ edges. Buses run from bit 31 (or 7) at the first place to bit 0 at the last.
      - ``scan_in[6]``, ``scan_out[6]``
 
 The placer sets each pin's place inside its edge's region from the cells
-that it drives, so the places above are those of release 1.3's layout. In
+that it drives, so the places above are those of release 1.3's layout, which
+release 1.4 keeps, since its spares go in after the pins are placed. In
 release 1.2 the east group stood 2.72 um higher and the south test pins
 were in another order, since each scan chain then ended wherever a cut of
 one block-wide path fell.
@@ -177,8 +178,8 @@ met4 keep every signal wire out of the strip between the ring's outer edge
 and the die edge, 1.34 um deep at the west and east edges and 1.60 um at the
 north and south, apart from each signal pin's own stub, and ``make
 check-route`` and ``make check-eco`` fail on any other wire or via there.
-On release 1.3's layout of both revisions the check found no net in the
-strip (run scan-clock), so no block wire but a pin's stub lies nearer
+On release 1.4's layout of both revisions the check found no net in the
+strip (run spares), so no block wire but a pin's stub lies nearer
 the die edge than 1.34 um (west, east) or 1.60 um (north, south). In
 release 1.1, 222 nets had wire in the margin and came as near as 0.16 um.
 
@@ -238,7 +239,11 @@ point on each pin, 0.67 um inside the die edge.
      - ``VDD``
      - ``VSS``
      - Run
-   * - one point on each supply pin (180 and 182), release 1.3
+   * - one point on each supply pin (180 and 182), release 1.4
+     - 0.149% (2.69 mV)
+     - 0.150% (2.70 mV)
+     - spares
+   * - the same, release 1.3
      - 0.146% (2.63 mV)
      - 0.148% (2.66 mV)
      - scan-clock
@@ -270,9 +275,29 @@ raises the drop: fed at the west edge's pins alone it is 0.40% on each rail
 (7.2 mV, at the SRAMs of the east column; run supply-pins). Other partial
 feeds were not analysed.
 
-The power of one block on the workload is 120.1 mW at 75 MHz in the
-engineering sample of release 1.3 (run scan-clock; release 1.2: 120.2 mW). The SRAMs account for 91.6 mW of it, their Liberty power
-and the specification's 5 mW each, so the figure is an estimate.
+The power of one block on the workload is 120.0 mW at 75 MHz in the
+engineering sample of release 1.4 (run spares; release 1.3: 120.1 mW). The
+SRAMs account for 91.6 mW of it, their Liberty power and the
+specification's 5 mW each, so the figure is an estimate.
+
+Each segment of the grid in sign-off's drop analysis is held to the
+technology LEF's average DC current-density limits after each revision's
+sign-off run (``scripts/current_density.py`` in ``make signoff``; ``make
+current-density`` reads the last run again). The currents are the
+analysis' own, at sign-off's power and feed. A wire piece is held to the
+width of the shape that it lies on, and a via to its cut count, against
+the LEF's figures for a 90 C junction: 2.8 mA/um on met1 and met2, 6.8 on
+met3 and met4, 10.17 on met5, and 0.29, 0.48, 0.48 and 2.49 mA a cut on
+via, via2, via3 and via4. Both revisions pass. The worst segment is the
+single-cut via4 where a met5 strap crosses the outer ``vssd1`` bar of the
+west SRAM of bank 1, at 2.45 mA against 2.49 mA (ratio 0.984, run spares),
+and on ``VDD`` the same via at bank 2's SRAM (0.950). The analysis draws
+each SRAM's whole current at one node of that bar, so about half of it
+passes one via. The supply pins' own vias reach 0.093 of the limit, the
+strap ends 0.155, the SRAM bars 0.230 and the rails and their vias 0.144.
+RMS limits, signal nets, the inside of the SRAMs and the met2 and met3
+pieces of the rail stacks, which the analysis does not model as wires,
+are not covered.
 
 Clocks
 ------
@@ -287,8 +312,8 @@ clock pin, and clock gates sit only inside.
 The arrivals below are the rising edge at every register and SRAM clock
 pin, counted from a sharp edge at the block's clock pin, without derates,
 on the routed layout with extracted wires (``make clock-report`` on
-release 1.3's layout, both revisions, run scan-clock). The production
-revision differs by 3 ps at most, since its trees are the same.
+release 1.4's layout, both revisions, run spares). The production
+revision gives the same figures, since its trees are the same.
 
 .. list-table:: Clock arrival, engineering sample (ns)
    :header-rows: 1
@@ -303,60 +328,62 @@ revision differs by 3 ps at most, since its trees are the same.
    * - ``clk``, registers
      - ss_100C_1v60
      - 10,415
-     - 3.144
-     - 3.912
-     - 3.502
-     - 0.768
+     - 2.930
+     - 3.540
+     - 3.152
+     - 0.610
    * - ``clk``, SRAMs
      - ss_100C_1v60
      - 20
-     - 3.034
-     - 3.724
-     - 3.376
-     - 0.690
+     - 2.720
+     - 3.341
+     - 3.065
+     - 0.621
    * - ``ring_clk``, registers
      - ss_100C_1v60
      - 271
-     - 0.997
-     - 1.015
-     - 1.007
-     - 0.018
+     - 1.123
+     - 1.153
+     - 1.136
+     - 0.030
    * - ``clk``, registers
      - ff_n40C_1v95
      - 10,415
-     - 1.126
-     - 1.367
-     - 1.249
-     - 0.241
+     - 1.055
+     - 1.266
+     - 1.142
+     - 0.211
    * - ``clk``, SRAMs
      - ff_n40C_1v95
      - 20
-     - 1.086
-     - 1.289
-     - 1.192
-     - 0.204
+     - 0.986
+     - 1.198
+     - 1.106
+     - 0.212
    * - ``ring_clk``, registers
      - ff_n40C_1v95
      - 271
-     - 0.386
-     - 0.400
-     - 0.393
-     - 0.013
+     - 0.438
+     - 0.448
+     - 0.443
+     - 0.010
 
 Skew here is the latest arrival less the earliest in the group. Taken
-together, registers and SRAMs of ``clk`` spread over 0.878 ns at the slow
-corner and 0.281 ns at the fast one (release 1.2: 0.920 and 0.355 ns). The
+together, registers and SRAMs of ``clk`` spread over 0.821 ns at the slow
+corner and 0.279 ns at the fast one (release 1.3: 0.878 and 0.281 ns). The
 registers of the state array and the north of the block arrive last: the
 row clocks' nets there route longer and heavier than the tree builder
-estimates (run scan-clock). The whole tree is 0.53 ns later than release
-1.2's at the slow corner. A slower edge at the clock pin adds delay, as the
-Liberty views' clock-tree path tables give (at the slow corner, 0.11 ns
-more for a 0.22 ns edge).
+estimates. Since release 1.4 the drivers of the tree whose loads read over
+0.56 ns (0.24 ns at register clock pins) on the routed wires are sized up,
+and the tree is 0.35 ns earlier than release 1.3's at the slow corner
+(run spares). A slower edge at the clock pin adds delay, as the Liberty
+views' clock-tree path tables give (at the slow corner, 0.11 ns more for a
+0.22 ns edge).
 
 The sign-off command reports its own figures for the same trees, a clock
-latency of 3.754 ns and a skew of 0.778 ns for ``clk`` at the slow corner
-(its record run on release 1.3's layout, run scan-clock; release 1.2:
-3.312 and 0.923 ns). They count the registers of this level only, not the
+latency of 3.342 ns and a skew of 0.667 ns for ``clk`` at the slow
+corner (its record run on release 1.4's layout, run spares; release 1.3:
+3.754 and 0.778 ns). They count the registers of this level only, not the
 SRAM clock pins, and are taken with the sign-off command's own settings,
 so they differ from the figures above.
 
@@ -510,8 +537,8 @@ split by their bearing from the middle of the south edge into seven wedges,
 chain 0 the westernmost and chain 6 the easternmost, and each chain runs
 out through its wedge and back, so that its first and last flops lie near
 its own pins. The ``ring_clk`` flops sit in the ring node at the west edge,
-and chain 7 runs there and back. Figures are from release 1.3's layout
-(run scan-clock).
+and chain 7 runs there and back. Figures are from release 1.4's layout
+(run spares). The spare flops are in no chain.
 
 .. list-table::
    :header-rows: 1
@@ -525,17 +552,17 @@ and chain 7 runs there and back. Figures are from release 1.3's layout
      - ``clk``
      - 1,488 each
      - ``scan_in[n]``, ``scan_out[n]``
-     - 130 at most
+     - 127 at most
    * - 6
      - ``clk``
      - 1,487
      - ``scan_in[6]``, ``scan_out[6]``
-     - 22, 19
+     - 28, 18
    * - 7
      - ``ring_clk``
      - 271
      - ``scan_in[7]``, ``scan_out[7]``
-     - 1,280, 994
+     - 1,281, 993
 
 The block has two modes. In functional operation (``func``) ``scan_en`` and
 ``test_mode`` are both low. In scan shift (``shift``) both are high, and
@@ -550,7 +577,64 @@ share ``scan_en`` and ``test_mode``.
 The chain order is the one that the netlist of each revision holds.
 ``make signoff`` shifts a pattern through every chain of the routed netlist
 of each revision (``make scan-sim``), and all eight chains passed on both
-revisions of release 1.3 (run scan-clock).
+revisions of release 1.4 (run spares).
+
+Spare cells
+-----------
+
+A logic change after the base layers of a revision are made goes in through
+the metal layers, on spare gates placed over the block's logic. The base
+layout holds 48 clusters of them, 549 cells and 5,007 um2, 0.99% of the
+other standard-cell area (floorplan notes, Spare cells). A full cluster
+holds two ``inv_2``, two ``nand2_2``, two ``nor2_2``, an ``a22oi_2``, an
+``o21ai_2``, a ``mux2_2``, an ``xor2_2``, a ``buf_4`` and an ``sdfrtp_1``.
+The 25 small clusters, in the north region and wherever the logic is
+crowded, hold one cell of each kind at drive 1, with the same buffer and
+flop. Every standard cell of both revisions lies within 188.9 um
+(Manhattan, to the farthest cell of the cluster) of a whole cluster (run
+spares).
+
+- Each spare is named ``spare_<cluster>_<kind>_<index>``, with the kinds
+  ``inv``, ``nand2``, ``nor2``, ``aoi``, ``oai``, ``mux``, ``xor``,
+  ``buf``, ``dff`` and ``tie``.
+- Every input of a cluster is on the net ``spare_<cluster>_low``, driven by
+  the LO pin of its ``conb_1``, and every output is open. The flop's clock,
+  reset, scan data and scan enable are tied too, so it is held in reset and
+  never toggles. It is in no scan chain.
+- The spares are fixed and marked dont_touch. ``make check-route`` and
+  ``make check-eco`` fail if one is missing, moved, of another cell or
+  rewired since placement, and the production revision holds them exactly
+  as the base.
+
+.. include:: spare_map.rst
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A logic change after the masks of a revision are made is built as a
+metal-only change of that revision. The RTL change is a patch in ``eco/``,
+which make applies to a copy of the sources and synthesizes as the base is
+(``make trial-synth``). The change file (``eco/trial_change.tcl``) lists,
+one a line, the pins to disconnect and the nets to connect them to, on
+spare cells and on existing cells. ``make metal-change`` applies it to a
+copy of the routed production database with ``flow/metal_change.tcl``:
+every untouched net is held as it is, a net that lost a pin is routed
+again, and a net that only gained pins keeps its wires and gets its new
+branches. Each change takes the spare cluster nearest its own logic, since
+a detour to a farther cluster runs long wires through the crowded central
+channel, where they ended in shorts and antenna faults. A spare flop joins
+the ``clk`` tree on its nearest leaf, and the change's sign-off
+configuration (``signoff/hawaiite_dec_trial.toml``, ``make
+signoff-trial``) lists it as the one change allowed to the tree. Its frozen
+check shows that no cell was added, removed, resized or moved and no base
+layer changed, its equivalence check proves the layout equal to the patched
+RTL's netlist, and DRC and LVS run on the merged GDS. The next change is a
+new patch and a new change file.
+
+The trial change of release 1.4 (run metal-change) rewired a ``mux2_2``
+and an ``sdfrtp_1`` of two clusters, routed 9 nets again, changed met1 to
+met4 on those nets only, and passed the frozen, equivalence, timing,
+routing, antenna, DRC and LVS checks. It is not a release.
 
 Register ring
 -------------
@@ -634,16 +718,18 @@ Limitations
   partial feeds only the west edge alone was run (0.40%).
 - The supply pins lie at the west and east edges only. A chip grid must
   bring both nets to each of those edges on met5, at the pins' heights.
-- Power (120.2 mW), the drop, every path through an SRAM and the views'
+- Power (120.0 mW), the drop, every path through an SRAM and the views'
   minimum periods rest on the SRAM's typical-only view and are estimates.
-- The window densities are over the plan's 65% in 74 windows of 100 um
-  (densest 99.0%), and the plan's north region ends at 69.9%.
-- Global routing ends with 19,736 tracks of overflow before detailed
+- The window densities are over the plan's 65% in 80 windows of 100 um
+  (densest 95.2%), and the plan's north region ends at 66.4%.
+- Global routing ends with 20,984 tracks of overflow before detailed
   routing, which closes with no violation.
-- The central channel carries 57 to 96% of its tracks by the bounding-box
+- The central channel carries 66 to 98% of its tracks by the bounding-box
   count, over the plan's 60% (design review case 27).
 - The address, control and write-data registers of the SRAMs are up to
-  2,273 um from their pins; only the read-capture registers stand at them.
+  2,284 um from their pins; only the read-capture registers stand at them.
+- The supply grid's currents are held to the DC limits only, and its worst
+  via stands at 98% of its limit.
 - No metal fill is drawn.
 - The hand-off constraints refer their port delays to a register inside
   the block and cover the functional mode only. Scan shift is

@@ -12,77 +12,85 @@ the double-buffered coefficient banks.
 
 <img src="doc/routed.png" alt="Routed design" width="260">
 
-The picture is the routed layout of release 1.3 (run scan-clock, from
+The picture is the routed layout of release 1.4 (run spares, from
 `make routed-image`): the ten SRAMs in two columns of five against the west
 and east core edges, and the logic and its wires in the central channel and
 the channels between the rows. The supply pins are the ends of the met5
 straps at the west and east die edges (doc/supply_pins.png, the north-west
 corner of the final layout, from `make edge-image`).
 
-**State: release 1.3 (commit `a46cb06`), both revisions signed off; figures from
-the record run of `ccd95cc`.** The RTL is still the one frozen at commit
-`c93f4e5`, and the outline, the floorplan and the utilization are those of
-release 1.1. Release 1.3 rebuilds the base layout from the placement stage:
-every `clk` scan chain is a loop of its own from the south scan ports, so
-that it starts and ends within 130 um of its pins, and the repair on the
-routed wires works setup to a margin of 0.35 ns. Setup slack rises from
-+0.124 to +0.592 ns. The clock tree was traced to the state array's
-row clocks, whose nets route longer and heavier than the tree builder
-estimates in the crowded north; the fixes tried for it were not taken, and
-its slew and skew targets stay open, as does the north region's density
-(66.7%). The production revision (60 ps of hold uncertainty, 1.0 ns of
-transition) is the ECO script on the routed base database (`make eco`,
-`tools/eco.tcl`); on this base it adds one `buf_8` and resizes and moves
-none. `make release` from a clean checkout of `a46cb06`, with an empty
-build folder, ended SIGNOFF PASS on both revisions under the release bars
-(runs/release-1.3.rst). Release 1.2 (`5889b31`) stays buildable.
+**State: release 1.4 (commit `ec7aa11`), both revisions signed off; figures from
+the record run of `bc9b7e2`.** The RTL is still the one frozen at commit
+`c93f4e5`, and the outline, the floorplan, the pins and the utilization are
+those of release 1.3. Release 1.4 adds 48 clusters of spare cells over the
+block's logic, so that a later logic change can go in through the metal
+layers alone: every standard cell lies within 188.9 um of a cluster that
+holds every spare kind, and the clusters in crowded places are small
+(floorplan notes, Spare cells). Once routed, the clock tree's drivers whose
+loads read over their aim are sized up, which takes the slowest tree pin
+to 0.543 ns and sign-off's `clk` skew to 0.667 ns. A trial change on the
+production revision was made on spares alone, routing only the nets it
+changed, and signed off (`make metal-change`, run metal-change), though
+its first change does not lie in the densest window of the central channel
+as asked (see Open). The supply grid's currents are held to the
+technology's DC limits. The production revision
+(60 ps of hold uncertainty, 1.0 ns of transition) is the ECO script on the
+routed base database (`make eco`, `tools/eco.tcl`); on this base it adds,
+resizes and moves no cell. `make release` from a clean checkout of `ec7aa11`
+ended SIGNOFF PASS on both revisions under the release bars
+(runs/release-1.4.rst). The later commits add the trial metal-only change,
+which is not a release, and documents. Releases 1.3 (`a46cb06`) and 1.2
+(`5889b31`) stay buildable.
 
 ## Targets and results
 
 The sign-off figures of both revisions come from the record run of commit
-`ccd95cc` (`make signoff SIGNOFF_FLAGS=--record`, run scan-clock) and
-are in runs/signoff.csv. The project's own figures (`make check-route`,
-`make eco-room`, `make check-sram-registers`, `make clock-report`,
-`make buffer-chains`, `scripts/channel_cuts.py`) were measured on the same
-layout, which a build from a clean checkout repeated line for line (run
-scan-clock). Release 1.2's figures are given where they differ; they come
-from its record run (commit `a0514bf`, run read-registers).
+`bc9b7e2` (`make signoff SIGNOFF_FLAGS=--record`, run spares) and are in
+runs/signoff.csv. The project's own figures (`make check-route`, `make
+check-eco`, `make eco-room`, `make check-sram-registers`, `make
+clock-report`, `make buffer-chains`, `scripts/channel_cuts.py`) were
+measured on the same layout, which a build from a clean checkout repeated
+line for line (run release-1.4). Release 1.3's figures are given where they
+differ; they come from its record run (commit `ccd95cc`, run scan-clock).
 
-| Target | Specification | Measured, release 1.3 | Run |
+| Target | Specification | Measured, release 1.4 | Run |
 |---|---|---|---|
-| Core clock, setup | 13.333 ns at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | +0.592 ns (func), +3.505 ns (shift); release 1.2 +0.124 ns. The worst path runs from the group finder's row select through its fan-out to a row register; the routed repair works setup to a 0.35 ns margin (run scan-clock) | sign-off `slack` |
-| Hold | 0.04 ns uncertainty, fast corner too | +0.089 ns (release 1.2: +0.103 ns) | sign-off `slack` |
+| Core clock, setup | 13.333 ns at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | +0.677 ns (func), +2.961 ns (shift); release 1.3 +0.592 ns. The routed repair works setup to a 0.35 ns margin | sign-off `slack` |
+| Hold | 0.04 ns uncertainty, fast corner too | +0.093 ns (release 1.3: +0.089 ns) | sign-off `slack` |
 | Ring clock | 40 ns, 1 ns uncertainty | met in both modes | sign-off `slack` |
-| Port budgets | 6.0, 6.7 and 16 ns | met; port skew 0.31 ns | sign-off `slack`, `clocks` |
+| Port budgets | 6.0, 6.7 and 16 ns | met; port skew 0.18 ns (release 1.3: 0.31 ns) | sign-off `slack`, `clocks` |
 | Max transition | 1.5 ns on core nets | no pin over | sign-off `electrical` |
-| Clock slew at typical | 150 ps (sign-off command) | 142 ps | sign-off `clocks` |
-| Clock-tree slew, slow corner | under 0.9 ns for the production revision; 0.531 ns (release 1.1) aimed at | 0.583 ns (release 1.2: 0.817 ns); the 0.531 ns aim is not met | `make check-route`, `make check-eco` |
-| Static IR drop | 3% per rail, 5 mW per SRAM | 0.148% on the worst rail, fed only at the supply pins, one point on each | sign-off `ir` |
+| Clock slew at typical | 150 ps (sign-off command) | 136 ps | sign-off `clocks` |
+| Clock-tree slew, slow corner | under 0.9 ns for the production revision; 0.531 ns (release 1.1) aimed at | 0.543 ns (release 1.3: 0.583 ns); the 0.531 ns aim is not met | `make check-route`, `make check-eco` |
+| Static IR drop | 3% per rail, 5 mW per SRAM | 0.150% on the worst rail, fed only at the supply pins, one point on each | sign-off `ir` |
+| Supply current density | the technology LEF's DC limits | every grid segment of both rails and revisions within its limit; worst a single-cut via4 onto an SRAM's `vssd1` bar, 2.45 of 2.49 mA (98.4%) | `scripts/current_density.py` in `make signoff` |
 | Supply pins | joinable by the chip | 362 met5 strap ends at the west and east die edges (180 `VDD`, 182 `VSS`), open in both revisions' abstracts | `make check-abstract`, run supply-pins |
 | Signal pins | reachable by the chip | every signal pin open on its layer in both revisions' abstracts; no block wire in the strip between the core ring and the die edge but each pin's stub | `make check-abstract`, `make check-route`, `make check-eco` |
-| Scan chains | each begins and ends near its own ports; chains of one clock within one flop | `clk` chains 0 to 6 of 1,488 or 1,487 flops, first and last flops 16 to 130 um from their pins (release 1.2: up to 2,212 um); `ring_clk` chain 7 ends about 1,000 um away, in the ring node | `make check-route`, `make check-eco` |
+| Scan chains | each begins and ends near its own ports; chains of one clock within one flop | `clk` chains 0 to 6 of 1,488 or 1,487 flops, first and last flops 16 to 127 um from their pins; `ring_clk` chain 7 ends about 1,000 um away, in the ring node; the spare flops are in no chain | `make check-route`, `make check-eco` |
+| Spare cells | a whole cluster within 200 um of every standard cell | 48 clusters (23 full, 25 small), 549 cells, 5,007 um2 (0.99% of the design's cell area); farthest standard cell 188.9 um from a whole cluster; unchanged from placement to both final layouts | `make check-route`, `make check-eco` |
 | Metal-only stage | only met5 and the supply pins change | 0 cells added, removed, resized or moved; routing of `VDD` and `VSS` changed | sign-off `frozen`, base |
-| Hold buffers | under 8% of cell area | 0.95% (delay cells included) | `make check-route` |
+| Hold buffers | under 8% of cell area | 0.48% (delay cells included; release 1.3: 0.95%) | `make check-route` |
 | Decision rate | at least 97 decisions in 100 cycles | 99.64 | sign-off `bench`, run `test=workload` |
 | Inverse transform | under 4,096 cycles a tile | 3,484 | sign-off `bench`, run `test=workload` |
-| Cells as placed | about 37,000 | 32,087 synthesized, 40,778 placed (sign-off's count), two lanes | sign-off `size`, `placement` |
+| Cells as placed | about 37,000 | 32,087 synthesized; 39,980 placed (sign-off's count), of which 39,431 are the design's and 549 spares; two lanes | sign-off `size`, `placement`, `make check-route` |
 | Utilization at global placement | 48% | 47.6% | `make check-floorplan` |
 | Outline | 1.6:1, fixed at RTL freeze | 1,545.60 x 2,475.20 um core (1.601), frozen | `flow/config.mk` |
-| Global routing | no overflow before detailed routing | 22,183 tracks against the adjusted capacity (release 1.2: 19,736), not met | `make route` log, run scan-clock |
+| Global routing | no overflow before detailed routing | 20,984 tracks against the adjusted capacity (release 1.3: 22,183), not met | `make route` log, run spares |
 | Routing | no violation | 0 | `make route`, sign-off `routing` |
 | DRC, LVS | kit decks | both pass (no metal fill) | sign-off `drc`, `lvs` |
-| Power | | 120.1 mW at 75 MHz on the workload (estimate: SRAMs typical only) | sign-off `power` |
-| Window density | 65% after repair | 81 windows of 100 um over 65%, densest 95.1% (not met) | `make eco-room` |
-| Planned regions | at most 65% after repair | 66.7% in the north region (release 1.2: 69.9%), 54.4 to 60.0% elsewhere (not met) | `make eco-room` |
-| Channel cuts | under 60% of the tracks | central channel 73, 101, 82, 87, 66% beside rows 1 to 5 (not met) | `scripts/channel_cuts.py` |
-| SRAM registers | within 150 um of their pins | read-capture registers 26.6 um at most; 401 of 826 address, control and write-data pins over, worst 2,282.8 um (not met) | `make check-sram-registers` |
-| Clock insertion and skew | sign-off skew at most 0.583 ns (release 1.1) aimed at | `clk` 3.144 to 3.912 ns (ss), 1.126 to 1.367 ns (ff) at the registers, both revisions; `ring_clk` 0.997 to 1.015 ns (ss); sign-off's `clk` skew 0.778 ns (release 1.2: 0.923 ns), not met | `make clock-report`, sign-off `clocks` |
-| Production hold | 60 ps uncertainty | +0.069 ns (release 1.2: +0.083 ns) | sign-off `slack`, production |
+| Power | | 120.0 mW at 75 MHz on the workload (estimate: SRAMs typical only) | sign-off `power` |
+| Window density | 65% after repair | 80 windows of 100 um over 65%, densest 95.2% (release 1.3: 81, 95.1%; not met) | `make eco-room` |
+| Planned regions | at most 65% after repair | 66.4% in the north region (release 1.3: 66.7%), 54.5 to 60.9% elsewhere (not met) | `make eco-room` |
+| Channel cuts | under 60% of the tracks | central channel 72, 98, 79, 85, 66% beside rows 1 to 5 (not met) | `scripts/channel_cuts.py` |
+| SRAM registers | within 150 um of their pins | read-capture registers 24.8 um at most; 401 of 826 address, control and write-data pins over, worst 2,284.1 um (not met) | `make check-sram-registers` |
+| Clock insertion and skew | sign-off skew at most 0.583 ns (release 1.1) aimed at | `clk` 2.930 to 3.540 ns (ss), 1.055 to 1.266 ns (ff) at the registers, both revisions; `ring_clk` 1.123 to 1.153 ns (ss); sign-off's `clk` skew 0.667 ns (release 1.3: 0.778 ns), not met | `make clock-report`, sign-off `clocks` |
+| Production hold | 60 ps uncertainty | +0.073 ns (release 1.3: +0.069 ns) | sign-off `slack`, production |
 | Production transition | 1.0 ns on core nets | no pin over | sign-off `electrical`, production |
-| Production setup | closed at both corners | +0.592 ns (func, slow), +4.757 ns (func, fast) | sign-off `slack`, production |
-| ECO instances | at most 3% added or resized | 1 cell added (a `buf_8`), none resized or moved, 0.002% of the base's 40,778 cells; no tie cell left serving no pin | `make eco`, sign-off `frozen` and `goals` |
-| ECO limits | clock tree frozen, base cells moved only by legalization | clock trees, placement, pins and outline unchanged | sign-off `frozen`, production |
-| ECO hold buffers | under 8% of cell area | 0.95% (delay cells included) | `make check-eco` |
+| Production setup | closed at both corners | +0.677 ns (func, slow), +4.865 ns (func, fast) | sign-off `slack`, production |
+| ECO instances | at most 3% added or resized | none added, resized or moved (release 1.3: one `buf_8`); no tie cell left serving no pin | `make eco`, sign-off `frozen` and `goals` |
+| ECO limits | clock tree frozen, base cells moved only by legalization | clock trees, placement, spares, pins and outline unchanged | sign-off `frozen`, production; `make check-eco` |
+| ECO hold buffers | under 8% of cell area | 0.48% (delay cells included) | `make check-eco` |
+| Trial metal-only change | on spares only, base layers unchanged | two changes on a `mux2_2` and an `sdfrtp_1` of two clusters, 9 nets routed again, no cell added, removed, resized or moved, base layers unchanged; frozen, equivalence with the patched RTL, timing, routing, antenna, DRC and LVS pass (14 checks). The first change is about 700 um from the densest window of the central channel, not in it (see Open) | sign-off on `signoff/hawaiite_dec_trial.toml`, run metal-change |
 
 ## Closed and open
 
@@ -135,6 +143,17 @@ Closed:
   +0.592 ns (release 1.1: +0.318 ns); the production ECO buffers input
   pins' nets at the pin and splits wire-limited nets; `make buffer-chains`
   counts chains of small buffers (run scan-clock).
+- Release 1.4: 48 clusters of spare cells, fixed after global placement
+  over every region where logic stands, small where the logic is crowded,
+  with every standard cell within 188.9 um of a whole cluster, checked in
+  both revisions with the spares unchanged since placement (run spares); a
+  trial metal-only change on the production revision, on spares alone and
+  with only its nets routed again, signed off for equivalence with the
+  patched RTL, the frozen base layers, timing, routing and the decks (run
+  metal-change); the supply grid's currents against the technology LEF's
+  DC limits on both rails of both revisions in `make signoff`; the clock
+  tree's drivers sized up on the routed wires, so that the slowest tree
+  pin is 0.543 ns and sign-off's skew 0.667 ns, under release 1.3's.
 - The SRAM LEF copy's gate area of 0.06 um2 has its basis in the Makefile
   and the floorplan document: it is below the 0.600 and 0.222 um2 that the
   macro's inputs drive in the kit's SPICE netlist, so antenna ratios into
@@ -144,48 +163,51 @@ Closed:
 
 Open:
 
-- Global routing still ends with overflow before detailed routing: 22,183
+- Global routing still ends with overflow before detailed routing: 20,984
   tracks against the capacity that the flow's layer adjustments leave
-  (release 1.2: 19,736). Its cause is the decoder's state array and row
+  (release 1.3: 22,183). Its cause is the decoder's state array and row
   finder, which share 4,222 nets in the central channel beside the list
   row. Trials of a state array split by quadrant, layer adjustments, bank
   regions and density caps did no better (runs data-flow, route-closure,
   read-registers, scan-clock); detailed routing closes with no violation.
-- Window densities and regions: 81 windows of 100 um are over 65%
-  (densest 95.1%, in the state array), and the plan's north region ends at
-  66.7% after repair (release 1.2: 69.9%; 1.1: 64.7%). It is 60.2% after
-  placement, and the clock tree, hold buffers and repair add the rest. A
+- Window densities and regions: 80 windows of 100 um are over 65%
+  (densest 95.2%, in the state array), and the plan's north region ends at
+  66.4% after repair (release 1.3: 66.7%; 1.1: 64.7%), with 604 um2 of spare
+  cells in it. It is about 60% after placement, and the clock tree, hold
+  buffers and repair add the rest. Full spare clusters there took it to
+  67.2%, and the spares placed before the main global placement to 69.4%
+  (run spares). A
   cap of 75% on that channel during placement brought it to 51.2% but left
   detailed routing with about 15,000 violations (run scan-clock), as caps
   of 72% and 85% had in release 1.2.
-- The central channel carries 66 to 101% of its tracks by the bounding-box
-  count and the west edge 72 to 213%, over the plan's 60%, though detailed
+- The central channel carries 66 to 98% of its tracks by the bounding-box
+  count and the west edge 94 to 222%, over the plan's 60%, though detailed
   routing closes.
 - SRAM registers: only the read-capture registers stand at their pins
-  (26.6 um at most). 401 of the 826 address, control and write-data pins
-  are over 150 um from their registers (worst 2,282.8 um, bank 0's
+  (24.8 um at most). 401 of the 826 address, control and write-data pins
+  are over 150 um from their registers (worst 2,284.1 um, bank 0's
   `csb1`), and `make check-sram-registers` fails; it is not part of `make
   test` or `make signoff`. Holding those registers at their pins raised the
   overflow by 69 and 77% (runs data-flow, trials C and H).
-- Clock tree: the slowest tree pin is 0.583 ns at the slow corner
-  (release 1.2: 0.817 ns; aim 0.531 ns, release 1.1's) and sign-off's skew
-  for `clk` is 0.778 ns (release 1.2: 0.923 ns; aim 0.583 ns), both not
-  met. The cause is traced: each row gate of the state array clocks 64
-  registers spread over about 500 by 900 um, and these nets route longer
-  and about twice as heavy as the tree builder estimates, most of all in
-  the crowded north, so the north arrives late. The tree builder's gate
-  copies, gate copies by script, slow-corner wire estimates and a second
-  balancing on the routed wires were built; none kept sign-off's clock
-  slew and lowered the skew (run scan-clock). The tree is 0.44 ns later
-  than release 1.2's by sign-off's latency.
+- Clock tree: the slowest tree pin is 0.543 ns at the slow corner
+  (release 1.3: 0.583 ns; aim 0.531 ns, release 1.1's) and sign-off's skew
+  for `clk` is 0.667 ns (release 1.3: 0.778 ns; aim 0.583 ns), both still
+  over their aims. Each row gate of the state array clocks 64 registers
+  spread over about 500 by 900 um, and these nets route longer and about
+  twice as heavy as the tree builder estimates, most of all in the crowded
+  north (run scan-clock). The drivers sized up on the routed wires mend
+  the slowest pins, but sizing every driver over 0.5 ns took the late
+  clock from the row-select paths and cost 932 repair buffers (run spares).
 - The router's own extraction reads transitions 3 to 16% lower than
   sign-off's, so the production ECO's last step relies on the open-source
   timer's read, and it buffers only drivers that are over the limit
   (tools/README.rst, run read-registers).
 - The drop is read with ideal feed points, one on each supply pin; the
-  chip's own grid and joins are not included. Electromigration at the strap
-  ends was not analysed, and no chip router has been run against the
-  abstract.
+  chip's own grid and joins are not included, and no chip router has been
+  run against the abstract. The grid's currents are held to the LEF's DC
+  limits only (not its RMS limits), and its worst via, a single cut onto an
+  SRAM's supply bar, stands at 98.4% of its limit, because the analysis
+  draws each SRAM's current at one node of that bar.
 - The lane's surviving mutant (`pair_b_first` of `u_lane1`, control draw)
   is neither caught nor proved equivalent. With free inputs it changes the
   lane's output, but only for a gap inside a column line, which the
@@ -193,6 +215,16 @@ Open:
   the equivalence checker ends with no answer after 1,200 s and 2,400 s
   (`make lane-mutant`, runs/verification-closure.rst). The sign-off mutant
   bar is met without it.
+- The trial metal-only change does not lie in the densest window of the
+  central channel, as release 1.4 asked of its first change. That window
+  holds only slices of the state array, its data gates and the row read
+  multiplexer, each written once for all rows or bits, so no believable
+  change of a few gates has its logic there; wiring the window's spare
+  cluster to the group finder's control, about 700 um south, left 10 to 14
+  router shorts and antenna faults on two nets (run metal-change). The
+  trial's third reset stage also moves the first rise of `s_axis_tready` by
+  one edge, which the interface specification and the testbench would need
+  to follow in a real change.
 - Power, the drop and every SRAM path rest on the SRAM's typical-only
   timing view and are estimates.
 
@@ -217,7 +249,7 @@ legalizes the placement and reports its timing and congestion, `make cts`,
 `make route` and `make gds` take the layout on, `make eco-room` measures the
 room left for the production ECO, `make check-sram-registers` measures
 every SRAM pin's distance to its register and fails over 150 um (it fails
-on release 1.3, see Open), `make buffer-chains` counts chains of small buffers in both revisions, `make eco` and `make check-eco` build and
+on release 1.3, see Open), `make buffer-chains` counts chains of small buffers in both revisions, `make spare-map` writes the spare clusters as the table in doc/spare_map.rst, `make current-density` holds the last sign-off run's supply currents to the LEF's limits again, `make metal-change` builds the trial metal-only change on the production revision and `make signoff-trial` signs it off, `make eco` and `make check-eco` build and
 check the production revision, `make views` and `make views-eco` write the
 hand-off views of each revision (GDS, LEF, Liberty and SPEF for each corner,
 netlist, SDC), `make check-abstract` writes both and fails unless every
@@ -249,6 +281,7 @@ says which tool runs each step.
 | `tests/cases/` | generated test cases |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | flow settings and hooks |
+| `eco/` | the trial metal-only change: RTL patch and change file |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `doc/` | specification, interface, floorplan, test plan, review table, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
