@@ -50,7 +50,12 @@ checkout was brought to it and ``make release`` ran. The commits between
 them change the floorplan and scan-shift checks, the spare map's header
 and ``runs/signoff.csv``, none an input of a layout stage, so no layout
 stage ran again. Continuous integration (``.ci/run`` on a fresh clone with
-an empty HOME) passed on ``f3f475e`` in 9 min 37 s, beside the release run.
+an empty HOME) passed on ``f3f475e`` in 9 min 37 s, beside the release run, and on
+``6086bf3``, after the trial stage and the documents, in 6 min 52 s. The
+trial, rebuilt by ``make trial-synth metal-change`` from the committed
+files in the working build, gave a final DEF identical to the one signed
+off in run metal-change, and its frozen, equiv, routing and antenna checks
+passed again.
 
 Figures
 -------
