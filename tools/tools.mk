@@ -91,3 +91,10 @@ $(if $(SIM_WALL_S),timeout $(SIM_WALL_S)) $(SIM_EXE) sim -DFUNCTIONAL -DUNIT_DEL
   --top $(1) $(if $(3),-f $(3)) $(SIM_CELL_MODELS) $(2) > $(4) 2>&1 \
   || { grep -E '^ERROR|: error:' $(4) | head -20; echo "$(1): failed, see $(4)"; exit 1; }
 endef
+
+# A run that may fail, with the same settings: the recipe line takes the
+# simulator's exit status, and the log holds what it printed.
+define simulate_status
+$(SIM_EXE) sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+  --top $(1) $(if $(3),-f $(3)) $(SIM_CELL_MODELS) $(2) > $(4) 2>&1
+endef
