@@ -261,6 +261,12 @@ Registers
      - RW
      - 0
      - held in the ring domain only
+   * - 0x09
+     - ``REVISION``
+     - RO
+     - see below
+     - bits 3:0 ``STEPPING``: the metal stepping of the block; other bits
+       read 0
    * - other
      -
      - RO
@@ -277,6 +283,31 @@ counters restart at zero after each core reset.
 
 ``ENABLE`` is sampled when a tile starts: clearing it lets the tile being
 decoded finish and holds the next one in the input.
+
+``REVISION`` tells firmware which metal stepping of the block it runs on. Its
+value is fixed by each revision's layout and kept through both resets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``REVISION``
+     - Note
+   * - engineering sample (base layout)
+     - 0x00000000
+     - 0x09 is unused there and reads 0, as any unused address does
+   * - production
+     - 0x00000000
+     - as the engineering sample
+   * - metal revision
+     - 0x00000001
+     - ``STEPPING`` 1
+
+Each ``STEPPING`` bit is set by a tie connection in the layout: a pin of the
+bit's gate joins the high or the low output of a spare cluster's tie cell.
+A later metal stepping can therefore give ``STEPPING`` any value from 0 to
+15 by moving those connections on the metal layers alone, with no change of
+the base layers. Writes to ``REVISION`` are ignored.
 
 Resets
 ------

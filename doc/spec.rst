@@ -442,6 +442,13 @@ there. Release 1.2 changes only the layout, by holding each SRAM's
 read-capture registers at its read-data pins (the Hawaiite-DEC floorplan,
 State array and SRAM registers; run data-flow).
 
+Release 1.5 adds a third revision, the metal revision, without lifting the
+freeze: ``rtl/`` stays as frozen, and the change that adds the ``REVISION``
+register (the Hawaiite-DEC interface, Registers) is a patch,
+``eco/revision.patch``, which make applies to a copy of the sources. The
+metal revision's layout is the production revision's with only spare cells
+and metal changed, and its netlist is proven equivalent to the patched RTL.
+
 .. include:: spec_decoder.rst
 
 .. include:: spec_transform.rst

@@ -22,7 +22,8 @@ half sends the other an out-of-reset level.
    * - ``u_regs``
      - ``ring_regs``
      - ``ring_clk``
-     - ``CTRL``, ``SCRATCH`` and the read mux
+     - ``CTRL``, ``SCRATCH`` and the read mux; ``REVISION`` in the metal
+       revision (interface specification, Registers)
    * - ``u_link``
      - ``ring_link``
      - ``ring_clk``
