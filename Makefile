@@ -250,11 +250,13 @@ check-route: route gds $(PLACED_DEF)
 	python3 scripts/spare_cover.py $(RESULTS)/6_final.def --lef $(CELL_LEF) $(SRAM_LEF_RUN) --start $(PLACED_DEF)
 
 # SPARE MAP
-# The spare clusters of the base layout, as the table that the integration
-# notes include.
+# The spare clusters, and which spares each revision uses, as the table that
+# the integration notes include: from the metal revision's check, since the
+# base and production revisions' checks fail on any spare that is not free.
 .PHONY: spare-map
-spare-map: gds
-	python3 scripts/spare_cover.py $(RESULTS)/6_final.def --lef $(CELL_LEF) $(SRAM_LEF_RUN) --map doc/spare_map.rst
+spare-map: metal-change
+	python3 scripts/spare_cover.py $(METAL_RESULTS)/6_final.def --lef $(CELL_LEF) $(SRAM_LEF_RUN) \
+	  --start $(ECO_RESULTS)/6_final.def --change $(METAL_CHANGE) --limit $(METAL_REACH_LIMIT) --map doc/spare_map.rst
 
 # BUFFER CHAINS
 # Chains of three or more buffers and inverters, each driving only the next,
@@ -323,9 +325,10 @@ views: gds
 views-eco: eco
 	$(call write_views,$(ECO_RESULTS),constraints/func.sdc constraints/production.sdc,$(VIEWS)-eco)
 
-# Both revisions' views, whose abstracts must leave every pin open from the
-# die edge.
-check-abstract: views views-eco
+# The three revisions' views, whose abstracts must leave every pin open
+# from the die edge; the metal revision's must also give the production
+# revision's pins exactly.
+check-abstract: views views-eco views-metal
 
 # CLOCK ARRIVALS
 # Insertion delay and skew of both trees at register and SRAM clock pins, at
@@ -359,7 +362,7 @@ eco-room: route
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command on the
-# final layout, and the project's own checks.
+# final layout of each revision, and the project's own checks.
 SIGNOFF_OUT ?= build/signoff/hawaiite_dec
 SIGNOFF_FLAGS ?=
 
@@ -370,22 +373,26 @@ define current_density
 python3 scripts/current_density.py --ir $(1) --def $(2) --lef $(TECH_LEF) $(SRAM_KIT)/lef/$(SRAM).lef
 endef
 
-signoff: gds check-route check-floorplan check-eco check-abstract
+signoff: gds check-route check-floorplan check-eco check-metal check-abstract metal-synth metal-bench
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(abspath $(RESULTS))/6_final.odb
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(abspath $(ECO_RESULTS))/6_final.odb
+	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(abspath $(METAL_RESULTS))/6_final.odb
 	$(MAKE) --no-print-directory xsim
 	signoff run signoff/hawaiite_dec.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 	$(call current_density,$(SIGNOFF_OUT)/ir,$(RESULTS)/6_final.def)
 	signoff run signoff/hawaiite_dec_eco.toml --out $(SIGNOFF_OUT)-eco $(SIGNOFF_FLAGS)
 	$(call current_density,$(SIGNOFF_OUT)-eco/ir,$(ECO_RESULTS)/6_final.def)
+	$(metal_signoff)
+	$(call current_density,$(SIGNOFF_OUT)-metal/ir,$(METAL_RESULTS)/6_final.def)
 
 # SUPPLY CURRENT DENSITY
-# The same check on the last sign-off outputs of both revisions, without
-# running sign-off.
+# The same check on the last sign-off outputs of the three revisions,
+# without running sign-off.
 .PHONY: current-density
 current-density:
 	$(call current_density,$(SIGNOFF_OUT)/ir,$(RESULTS)/6_final.def)
 	$(call current_density,$(SIGNOFF_OUT)-eco/ir,$(ECO_RESULTS)/6_final.def)
+	$(call current_density,$(SIGNOFF_OUT)-metal/ir,$(METAL_RESULTS)/6_final.def)
 
 # RELEASE
 # The same as sign-off, under the release bars, so that any open item fails
@@ -527,71 +534,151 @@ LANE_FEED ?= rules
 lane-mutant:
 	$(call lane_mutant_check,$(LANE_MUTANT),$(LANE_FEED))
 
-# METAL-ONLY CHANGE
-# A trial change of the production revision that a metal mask set alone
-# could carry. The RTL change (eco/trial_change.patch) is applied to a copy
-# of the sources, which is synthesized as the base is. The change file
-# (eco/trial_change.tcl) rewires spare cells on a copy of the routed
+# METAL REVISION
+# The third revision: the production revision's routed database with only
+# spare cells and metal changed, which adds the REVISION register (run
+# revision). The RTL change (eco/revision.patch) and
+# the test change (eco/revision_bench.patch) are applied to copies of the
+# frozen RTL and of the locked testbench and ring node model, and the copy
+# of the RTL is synthesized as the base is. The change file
+# (eco/revision_change.tcl) rewires spare cells on a copy of the routed
 # production database, and only the nets that it changes are routed again
 # (flow/metal_change.tcl). The layout is a variant of the flow's results,
 # finished by the flow's last steps.
-.PHONY: trial-synth metal-change signoff-trial
-TRIAL = $(BUILD)/trial
-TRIAL_PATCH = eco/trial_change.patch
-TRIAL_CHANGE = eco/trial_change.tcl
-TRIAL_SOURCES = $(addprefix $(TRIAL)/source/,$(DESIGN_FILES))
-TRIAL_NETLIST = $(TRIAL)/synth/hawaiite_dec.v
-TRIAL_RESULTS = $(BUILD)/results/sky130hd/hawaiite_dec/trial
-TRIAL_DB = $(TRIAL_RESULTS)/6_1_fill.odb
-TRIAL_GDS = $(TRIAL_RESULTS)/6_final.gds
-TRIAL_LOG = $(BUILD)/logs/sky130hd/hawaiite_dec/trial/6_0_metal_change.log
+.PHONY: metal-source metal-project metal-synth metal-change check-metal views-metal signoff-metal
+METAL = $(BUILD)/metal
+METAL_PATCH = eco/revision.patch
+METAL_BENCH_PATCH = eco/revision_bench.patch
+METAL_CHANGE = eco/revision_change.tcl
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+METAL_SOURCES = $(addprefix $(METAL)/source/,$(DESIGN_FILES))
+METAL_DESIGN = $(METAL)/source/patched
+METAL_NETLIST = $(METAL)/synth/hawaiite_dec.v
+METAL_RESULTS = $(BUILD)/results/sky130hd/hawaiite_dec/metal
+METAL_DB = $(METAL_RESULTS)/6_1_fill.odb
+METAL_GDS = $(METAL_RESULTS)/6_final.gds
+METAL_LOG = $(BUILD)/logs/sky130hd/hawaiite_dec/metal/6_0_metal_change.log
 
-$(STAMPS)/trial_synth.sum: FORCE $(SRAM_LIB_RUN)
-	$(call stamp,$(SYNTH_INPUTS) $(TRIAL_PATCH),$(DESIGN_FILES) $(DESIGN_INCLUDES))
+$(STAMPS)/metal_source.sum: FORCE
+	$(call stamp,$(DESIGN_FILES) $(BENCH_FILES) design.json $(METAL_PATCH) $(METAL_BENCH_PATCH),$(DESIGN_FILES) $(BENCH_FILES))
 
-$(TRIAL_NETLIST): $(STAMPS)/trial_synth.sum
-	rm -rf $(TRIAL)/source
-	mkdir -p $(TRIAL)/source $(TRIAL)/synth
-	cp --parents $(DESIGN_FILES) $(TRIAL)/source
-	patch -p1 -d $(TRIAL)/source < $(TRIAL_PATCH)
-	SYNTH_SOURCES='$(TRIAL_SOURCES)' SYNTH_INCLUDES='$(addprefix $(TRIAL)/source/,$(DESIGN_INCLUDES))' \
-	  SYNTH_OUT_DIR=$(abspath $(TRIAL)/synth) $(synth_command) > $(TRIAL)/synth/synth.log 2>&1 \
-	  || { tail -20 $(TRIAL)/synth/synth.log; exit 1; }
-	python3 scripts/count_cells.py $@ > $(TRIAL)/synth/units.rst
+$(METAL_DESIGN): $(STAMPS)/metal_source.sum
+	rm -rf $(METAL)/source
+	mkdir -p $(METAL)/source
+	cp --parents $(DESIGN_FILES) $(BENCH_FILES) $(METAL)/source
+	patch -p1 -d $(METAL)/source < $(METAL_PATCH)
+	patch -p1 -d $(METAL)/source < $(METAL_BENCH_PATCH)
+	touch $@
 
-trial-synth: $(TRIAL_NETLIST)
+metal-source: $(METAL_DESIGN)
+
+# The sign-off command takes the RTL and the testbench from design.json at
+# the project's root, whatever its configuration's design key names (seen
+# with a key that names a missing file; README, Sign-off). The metal
+# revision is therefore signed off from a copy of the project's sign-off
+# inputs in the build folder, whose rtl/ and tb/ hold the patched copies.
+# The copy is made afresh for each run, after the other revisions' runs, so
+# that it holds their record.
+METAL_PROJECT = $(METAL)/project
+METAL_PROJECT_FILES = design.json constraints doc model rtl runs signoff tb tests flow
+
+metal-project: $(METAL_DESIGN)
+	rm -rf $(METAL_PROJECT)
+	mkdir -p $(METAL_PROJECT)
+	cp -r $(METAL_PROJECT_FILES) $(METAL_PROJECT)
+	patch -s -p1 -d $(METAL_PROJECT) < $(METAL_PATCH)
+	patch -s -p1 -d $(METAL_PROJECT) < $(METAL_BENCH_PATCH)
+
+$(STAMPS)/metal_synth.sum: FORCE $(SRAM_LIB_RUN)
+	$(call stamp,$(SYNTH_INPUTS) $(METAL_PATCH),$(DESIGN_FILES) $(DESIGN_INCLUDES))
+
+$(METAL_NETLIST): $(STAMPS)/metal_synth.sum $(METAL_DESIGN)
+	mkdir -p $(METAL)/synth
+	SYNTH_SOURCES='$(METAL_SOURCES)' SYNTH_INCLUDES='$(addprefix $(METAL)/source/,$(DESIGN_INCLUDES))' \
+	  SYNTH_OUT_DIR=$(abspath $(METAL)/synth) $(synth_command) > $(METAL)/synth/synth.log 2>&1 \
+	  || { tail -20 $(METAL)/synth/synth.log; exit 1; }
+	python3 scripts/count_cells.py $@ > $(METAL)/synth/units.rst
+
+metal-synth: $(METAL_NETLIST)
+
+# The patched testbench's ring run in the four-state simulator, on the
+# patched RTL, where it must pass, and on the frozen RTL, where it must fail
+# at the first read of REVISION.
+METAL_BENCH = $(METAL)/bench
+METAL_BENCH_FAILS = REVISION of the metal revision: register 09 reads 00000000, expected 00000001
+.PHONY: metal-bench
+metal-bench: $(METAL_DESIGN)
+	mkdir -p $(METAL_BENCH)
+	echo "+test=ring +period_ns=13.333" > $(METAL_BENCH)/ring.args
+	$(call simulate,hawaiite_dec_tb,$(SIM_SRAM_MODEL) $(METAL_SOURCES) $(addprefix $(METAL)/source/,$(BENCH_FILES)),$(METAL_BENCH)/ring.args,$(METAL_BENCH)/metal.log)
+	$(call unit_check,$(METAL_BENCH)/metal.log,BENCH PASS)
+	echo "metal revision RTL: BENCH PASS"
+	if $(call simulate_status,hawaiite_dec_tb,$(SIM_SRAM_MODEL) $(DESIGN_FILES) \
+	  $(addprefix $(METAL)/source/,$(BENCH_FILES)),$(METAL_BENCH)/ring.args,$(METAL_BENCH)/production.log); then \
+	  echo "the patched testbench passed on the frozen RTL"; exit 1; fi
+	grep -m1 -F '$(METAL_BENCH_FAILS)' $(METAL_BENCH)/production.log \
+	  || { tail -5 $(METAL_BENCH)/production.log; echo "no failure at the REVISION read"; exit 1; }
+	echo "frozen RTL: fails at the REVISION read, as it must"
 
 # The routing layers and their adjustments are the flow's own.
 config_value = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 
-$(STAMPS)/trial.sum: FORCE $(ECO_GDS)
-	$(call stamp,$(ECO_RESULTS)/6_final.odb $(TRIAL_CHANGE) flow/metal_change.tcl flow/config.mk tools/tools.mk)
+$(STAMPS)/metal.sum: FORCE $(ECO_GDS)
+	$(call stamp,$(ECO_RESULTS)/6_final.odb $(METAL_CHANGE) flow/metal_change.tcl flow/config.mk tools/tools.mk)
 
-$(TRIAL_DB): $(STAMPS)/trial.sum
-	mkdir -p $(TRIAL_RESULTS) $(dir $(TRIAL_LOG))
-	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc $(TRIAL_RESULTS)/
-	METAL_START_DB=$(abspath $(ECO_RESULTS))/6_final.odb METAL_CHANGE=$(abspath $(TRIAL_CHANGE)) METAL_OUT_DB=$(abspath $@) \
-	  METAL_DRC_REPORT=$(abspath $(TRIAL_RESULTS))/6_0_metal_change_drc.rpt METAL_THREADS=$(LAYOUT_THREADS) \
+$(METAL_DB): $(STAMPS)/metal.sum
+	mkdir -p $(METAL_RESULTS) $(dir $(METAL_LOG))
+	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/
+	METAL_START_DB=$(abspath $(ECO_RESULTS))/6_final.odb METAL_CHANGE=$(abspath $(METAL_CHANGE)) METAL_OUT_DB=$(abspath $@) \
+	  METAL_DRC_REPORT=$(abspath $(METAL_RESULTS))/6_0_metal_change_drc.rpt METAL_THREADS=$(LAYOUT_THREADS) \
 	  MIN_ROUTING_LAYER=$(call config_value,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call config_value,MAX_ROUTING_LAYER) \
 	  MIN_CLK_ROUTING_LAYER=$(call config_value,MIN_CLK_ROUTING_LAYER) \
 	  ROUTE_ADJUST_MET1=$(call config_value,ROUTE_ADJUST_MET1) ROUTE_ADJUST_MET2=$(call config_value,ROUTE_ADJUST_MET2) \
 	  ROUTE_ADJUST_MET3=$(call config_value,ROUTE_ADJUST_MET3) ROUTE_ADJUST_MET4=$(call config_value,ROUTE_ADJUST_MET4) \
-	  $(pnr_command) flow/metal_change.tcl > $(TRIAL_LOG) 2>&1 || { tail -20 $(TRIAL_LOG); exit 1; }
-	grep '^METAL CHANGE' $(TRIAL_LOG)
-	grep -q '^METAL CHANGE DONE' $(TRIAL_LOG)
+	  $(pnr_command) flow/metal_change.tcl > $(METAL_LOG) 2>&1 || { tail -20 $(METAL_LOG); exit 1; }
+	grep '^METAL CHANGE' $(METAL_LOG)
+	grep -q '^METAL CHANGE DONE' $(METAL_LOG)
 
-$(TRIAL_GDS): $(TRIAL_DB)
-	$(FLOW) FLOW_VARIANT=trial do-6_final.sdc do-6_report do-gds
+$(METAL_GDS): $(METAL_DB)
+	$(FLOW) FLOW_VARIANT=metal do-6_final.sdc do-6_report do-gds
 
-metal-change: $(TRIAL_GDS)
+metal-change: $(METAL_GDS)
 
-# The trial's own sign-off, of what a change of the metal masks can alter.
-# The rtl check and the testbench are left out, since both compare with the
-# frozen RTL that the trial changes, and so are the checks of cells and
-# supplies, which the frozen check holds to the production revision.
-signoff-trial: trial-synth metal-change
-	signoff run signoff/hawaiite_dec_trial.toml -D layout=$(BUILD) --only frozen,equiv,timing,routing,antenna,drc,lvs \
-	  --out $(SIGNOFF_OUT)-trial $(SIGNOFF_FLAGS)
+# The routed-design checks on the metal revision, against the production
+# constraints, as for the production revision. Its spares are held to the
+# production revision's: those that the change file names may be rewired,
+# every other spare stands as it was, and the reach counts free spares only
+# (floorplan notes, Spare cells), against twice the plan's reach.
+METAL_REACH_LIMIT = 400
+
+check-metal: metal-change
+	ROUTED_DB=$(abspath $(METAL_RESULTS))/6_final.odb CHECK_SDC="$(abspath constraints/func.sdc constraints/production.sdc)" \
+	  SLOW_LIB_FILES='$(CHECK_LIBS)' FAST_LIB_FILES='$(CHECK_FAST_LIBS)' RCX_RULES_FILE=$(KIT_RCX).max.calibre \
+	  $(pnr_command) flow/report_route.tcl > $(BUILD)/report_metal.log 2>&1
+	grep -E '^worst slack|^tns|^clock pin slew|^register clock pins|^cells|^Parasitics' $(BUILD)/report_metal.log
+	python3 scripts/check_route.py $(BUILD)/report_metal.log
+	python3 scripts/edge_wires.py $(METAL_RESULTS)/6_final.def --lef $(TECH_LEF)
+	$(call scan_geometry,$(METAL_RESULTS)/6_final.def,$(BUILD)/scan_geometry_metal.log)
+	python3 scripts/spare_cover.py $(METAL_RESULTS)/6_final.def --lef $(CELL_LEF) $(SRAM_LEF_RUN) \
+	  --start $(ECO_RESULTS)/6_final.def --change $(METAL_CHANGE) --limit $(METAL_REACH_LIMIT)
+
+# Its views, whose abstract must give the production revision's pins
+# exactly, since a metal stepping must not move a pin.
+views-metal: metal-change views-eco
+	$(call write_views,$(METAL_RESULTS),constraints/func.sdc constraints/production.sdc,$(VIEWS)-metal)
+	python3 scripts/abstract_pins.py same $(VIEWS)-eco/hawaiite_dec.lef $(VIEWS)-metal/hawaiite_dec.lef
+
+# The metal revision's sign-off: every check, with its own configuration,
+# on the patched RTL and testbench and the metal revision's layout.
+define metal_signoff
+$(MAKE) --no-print-directory metal-project
+cd $(METAL_PROJECT) && signoff run signoff/hawaiite_dec_metal.toml -D layout=$(abspath $(BUILD)) \
+  --out $(abspath $(SIGNOFF_OUT))-metal $(SIGNOFF_FLAGS)
+$(if $(findstring --record,$(SIGNOFF_FLAGS)),cp $(METAL_PROJECT)/runs/signoff.csv runs/signoff.csv)
+endef
+
+signoff-metal: metal-source metal-synth metal-change
+	$(metal_signoff)
 
 # CI AND TESTS
 ci: check-place check-floorplan early equivalence scan-sim xsim
@@ -599,6 +686,7 @@ ci: check-place check-floorplan early equivalence scan-sim xsim
 test:
 	signoff run signoff/hawaiite_dec.toml --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) unit
+	$(MAKE) metal-bench
 	$(MAKE) ci
 
 model:

@@ -1,3 +1,4 @@
+set started [clock milliseconds]
 set_thread_count $::env(METAL_THREADS)
 read_db $::env(METAL_START_DB)
 set block [ord::get_db_block]
@@ -7,9 +8,10 @@ proc fail {message} {
 }
 
 # CHANGE FILE
-# One operation a line, in order: "disconnect INSTANCE PIN" or "connect
-# INSTANCE PIN NET"; a hash starts a comment. A net that does not exist yet
-# is made by the first connect that names it.
+# One operation a line, in order: "disconnect INSTANCE PIN", "connect
+# INSTANCE PIN NET" or "reroute NET"; a hash starts a comment. A net that
+# does not exist yet is made by the first connect that names it. reroute
+# routes an unchanged net again, for a pin that its wires shut in.
 set changed [dict create]
 set lost [dict create]
 set instances [dict create]
@@ -24,9 +26,23 @@ foreach line [split [read $stream] "\n"] {
     continue
   }
   lassign $words operation inst_name pin_name net_name
-  set sizes {disconnect 3 connect 4}
+  set sizes {disconnect 3 connect 4 reroute 2}
   if {![dict exists $sizes $operation] || [llength $words] != [dict get $sizes $operation]} {
     fail "line $line_number: cannot read '$line'"
+  }
+  if {$operation eq "reroute"} {
+    set net [$block findNet $inst_name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      fail "line $line_number: no signal net $inst_name"
+    }
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend held_flags $net
+    }
+    dict set changed $inst_name $net
+    dict set lost $inst_name 1
+    incr operations
+    continue
   }
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
@@ -233,7 +249,20 @@ dict for {name net} $changed {
   if {$name in $idle} {
     continue
   }
-  puts [format "METAL CHANGE: net %s routed, %.1f um" $name [expr {double($length) / $dbu}]]
+  set layers {}
+  if {$wire ne "NULL"} {
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {![$shape isVia]} {
+        lappend layers [[$shape getTechLayer] getName]
+      }
+    }
+  }
+  set layers [lsort -unique $layers]
+  puts [format "METAL CHANGE: net %s routed, %.1f um on %s" $name [expr {double($length) / $dbu}] \
+    [expr {[llength $layers] ? [join $layers ", "] : "no layer"}]]
   if {$wire eq "NULL"} {
     incr unrouted
   }
@@ -244,4 +273,6 @@ if {$violations > 0 || $antenna_nets > 0 || $gained > 0 || $unrouted > 0} {
 }
 
 write_db $::env(METAL_OUT_DB)
+puts [format "METAL CHANGE: %.1f s from reading the database to writing it" \
+  [expr {([clock milliseconds] - $started) / 1000.0}]]
 puts "METAL CHANGE DONE"

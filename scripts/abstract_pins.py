@@ -246,17 +246,58 @@ def main():
     parser = argparse.ArgumentParser(
         description="Cut every pin at the die edge out of its layer's obstruction in the block's abstract LEF, "
                     "or check that every pin is open. Fails on a LEF that is not read as expected.")
-    parser.add_argument("command", choices=["cut", "check"],
+    parser.add_argument("command", choices=["cut", "check", "same"],
                         help="cut: write OUT, the abstract with each pin's opening cut out, then check OUT; "
                              "check: pass only if every supply net has pins at the die edge, every signal pin "
                              "lies at the die edge, and no obstruction of a pin's layer lies over the pin or "
-                             "within the layer's spacing of its sides (and of a signal pin's inner end)")
+                             "within the layer's spacing of its sides (and of a signal pin's inner end); "
+                             "same: pass only if the abstract OUT has the size of LEF and the same pins, each "
+                             "with the same use and the same rectangles on the same layers")
     parser.add_argument("lef", help="abstract LEF as written with every layer obstructed over the outline (cut), "
-                                    "or the abstract to check (check)")
-    parser.add_argument("out", nargs="?", help="abstract LEF to write (cut only)")
-    parser.add_argument("--tlef", required=True, help="technology LEF, for each layer's spacing")
+                                    "the abstract to check (check), or the abstract to compare with (same)")
+    parser.add_argument("out", nargs="?", help="abstract LEF to write (cut) or to compare (same)")
+    parser.add_argument("--tlef", help="technology LEF, for each layer's spacing (cut and check)")
     args = parser.parse_args()
 
+    if args.command == "same":
+        if not args.out:
+            fail("same needs a second abstract")
+        texts = []
+        for path in (args.lef, args.out):
+            try:
+                texts.append(open(path).read().splitlines())
+            except OSError as error:
+                fail(f"cannot read {path}: {error}")
+        size, pins, _, _ = read_lef(texts[0])
+        other_size, other_pins, _, _ = read_lef(texts[1])
+        faults = []
+        if any(abs(a - b) > EPS for a, b in zip(size, other_size)):
+            faults.append(f"size {fmt(other_size[0])} x {fmt(other_size[1])}, not {fmt(size[0])} x {fmt(size[1])}")
+        for name in sorted(set(pins) - set(other_pins)):
+            faults.append(f"pin {name} is missing")
+        for name in sorted(set(other_pins) - set(pins)):
+            faults.append(f"pin {name} is new")
+        for name in sorted(set(pins) & set(other_pins)):
+            use, rects = pins[name]
+            other_use, other_rects = other_pins[name]
+            if use != other_use:
+                faults.append(f"pin {name} is {other_use}, not {use}")
+
+            def shapes(items):
+                return sorted((layer, tuple(round(v, 3) for v in rect)) for layer, rect in items)
+
+            if shapes(rects) != shapes(other_rects):
+                faults.append(f"pin {name} has other shapes")
+        for fault in faults[:20]:
+            print(f"differs: {fault}")
+        if faults:
+            fail(f"{args.out} differs from {args.lef} in {len(faults)} pins or its size")
+        print(f"same: {len(pins)} pins, each with its use and shapes, and the size of {args.lef}")
+        print("ABSTRACT PINS PASS")
+        sys.exit(0)
+
+    if not args.tlef:
+        fail(f"{args.command} needs --tlef")
     spacing = layer_spacing(args.tlef)
     lines = open(args.lef).read().splitlines()
     size, pins, obs, obs_range = read_lef(lines)

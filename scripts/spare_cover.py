@@ -98,13 +98,46 @@ parser = argparse.ArgumentParser(description=(
     "cluster, when a spare is not FIXED or not of its kind's master, when a spare input is not on its "
     "cluster's net spare_<cluster>_low or a spare output is connected, and when a low net has any driver but "
     "the LO pin of its cluster's tie cell. With --start it also fails when a spare of START is missing, "
-    "moved, turned or of another master, or when a spare is not in START."))
+    "moved, turned or of another master, or when a spare is not in START. With --change, for a metal revision, "
+    "the spares that the change file names are used: they may be rewired (a tie cell's HI output may drive a "
+    "net), must differ from a free spare, and count no more for reach; every other spare must be free. A "
+    "cluster is then complete when each logic kind has a free cell in it, and the distance to it is taken "
+    "over its free cells."))
 parser.add_argument("def_file", help="routed DEF")
 parser.add_argument("--lef", nargs="+", required=True, help="cell and SRAM LEF")
 parser.add_argument("--start", help="earlier DEF of the same layout, whose spares must stand unchanged")
 parser.add_argument("--limit", type=float, default=200.0, help="largest distance in um to a complete cluster")
 parser.add_argument("--map", help="also write the clusters as a reStructuredText table to this file")
+parser.add_argument("--change", help="change file of a metal revision, whose spares are used")
+parser.add_argument("--plan-limit", type=float, default=200.0,
+                    help="the plan's reach in um, against which cells are also counted (reported only)")
 args = parser.parse_args()
+
+# SPARES THAT A CHANGE FILE NAMES
+# A change file holds one operation a line ("disconnect INSTANCE PIN",
+# "connect INSTANCE PIN NET" or "reroute NET"), and a hash starts a comment.
+used = set()
+if args.change:
+    try:
+        for number, line in enumerate(open(args.change), 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            sizes = {"connect": 4, "disconnect": 3, "reroute": 2}
+            if words[0] not in sizes or len(words) != sizes[words[0]]:
+                print(f"FAIL: cannot check {args.def_file}: {args.change} line {number} is not read: {line.strip()}")
+                print("SPARE COVER FAIL: input unreadable")
+                sys.exit(1)
+            if words[0] != "reroute" and SPARE.fullmatch(words[1]):
+                used.add(words[1])
+    except OSError as error:
+        print(f"FAIL: cannot check {args.def_file}: {error}")
+        print("SPARE COVER FAIL: input unreadable")
+        sys.exit(1)
+    if not used:
+        print(f"FAIL: cannot check {args.def_file}: {args.change} names no spare")
+        print("SPARE COVER FAIL: input unreadable")
+        sys.exit(1)
 
 try:
     macros = read_lef(args.lef)
@@ -135,8 +168,23 @@ try:
     for instance, pin in design.net_of:
         if instance in spares:
             pins_of[instance].add(pin)
+    for name in sorted(used - set(spares)):
+        faults.append(f"{name} is named in {args.change} but is no spare of {args.def_file}")
     for name, (cluster, kind) in sorted(spares.items()):
         master = components[name][0]
+        if name in used:
+            if statuses[name] != "FIXED":
+                faults.append(f"{name} is {statuses[name] or 'UNPLACED'}, not FIXED")
+            if master not in KINDS[kind]:
+                faults.append(f"{name} is {master}, not {' or '.join(sorted(KINDS[kind]))}")
+            views = macros[master]["pins"]
+            free = all(design.net_of.get((name, pin)) == low_net(cluster) if view["direction"] == "INPUT"
+                       else design.net_of.get((name, pin)) == (low_net(cluster) if kind == TIE and pin == TIE_PIN
+                                                               else None)
+                       for pin, view in views.items() if view["direction"] in ("INPUT", "OUTPUT"))
+            if free:
+                faults.append(f"{name} is named in {args.change} but is still tied as a free spare")
+            continue
         if statuses[name] != "FIXED":
             faults.append(f"{name} is {statuses[name] or 'UNPLACED'}, not FIXED")
         if master not in KINDS[kind]:
@@ -172,8 +220,16 @@ try:
         notes = lacking(members)
         if notes:
             print(f"cluster {cluster} is incomplete: {', '.join(notes)}")
-        else:
-            complete.append(cluster)
+            continue
+        taken = sorted(cell[2] for cell in members.values() if cell[2] in used)
+        if taken:
+            free_kinds = {kind for (kind, _), cell in members.items() if cell[2] not in used}
+            short = sorted(kind for kind in KINDS if kind != TIE and kind not in free_kinds)
+            print(f"cluster {cluster} uses {', '.join(taken)}" +
+                  (f"; no free {', '.join(short)}" if short else "; a free cell of every kind remains"))
+            if short:
+                continue
+        complete.append(cluster)
 
     # CELLS MEASURED
     left_out = collections.Counter()
@@ -211,7 +267,8 @@ try:
     worst = None
     if complete:
         least = numpy.array([[min(SIGNS[s] @ design.centre(cell[2]) for cell in clusters[c].values()
-                                  if cell[1] is not None) for s in range(4)] for c in complete])
+                                  if cell[1] is not None and cell[2] not in used) for s in range(4)]
+                             for c in complete])
         points = numpy.array([design.centre(name) for name in measured])
         projections = points @ SIGNS.T
         distance = numpy.empty(len(measured))
@@ -266,7 +323,14 @@ print(f"spare cells: {len(spares)}, {spare_area:.1f} um2, {100 * spare_area / ce
       f"{cell_area:.1f} um2 of the {len(measured)} other standard cells")
 print("left out of the area and the distances: "
       + ", ".join(f"{left_out[group]} {group}" for group in ("taps", "fill", "decap", "macros")))
+if used:
+    print(f"spares used by {args.change}: {len(used)} of {len(spares)}, in clusters "
+          f"{', '.join(str(c) for c in sorted({spares[n][0] for n in used if n in spares}))}; free: "
+          f"{len(spares) - len(used & set(spares))}")
 if worst:
+    if used:
+        print(f"cells over the plan's {args.plan_limit:g} um from every complete cluster of free spares: "
+              f"{int((distance > args.plan_limit).sum())}")
     print(f"distance to the nearest complete cluster: median {numpy.median(distance):.1f} um, worst "
           f"{worst[0]:.1f} um (limit {args.limit:g}) at {worst[1]} ({components[worst[1]][0]}) centred at "
           f"{where(worst[2])}, nearest cluster {worst[3]}")
@@ -278,18 +342,31 @@ if len(faults) > SHOWN_FAULTS:
     print(f"FAIL: {len(faults) - SHOWN_FAULTS} more faults")
 
 # SPARE MAP
+# The clusters, and with --change the spares that the metal revision uses.
+# The base and production revisions use none: make check-route and make
+# check-eco fail on any spare that is not free.
 if args.map:
     with open(args.map, "w") as table:
-        table.write(f".. Written by make spare-map (scripts/spare_cover.py --map) from {args.def_file}.\n\n"
-                    ".. list-table:: Spare clusters of the base layout (um from the die origin)\n"
-                    "   :header-rows: 1\n\n"
-                    "   * - Cluster\n     - Plan\n     - Centre x\n     - Centre y\n     - Cells\n")
+        columns = ["Cluster", "Plan", "Centre x", "Centre y", "Cells"]
+        if args.change:
+            columns += ["Base and production", "Metal revision"]
+        table.write(f".. Written by make spare-map (scripts/spare_cover.py --map) from {args.def_file}"
+                    + (f" and {args.change}" if args.change else "") + ".\n\n"
+                    f".. list-table:: Spare clusters{' and their use in each revision' if args.change else ' of the base layout'}"
+                    " (um from the die origin)\n   :header-rows: 1\n\n")
+        table.write("".join(("   * - " if i == 0 else "     - ") + column + "\n" for i, column in enumerate(columns)))
         for cluster, members in sorted(clusters.items()):
             centres = [design.centre(cell[2]) for cell in members.values() if cell[1] is not None]
             plan = "full" if members.get(("inv", 0), ("",))[0] == PLANS["full"]["inv"][0] else "small"
             x = sum(point[0] for point in centres) / len(centres)
             y = sum(point[1] for point in centres) / len(centres)
-            table.write(f"   * - {cluster}\n     - {plan}\n     - {x:.1f}\n     - {y:.1f}\n     - {len(members)}\n")
+            cells = [f"{x:.1f}", f"{y:.1f}", str(len(members))]
+            table.write(f"   * - {cluster}\n     - {plan}\n" + "".join(f"     - {cell}\n" for cell in cells))
+            if args.change:
+                taken = sorted(cell[2] for cell in members.values() if cell[2] in used)
+                table.write("     - all free\n     - "
+                            + (f"used: {', '.join(name.split('_', 2)[2] for name in taken)}; the rest free"
+                               if taken else "all free") + "\n")
 
 verdict = "FAIL" if faults else "PASS"
 print(f"SPARE COVER {verdict}: {plural(len(faults), 'fault')}, {len(complete)} of {len(clusters)} clusters complete")

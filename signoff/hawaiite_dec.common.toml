@@ -1,5 +1,4 @@
 include = "signoff/hawaiite_dec.limits.toml"
-design = "design.json"
 patience = 4
 
 # MEMORIES

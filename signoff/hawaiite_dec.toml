@@ -1,4 +1,5 @@
 include = "signoff/hawaiite_dec.common.toml"
+design = "design.json"
 
 # Build folder of the layout; -D layout=FOLDER judges another build
 [vars]

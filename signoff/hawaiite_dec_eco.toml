@@ -1,4 +1,5 @@
 include = "signoff/hawaiite_dec.common.toml"
+design = "design.json"
 name = "hawaiite_dec-eco"
 
 # Build folder of the layout; -D layout=FOLDER judges another build
