@@ -560,6 +560,41 @@ cluster and fails over 200 um. It also fails when a spare is missing,
 moved, of another cell or rewired against the placed design (the base) or
 the base (the production revision).
 
+Spares on a metal revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal stepping uses spares, and a spare that one stepping has wired
+serves no later one. On a metal revision (``make check-metal``) the check
+therefore counts free spares only:
+
+- A spare that the revision's change file names is used. It may be rewired,
+  and its tie cell's ``HI`` output may drive a net, but it must stand where
+  the production revision has it, as the same cell, and it must differ from
+  a free spare (a change file that names a spare it leaves tied fails).
+- Every other spare must be free: tied and open, as placed. A spare rewired
+  without being named fails.
+- A cluster counts for reach while each logic kind still has a free cell in
+  it, and the distance to it is taken over its free cells only.
+- Every standard cell must lie within 400 um of such a cluster.
+
+The limit is twice the plan's reach. A stepping takes its gates from the
+clusters beside its logic, and the cells that those clusters served lose the
+plan's 200 um. They must still find a whole cluster within one more reach,
+so that a later stepping there needs at most twice the wire that the plan
+allows. Cells away from a used cluster keep their base figure, since their
+clusters are checked unchanged. The rule bars a stepping from emptying two
+neighbouring clusters, which in a channel can be the only whole clusters
+for the cells between them. The count of cells over the plan's 200 um is
+reported beside it.
+
+The rule was seen to fail on the metal revision built on clusters 24 and
+25 (run revision, attempt A): 840 cells over 400 um, the worst 643.1 um at
+the west edge of the channel below bank 1, where those two clusters are the
+only ones. The metal revision on clusters 25 and 26 passes at 365.6 um, with
+959 cells over the plan's 200 um, all in the channel between the two used
+clusters (x 304 to 630 um, y 967 to 1040 um) and each within 154 um of a
+used spare.
+
 Clock tree and repair
 ---------------------
 

@@ -19,10 +19,14 @@ release 1.4 builds by the same stage. Their records are in ``runs/``.
 Revisions
 ---------
 
-Both revisions have the same RTL, outline, pins, macro placement and clock
-trees. The production revision is the engineering sample with buffers added
-by an ECO script, so that it meets the production stepping's 60 ps of hold
-uncertainty and 1.0 ns of transition.
+The three revisions have the same outline, pins, macro placement, cells
+and clock trees. The production revision is the engineering sample with
+buffers added by an ECO script where it needs them, so that it meets the
+production stepping's 60 ps of hold uncertainty and 1.0 ns of transition.
+The metal revision is the production revision with spare cells and metal
+alone changed, which adds the ``REVISION`` register (interface
+specification, Registers); its masks differ from production's in the metal
+and via layers only.
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +51,14 @@ uncertainty and 1.0 ns of transition.
        database with ``constraints/production.sdc``, then the flow's last
        steps; layout in ``results/sky130hd/hawaiite_dec/eco/6_final.*``
      - release 1.4 (run spares)
+   * - metal revision
+     - as production; ``REVISION`` reads ``STEPPING`` 1
+     - ``make metal-change``: the change file ``eco/revision_change.tcl`` on
+       the routed production database (``flow/metal_change.tcl``), then the
+       flow's last steps; layout in
+       ``results/sky130hd/hawaiite_dec/metal/6_final.*``; netlist to compare
+       with from the patched RTL (``make metal-synth``)
+     - release 1.5 (run revision)
 
 On release 1.4's base the ECO adds, resizes and moves no cell, and leaves
 every clock net, clock-tree cell and spare cell as it was: the base already
@@ -54,9 +66,15 @@ holds the production hold margin and every transition under 1.0 ns, since
 its repair holds transitions to 0.9 ns and hold with a margin (run spares).
 On the bases of releases 1.3 and 1.2 it added one ``buf_8`` (runs
 scan-clock and read-registers), and on release 1.1's 766 (run
-eco-production). The supply pins come with the base. ``make signoff`` builds both revisions from a clean checkout
-and runs the sign-off command on each, with ``signoff/hawaiite_dec.toml`` for
-the engineering sample and ``signoff/hawaiite_dec_eco.toml`` for production.
+eco-production). The supply pins come with the base. ``make signoff`` builds the three revisions from a clean
+checkout and runs the sign-off command on each, with
+``signoff/hawaiite_dec.toml`` for the engineering sample,
+``signoff/hawaiite_dec_eco.toml`` for production and
+``signoff/hawaiite_dec_metal.toml`` for the metal revision. The metal
+revision is signed off from a copy of the project's sign-off inputs whose
+``rtl/`` and ``tb/`` hold the patched RTL and testbench (``make
+metal-project``), since the sign-off command takes them from
+``design.json`` at the project's root.
 
 Abstract
 --------
@@ -65,7 +83,8 @@ The abstract (``hawaiite_dec.lef``) is a ``CLASS BLOCK`` macro of
 1,572.28 x 2,502.40 um. The figures below are for the block placed unturned,
 with the origin at its lower left corner. The core is 1,545.60 x 2,475.20 um from (13.34, 13.60), and the
 supply ring lies in the 13.3 um between core and die edge. The pins and the
-outline are the same in both revisions. The supply pins are listed under
+outline are the same in the three revisions (``make views-metal`` compares
+the metal revision's abstract with production's). The supply pins are listed under
 Power.
 
 Signal pins
@@ -590,9 +609,14 @@ holds two ``inv_2``, two ``nand2_2``, two ``nor2_2``, an ``a22oi_2``, an
 ``o21ai_2``, a ``mux2_2``, an ``xor2_2``, a ``buf_4`` and an ``sdfrtp_1``.
 The 25 small clusters, in the north region and wherever the logic is
 crowded, hold one cell of each kind at drive 1, with the same buffer and
-flop. Every standard cell of both revisions lies within 188.9 um
-(Manhattan, to the farthest cell of the cluster) of a whole cluster (run
-spares).
+flop. Every standard cell of the engineering sample and production lies
+within 188.9 um (Manhattan, to the farthest cell of the cluster) of a whole
+cluster (run spares). Those two revisions use no spare. The metal revision
+uses 18 spares of clusters 25 and 26, and 531 stay free; counting free
+spares only, every cell there lies within 365.6 um of a whole cluster, the
+metal revision's rule being 400 um (floorplan notes, Spares on a metal
+revision), and the 959 cells over 200 um lie between the two used clusters
+(run revision).
 
 - Each spare is named ``spare_<cluster>_<kind>_<index>``, with the kinds
   ``inv``, ``nand2``, ``nor2``, ``aoi``, ``oai``, ``mux``, ``xor``,
@@ -604,7 +628,9 @@ spares).
 - The spares are fixed and marked dont_touch. ``make check-route`` and
   ``make check-eco`` fail if one is missing, moved, of another cell or
   rewired since placement, and the production revision holds them exactly
-  as the base.
+  as the base. ``make check-metal`` holds the metal revision's spares to
+  production's: those that the change file names may be rewired, every
+  other one must still be free.
 
 .. include:: spare_map.rst
 
@@ -612,29 +638,78 @@ Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
 A logic change after the masks of a revision are made is built as a
-metal-only change of that revision. The RTL change is a patch in ``eco/``,
-which make applies to a copy of the sources and synthesizes as the base is
-(``make trial-synth``). The change file (``eco/trial_change.tcl``) lists,
-one a line, the pins to disconnect and the nets to connect them to, on
+metal-only change of that revision, as the metal revision is. The RTL
+change and its test change are patches in ``eco/``, which make applies to
+copies of the sources and of the testbench (``make metal-source``); the
+copy of the RTL is synthesized as the base is (``make metal-synth``). The
+change file (``eco/revision_change.tcl``) lists, one a line, the pins to
+disconnect, the nets to connect them to and the nets to route again, on
 spare cells and on existing cells. ``make metal-change`` applies it to a
 copy of the routed production database with ``flow/metal_change.tcl``:
-every untouched net is held as it is, a net that lost a pin is routed
-again, and a net that only gained pins keeps its wires and gets its new
-branches. Each change takes the spare cluster nearest its own logic, since
-a detour to a farther cluster runs long wires through the crowded central
-channel, where they ended in shorts and antenna faults. A spare flop joins
-the ``clk`` tree on its nearest leaf, and the change's sign-off
-configuration (``signoff/hawaiite_dec_trial.toml``, ``make
-signoff-trial``) lists it as the one change allowed to the tree. Its frozen
-check shows that no cell was added, removed, resized or moved and no base
-layer changed, its equivalence check proves the layout equal to the patched
-RTL's netlist, and DRC and LVS run on the merged GDS. The next change is a
-new patch and a new change file.
+every untouched net is held as it is, a net that lost a pin or that the file
+names is routed again, and a net that only gained pins keeps its wires and
+gets its new branches. ``make check-metal`` runs the routed-design checks
+and the spare check, ``make views-metal`` writes the views and compares the
+abstract's pins with production's, and ``make signoff-metal`` signs the
+revision off with ``signoff/hawaiite_dec_metal.toml``: its frozen check
+shows that no cell was added, removed, resized or moved and no base layer
+or clock-tree connection changed, and its equivalence check proves the
+layout equal to the patched RTL's netlist.
 
-The trial change of release 1.4 (run metal-change) rewired a ``mux2_2``
-and an ``sdfrtp_1`` of two clusters, routed 9 nets again, changed met1 to
-met4 on those nets only, and passed the frozen, equivalence, timing,
-routing, antenna, DRC and LVS checks. It is not a release.
+Two lessons of the metal revision (run revision) hold for any change:
+
+- Spares stand 100 um or more from most logic, and the smallest gates of
+  the design cannot drive that far within production's 1.0 ns at the slow
+  corner, nor can a small spare's ``a22oi``, ``o21ai`` or ``xor2``. Take a
+  signal where a buffer, an inverter or a larger gate drives it, and end
+  every spare path that runs back to the logic in a ``mux2``, an
+  inverter or the cluster's ``buf_4``.
+- A pin can lie under held wires with no way onto it (``DRT-0073``) or
+  short to its neighbour; the change file then names the nets over it to
+  be routed again (``reroute``).
+
+Metal revision and STEPPING
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The metal revision reads ``REVISION`` = 0x00000001 (interface
+specification, Registers). Its change uses 18 of the 549 spares, all of
+clusters 25 and 26 but their flops: 16 gates and the two tie cells, whose
+high outputs now drive nets too (spare map above). Cluster 26 holds the
+decode of address 0x09, on the address bits' buffered nets, and cluster 25
+the gates of the four ``STEPPING`` bits.
+
+Each ``STEPPING`` bit is set by one pin in cluster 25, marked ``STEPPING``
+in ``eco/revision_change.tcl``. On ``spare_25_low``, the LO output of the
+cluster's tie cell, the bit reads 1; on ``spare_25_high``, its HI output, it
+reads 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Pin
+     - Metal revision (``STEPPING`` 1)
+   * - 0
+     - ``spare_25_oai_0/A2``
+     - ``spare_25_low`` (1)
+   * - 1
+     - ``spare_25_nor2_0/B``
+     - ``spare_25_high`` (0)
+   * - 2
+     - ``spare_25_mux_0/A0``
+     - ``spare_25_high`` (0)
+   * - 3
+     - ``spare_25_aoi_0/B2``
+     - ``spare_25_high`` (0)
+
+A later stepping sets ``STEPPING`` to any value from 0 to 15 by a change
+file that starts from the metal revision's change and moves those four pins
+between the two nets, a patch that sets ``STEPPING`` in
+``eco/revision.patch`` and the expected value in
+``eco/revision_bench.patch``, and a new sign-off configuration whose frozen
+check starts from the revision it changes. The two tie nets reach all four
+pins within cluster 25, so such a change routes only the tie nets and the
+pins' short stubs, on met1 to met4.
 
 Register ring
 -------------
@@ -665,13 +740,16 @@ for the skew between the two blocks' ``ring_clk`` pins.
 Hand-off views
 --------------
 
-``make views`` and ``make views-eco`` write the views of each revision from
-its final database, one session for each corner, with the constraints
-without their driving cells, so that each Liberty view holds only its own
-corner's delays. They land in ``views`` and ``views-eco`` under the build
-folder, and ``make signoff`` builds both. The abstract is cut open over
-every pin by ``scripts/abstract_pins.py``, which fails unless every pin at
-the die edge is then clear of obstruction.
+``make views``, ``make views-eco`` and ``make views-metal`` write the views
+of each revision from its final database, one session for each corner, with
+the constraints without their driving cells, so that each Liberty view
+holds only its own corner's delays. They land in ``views``, ``views-eco``
+and ``views-metal`` under the build folder, and ``make signoff`` builds all
+three. The abstract is cut open over every pin by
+``scripts/abstract_pins.py``, which fails unless every pin at the die edge
+is then clear of obstruction; for the metal revision it also fails unless
+the abstract has production's size and every pin with the same use and
+shapes (seen to fail on a pin moved by 0.14 um and on a pin removed).
 
 .. list-table::
    :header-rows: 1

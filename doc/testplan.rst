@@ -519,3 +519,32 @@ mismatches on that chain. A flop of chain 2 with its scan enable tied low
 passed the trace and failed in simulation. A scan data pin cut from the chain
 was found by the trace.
 
+
+Metal revision
+--------------
+
+The metal revision adds ``REVISION`` at 0x09 (interface specification,
+Registers). Its bench is the testbench and ring node model with
+``eco/revision_bench.patch`` applied to copies; the locked files stay as
+they are. The patch adds to ``+test=ring``, on every node of the chain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Where
+   * - 0x09 reads 0x00000001 and 0x0A still reads 0, before the whole map
+     - start of the ring run
+   * - 0x09 reads 0x00000001 in the whole map, at reset and after writes of
+       all ones to every read-only and unused address
+     - ``check_register_map``
+   * - a write of 0000000e to 0x09 leaves it at 1
+     - after the writes of all ones
+   * - 0x09 at hop counts 0 to 5, 126 and 127, with the block at each chain
+       position (the models at their own positions)
+     - ``chain_checks``
+
+The patched bench passes on the patched RTL and fails on the frozen RTL at
+the first of these reads (``make metal-bench``; run revision). The
+metal revision's sign-off runs all ten bench runs with the patched bench,
+and its gate simulation, coverage and mutants too.
