@@ -30,3 +30,18 @@ hawaiite_dec-eco,setup_slack_ns,0.677232
 hawaiite_dec-eco,synth_cells,32097
 hawaiite_dec-eco,timed_endpoints,48363
 hawaiite_dec-eco,wire_length_um,2.74122e+06
+hawaiite_dec-metal,bench_decision_rate_pct,99.64
+hawaiite_dec-metal,bench_transform_cycles,3484
+hawaiite_dec-metal,cell_area_um2,509095
+hawaiite_dec-metal,core_area_um2,3.82567e+06
+hawaiite_dec-metal,die_area_um2,3.93447e+06
+hawaiite_dec-metal,excepted_endpoints,2326
+hawaiite_dec-metal,exceptions,16
+hawaiite_dec-metal,hold_slack_ns,0.073267
+hawaiite_dec-metal,max_delays_ns,13.3
+hawaiite_dec-metal,period_ns,13.333
+hawaiite_dec-metal,power_mw,119.952
+hawaiite_dec-metal,setup_slack_ns,0.677232
+hawaiite_dec-metal,synth_cells,31995
+hawaiite_dec-metal,timed_endpoints,48363
+hawaiite_dec-metal,wire_length_um,2.7422e+06
