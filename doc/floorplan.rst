@@ -588,9 +588,9 @@ for the cells between them. The count of cells over the plan's 200 um is
 reported beside it.
 
 The rule was seen to fail on the metal revision built on clusters 24 and
-25 (run revision, attempt A): 840 cells over 400 um, the worst 643.1 um at
-the west edge of the channel below bank 1, where those two clusters are the
-only ones. The metal revision on clusters 25 and 26 passes at 365.6 um, with
+25 (run revision, plan A): 840 cells over 400 um, the worst 643.1 um at
+the west end of the channel at y 1,000 um, whose west arm holds only those
+two clusters. The metal revision on clusters 25 and 26 passes at 365.6 um, with
 959 cells over the plan's 200 um, all in the channel between the two used
 clusters (x 304 to 630 um, y 967 to 1040 um) and each within 154 um of a
 used spare.

@@ -1,6 +1,105 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 adds a third revision, the metal revision: the production
+revision's routed database with only spare cells and metal changed, which
+adds ring register 0x09 ``REVISION`` (interface specification, Registers).
+The RTL is still the one frozen at ``c93f4e5``; the RTL change and the test
+change are patches in ``eco/`` that make applies to copies, and the
+engineering-sample and production revisions are rebuilt unchanged. Its
+sign-off figures come from the record run of commit ``7886f75`` (run
+release-1.5).
+
+What changed since 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+- ``REVISION`` (read-only) at ring address 0x09: bits 3:0 ``STEPPING``,
+  the other bits 0. It reads 0 on the engineering sample and on production,
+  as any unused address does there, and 1 on the metal revision. Each
+  ``STEPPING`` bit is set by one pin on the high or low output of cluster
+  25's tie cell, so a later metal stepping can set any value from 0 to 15
+  (integration notes, Metal revision and STEPPING).
+- The metal revision (``make metal-change``, ``eco/revision_change.tcl``)
+  uses 18 spares of clusters 25 and 26, adds, removes, resizes and moves no
+  cell, and routes 33 nets again on met1 to met4; the decode of 0x09 stands
+  in cluster 26 on the address bits' buffered nets and the four bits' gates
+  in cluster 25, each where a buffer or an inverter drives its signal.
+  Three earlier plans failed: one emptied the only two clusters of a
+  channel arm and broke the reach rule below, and two broke production's
+  1.0 ns transition limit on the read mux's small gates (run revision).
+- The metal revision is signed off in full with its own configuration
+  (``signoff/hawaiite_dec_metal.toml``): production's modes, clocks and
+  limits, a frozen table against the production revision's final layout
+  (base layers, clock trees, ports, pins, pin order and outline) with no
+  exception, and equivalence with the patched RTL synthesized as the base
+  is. It runs from a copy of the project's sign-off inputs whose ``rtl/``
+  and ``tb/`` hold the patched files, since the sign-off command takes them
+  from the root's ``design.json`` (README, Sign-off).
+- Spare accounting: the spare map gives each cluster's spares as free or
+  used in each revision; on the metal revision ``make check-metal`` counts
+  free spares only and holds every cell within 400 um of a whole cluster of
+  them (floorplan notes, Spares on a metal revision); the check failed on
+  the plan that emptied clusters 24 and 25 (643.1 um).
+- ``make views-metal`` writes the metal revision's views and fails unless
+  its abstract's size and pins equal production's.
+- ``make metal-bench``, in ``make test``, runs the patched testbench on the
+  patched RTL and requires it to fail on the frozen RTL at the first read of
+  ``REVISION``.
+- The stage of metal-only changes (``flow/metal_change.tcl``) can route
+  named nets again (for pins that held wires shut in), and it reports each
+  changed net's layers and its own run time. Release 1.4's trial change, its
+  patch and its configuration are retired; its record stays (run
+  metal-change).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Production (1.4 and 1.5)
+     - Metal revision
+   * - setup slack, slow corner (func / shift); fast corner (func)
+     - +0.677 / +2.961 ns; +4.865 ns
+     - +0.677 / +2.960 ns; +4.865 ns
+   * - hold slack, fast corner, 60 ps uncertainty
+     - +0.073 ns
+     - +0.073 ns
+   * - pins over 1.0 ns of transition
+     - none
+     - none
+   * - static drop, worst rail; power
+     - 0.150%; 120.0 mW
+     - 0.150%; 120.0 mW
+   * - supply current density, worst segment against its DC limit
+     - 98.4% (via4 onto an SRAM's ``vssd1`` bar)
+     - 98.4% (the same via)
+   * - spares used; free; reach over free spares
+     - 0; 549; 188.9 um
+     - 18; 531; 365.6 um
+   * - cells added, removed, resized or moved; nets routed again
+     - none against the base
+     - none against production; 33
+   * - DRC, LVS
+     - pass
+     - pass
+
+The engineering sample's and production's figures are release 1.4's: their
+layouts are the same, line for line.
+
+Open items of 1.5
+~~~~~~~~~~~~~~~~~
+
+The open items of release 1.4 stay, with their figures (the README lists
+each). Release 1.4's item on the trial change's place is closed as recorded.
+New:
+
+- On the metal revision 959 cells lie over the plan's 200 um from a whole
+  cluster of free spares, between the two used clusters.
+- The metal revision's lock check is N/A, since it runs from a copy of the
+  project that does not lie beside the locked limits.
+
 Release 1.4
 -----------
 

@@ -270,3 +270,36 @@ the first read of ``REVISION``::
 (with, before it at the same time, the frame check's ``read of register 09
 at hop 0: byte 5 returned 00, expected 01``), then at every later read of
 0x09, 12 errors in all, and ``BENCH FAIL``.
+
+Sign-off of D (``make signoff-metal``, 24 min 44 s, from the project copy):
+29 checks passed, among them bench (the patched bench with the workload
+goals, 99.64 decisions in 100 cycles), gatesim, coverage (98.9% of lines,
+97.7% of branches), mutants, rtl, equiv, frozen (no exception), crossings,
+electrical (no pin over 1.0 ns), slack at every corner, power, ir, routing,
+antenna, DRC and LVS; lock, rebuilt, levels and faults were N/A, and only
+record failed, having no rows of ``hawaiite_dec-metal`` yet. D is taken; the
+record run and the release run are in run release-1.5.
+
+.. list-table:: The four plans
+   :header-rows: 1
+
+   * - Plan
+     - Clusters
+     - Stage
+     - Ended at
+   * - A
+     - 24, 25
+     - clean, 21 nets
+     - reach rule: 643.1 um, 840 cells over 400 um
+   * - B
+     - 25, 26
+     - clean after routing three nets over a tie pin again, 24 nets
+     - sign-off electrical: 3.301 ns, 40 pins over 1.0 ns
+   * - C
+     - 25, 26
+     - clean after an XOR stood in for a shut-in inverter, 31 nets
+     - sign-off electrical: 1.756 ns, 15 pins over 1.0 ns
+   * - D
+     - 25, 26
+     - clean, 33 nets, 9.4 s
+     - sign-off: all checks pass but the record

@@ -81,3 +81,7 @@ spares-E,frozen RTL,sign-off (partial),0.700,,0.097,"20,984 tracks",0,,small clu
 spares-F,frozen RTL,detailed route,0.29,,0.10,"20,646 tracks",0,,E with an incremental global placement round the clusters; north 67.7%
 spares-G,frozen RTL,sign-off (record),0.677,0.00,0.093,"20,984 tracks",0,509095,taken: E with edge windows of one track a pin; north 66.4%; ECO 0 cells; both SIGNOFF PASS (commit bc9b7e2)
 metal-change,frozen RTL + eco/trial_change.patch,sign-off (trial),0.677,,0.073,,0,509095,trial metal-only change on build G's production revision: 9 nets routed again on spares of clusters 18 and 26; frozen equiv timing routing antenna drc lvs pass (14); first change not in the densest central window
+revision-A,frozen RTL + eco/revision.patch,metal change,,,,,0,509095,REVISION on clusters 24 and 25: routed clean; reach over free spares 643.1 um against the metal revision's 400 um (840 cells over); not signed off
+revision-B,frozen RTL + eco/revision.patch,sign-off (metal),0.677,,0.073,,0,509095,REVISION with bits 2 and 3 in cluster 26: 40 pins over 1.0 ns (worst 3.301 ns); gatesim and rtl read the frozen RTL from the root design.json
+revision-C,frozen RTL + eco/revision.patch,sign-off (metal),0.677,,0.073,,0,509095,four bits in cluster 25 and the decode in cluster 26: 15 pins over 1.0 ns (worst 1.756 ns); 28 checks pass
+revision-D,frozen RTL + eco/revision.patch,sign-off (metal),0.677,,0.073,,0,509095,taken: each bit where a buffer drives its term; 18 spares; 33 nets; reach 365.6 um; all checks pass but the record

@@ -12,45 +12,47 @@ the double-buffered coefficient banks.
 
 <img src="doc/routed.png" alt="Routed design" width="260">
 
-The picture is the routed layout of release 1.4 (run spares, from
-`make routed-image`): the ten SRAMs in two columns of five against the west
+The picture is the routed base layout of releases 1.4 and 1.5 (run spares,
+from `make routed-image`; the other two revisions differ from it in a few
+nets only): the ten SRAMs in two columns of five against the west
 and east core edges, and the logic and its wires in the central channel and
 the channels between the rows. The supply pins are the ends of the met5
 straps at the west and east die edges (doc/supply_pins.png, the north-west
 corner of the final layout, from `make edge-image`).
 
-**State: release 1.4 (commit `ec7aa11`), both revisions signed off; figures from
-the record run of `bc9b7e2`.** The RTL is still the one frozen at commit
-`c93f4e5`, and the outline, the floorplan, the pins and the utilization are
-those of release 1.3. Release 1.4 adds 48 clusters of spare cells over the
-block's logic, so that a later logic change can go in through the metal
-layers alone: every standard cell lies within 188.9 um of a cluster that
-holds every spare kind, and the clusters in crowded places are small
-(floorplan notes, Spare cells). Once routed, the clock tree's drivers whose
-loads read over their aim are sized up, which takes the slowest tree pin
-to 0.543 ns and sign-off's `clk` skew to 0.667 ns. A trial change on the
-production revision was made on spares alone, routing only the nets it
-changed, and signed off (`make metal-change`, run metal-change), though
-its first change does not lie in the densest window of the central channel
-as asked (see Open). The supply grid's currents are held to the
-technology's DC limits. The production revision
-(60 ps of hold uncertainty, 1.0 ns of transition) is the ECO script on the
-routed base database (`make eco`, `tools/eco.tcl`); on this base it adds,
-resizes and moves no cell. `make release` from a clean checkout of `ec7aa11`
-ended SIGNOFF PASS on both revisions under the release bars
-(runs/release-1.4.rst). The later commits add the trial metal-only change,
-which is not a release, and documents. Releases 1.3 (`a46cb06`) and 1.2
+**State: release 1.5 adds a third revision, the metal revision, signed off
+beside the engineering sample and production; its figures come from the
+record run of `7886f75` (see Release below for the release run).** The RTL is
+still the one frozen at commit `c93f4e5`, and the two earlier revisions are
+rebuilt unchanged. The metal revision is the production revision's routed
+database with only spare cells and metal changed: it adds ring register 0x09
+`REVISION`, whose bits 3:0 read `STEPPING` 1 (interface specification,
+Registers). Each `STEPPING` bit is set by one pin on the high or low output of
+spare cluster 25's tie cell, so a later stepping can give any value from 0 to
+15 by moving those pins alone (integration notes, Metal revision and
+STEPPING). The RTL and test changes are patches in `eco/` that make applies to
+copies (`make metal-source`); `make metal-change` rewires 18 spares of
+clusters 25 and 26 and routes only the 33 nets it changes, with no cell
+added, removed, resized or moved. Four plans were built: the first emptied
+the only two clusters of a channel arm and failed the metal revision's reach
+rule, and the next two broke production's 1.0 ns transition limit, because
+the read mux's small gates cannot drive the 100 um or more to any spare;
+the fourth takes each bit where a buffer drives it (run revision). Release
+1.4 (`ec7aa11`) was the release before; releases 1.3 (`a46cb06`) and 1.2
 (`5889b31`) stay buildable.
 
 ## Targets and results
 
-The sign-off figures of both revisions come from the record run of commit
-`bc9b7e2` (`make signoff SIGNOFF_FLAGS=--record`, run spares) and are in
-runs/signoff.csv. The project's own figures (`make check-route`, `make
+The sign-off figures of the three revisions come from the record run of
+commit `7886f75` (`make signoff SIGNOFF_FLAGS=--record`, run release-1.5)
+and are in runs/signoff.csv; the engineering-sample and production figures
+equal release 1.4's record (run spares), since their layouts are the same,
+line for line. The project's own figures (`make check-route`, `make
 check-eco`, `make eco-room`, `make check-sram-registers`, `make
 clock-report`, `make buffer-chains`, `scripts/channel_cuts.py`) were
-measured on the same layout, which a build from a clean checkout repeated
-line for line (run release-1.4). Release 1.3's figures are given where they
+measured on release 1.4's layout, which a build from a clean checkout of
+`b572b1a` repeated line for line, the metal revision's too (run
+release-1.5). Release 1.3's figures are given where they
 differ; they come from its record run (commit `ccd95cc`, run scan-clock).
 
 | Target | Specification | Measured, release 1.4 | Run |
@@ -67,7 +69,8 @@ differ; they come from its record run (commit `ccd95cc`, run scan-clock).
 | Supply pins | joinable by the chip | 362 met5 strap ends at the west and east die edges (180 `VDD`, 182 `VSS`), open in both revisions' abstracts | `make check-abstract`, run supply-pins |
 | Signal pins | reachable by the chip | every signal pin open on its layer in both revisions' abstracts; no block wire in the strip between the core ring and the die edge but each pin's stub | `make check-abstract`, `make check-route`, `make check-eco` |
 | Scan chains | each begins and ends near its own ports; chains of one clock within one flop | `clk` chains 0 to 6 of 1,488 or 1,487 flops, first and last flops 16 to 127 um from their pins; `ring_clk` chain 7 ends about 1,000 um away, in the ring node; the spare flops are in no chain | `make check-route`, `make check-eco` |
-| Spare cells | a whole cluster within 200 um of every standard cell | 48 clusters (23 full, 25 small), 549 cells, 5,007 um2 (0.99% of the design's cell area); farthest standard cell 188.9 um from a whole cluster; unchanged from placement to both final layouts | `make check-route`, `make check-eco` |
+| Spare cells | a whole cluster within 200 um of every standard cell | 48 clusters (23 full, 25 small), 549 cells, 5,007 um2 (0.99% of the design's cell area); farthest standard cell 188.9 um from a whole cluster; unchanged from placement to the base and production layouts, which use none | `make check-route`, `make check-eco` |
+| Spares on the metal revision | reach over free spares within the metal revision's rule of 400 um (floorplan notes) | 18 used (16 gates and two tie cells of clusters 25 and 26), 531 free; every cell within 365.6 um of a whole cluster of free spares, 959 cells over the plan's 200 um, all between the two used clusters; every other spare as production has it | `make check-metal` |
 | Metal-only stage | only met5 and the supply pins change | 0 cells added, removed, resized or moved; routing of `VDD` and `VSS` changed | sign-off `frozen`, base |
 | Hold buffers | under 8% of cell area | 0.48% (delay cells included; release 1.3: 0.95%) | `make check-route` |
 | Decision rate | at least 97 decisions in 100 cycles | 99.64 | sign-off `bench`, run `test=workload` |
@@ -90,7 +93,9 @@ differ; they come from its record run (commit `ccd95cc`, run scan-clock).
 | ECO instances | at most 3% added or resized | none added, resized or moved (release 1.3: one `buf_8`); no tie cell left serving no pin | `make eco`, sign-off `frozen` and `goals` |
 | ECO limits | clock tree frozen, base cells moved only by legalization | clock trees, placement, spares, pins and outline unchanged | sign-off `frozen`, production; `make check-eco` |
 | ECO hold buffers | under 8% of cell area | 0.48% (delay cells included) | `make check-eco` |
-| Trial metal-only change | on spares only, base layers unchanged | two changes on a `mux2_2` and an `sdfrtp_1` of two clusters, 9 nets routed again, no cell added, removed, resized or moved, base layers unchanged; frozen, equivalence with the patched RTL, timing, routing, antenna, DRC and LVS pass (14 checks). The first change is about 700 um from the densest window of the central channel, not in it (see Open) | sign-off on `signoff/hawaiite_dec_trial.toml`, run metal-change |
+| Metal revision | spares and metal only; sign-off with production's limits | `REVISION` at 0x09 reads 1; 0 cells added, removed, resized or moved, 33 nets routed again on met1 to met4, base layers, clock trees, ports, pins and outline as production; equivalent to the patched RTL (10,686 registers); setup +0.677 ns (func), +2.960 ns (shift), +4.865 ns (func, fast), hold +0.073 ns, no pin over 1.0 ns, drop 0.150%, worst supply via 98.4% of its DC limit, as production; the patched bench with the workload goals (99.64 decisions in 100 cycles), coverage, mutants, crossings, power, DRC and LVS pass | `make signoff-metal` (`signoff/hawaiite_dec_metal.toml`), run revision |
+| Metal revision's abstract | pins as production | 112 pins with the same use and shapes, same size; every pin open | `make views-metal`, `make check-abstract` |
+| Patched testbench | fails on the frozen RTL at the `REVISION` read | `REVISION of the metal revision: register 09 reads 00000000, expected 00000001` at 8,668 ns; passes on the patched RTL | `make metal-bench`, in `make test` |
 
 ## Closed and open
 
@@ -154,6 +159,14 @@ Closed:
   DC limits on both rails of both revisions in `make signoff`; the clock
   tree's drivers sized up on the routed wires, so that the slowest tree
   pin is 0.543 ns and sign-off's skew 0.667 ns, under release 1.3's.
+- Release 1.5: the metal revision, with the `REVISION` register, made on
+  the production revision's spares and metal alone and signed off in full
+  with its own configuration and production's limits; its spare accounting
+  (free and used spares in the spare map, reach over free spares held to
+  the metal revision's rule, seen to fail on the plan that emptied clusters
+  24 and 25), its abstract held to production's pins, the patched bench
+  seen to fail on the frozen RTL, and the trial of release 1.4 retired
+  (run revision).
 - The SRAM LEF copy's gate area of 0.06 um2 has its basis in the Makefile
   and the floorplan document: it is below the 0.600 and 0.222 um2 that the
   macro's inputs drive in the kit's SPICE netlist, so antenna ratios into
@@ -215,16 +228,16 @@ Open:
   the equivalence checker ends with no answer after 1,200 s and 2,400 s
   (`make lane-mutant`, runs/verification-closure.rst). The sign-off mutant
   bar is met without it.
-- The trial metal-only change does not lie in the densest window of the
-  central channel, as release 1.4 asked of its first change. That window
-  holds only slices of the state array, its data gates and the row read
-  multiplexer, each written once for all rows or bits, so no believable
-  change of a few gates has its logic there; wiring the window's spare
-  cluster to the group finder's control, about 700 um south, left 10 to 14
-  router shorts and antenna faults on two nets (run metal-change). The
-  trial's third reset stage also moves the first rise of `s_axis_tready` by
-  one edge, which the interface specification and the testbench would need
-  to follow in a real change.
+- On the metal revision the 959 cells between clusters 25 and 26 are over
+  the plan's 200 um from a whole cluster of free spares (365.6 um at most),
+  under the metal revision's rule of 400 um; a later change of the ring
+  node's read path would find the nearest whole clusters 24 and 17, and
+  cluster 25's flop and cluster 26's flop free (run revision).
+- The metal revision's sign-off runs from a copy of the project's sign-off
+  inputs in the build folder, because the sign-off command (1.6d) takes the
+  RTL and testbench from `design.json` at the root and does not read the
+  configuration's `design` key; that copy does not lie beside the locked
+  limits, so its lock check is N/A (see Sign-off).
 - Power, the drop and every SRAM path rest on the SRAM's typical-only
   timing view and are estimates.
 
@@ -236,7 +249,10 @@ The project's test command, which CI runs through `.ci/run`:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, then the unit testbenches of the decoder, the back end and the ring
-(`make unit`, 22 runs in the four-state simulator, about 10 s), then the flow
+(`make unit`, 22 runs in the four-state simulator, about 10 s), then the
+patched testbench's ring run on the patched and on the frozen RTL (`make
+metal-bench`, which passes only if the second fails at the `REVISION` read),
+then the flow
 through global placement with its checks (constraints of both modes against
 the placed design, the floorplan and scan targets, the early sign-off run and
 the equivalence proof of the placed netlist). `make lane-mutant` compares the
@@ -249,16 +265,16 @@ legalizes the placement and reports its timing and congestion, `make cts`,
 `make route` and `make gds` take the layout on, `make eco-room` measures the
 room left for the production ECO, `make check-sram-registers` measures
 every SRAM pin's distance to its register and fails over 150 um (it fails
-on release 1.3, see Open), `make buffer-chains` counts chains of small buffers in both revisions, `make spare-map` writes the spare clusters as the table in doc/spare_map.rst, `make current-density` holds the last sign-off run's supply currents to the LEF's limits again, `make metal-change` builds the trial metal-only change on the production revision and `make signoff-trial` signs it off, `make eco` and `make check-eco` build and
+on release 1.3, see Open), `make buffer-chains` counts chains of small buffers in both revisions, `make spare-map` writes the spare clusters as the table in doc/spare_map.rst, `make current-density` holds the last sign-off run's supply currents to the LEF's limits again, `make metal-synth` synthesizes the metal revision's patched RTL, `make metal-change` builds the metal revision on the production revision, `make check-metal` checks it as `make check-eco` does production, with its spares held to production's and its reach over free spares, `make views-metal` writes its views and compares its abstract's pins with production's, `make signoff-metal` signs it off alone, `make eco` and `make check-eco` build and
 check the production revision, `make views` and `make views-eco` write the
 hand-off views of each revision (GDS, LEF, Liberty and SPEF for each corner,
-netlist, SDC), `make check-abstract` writes both and fails unless every
-supply and signal pin is clear in each abstract, `make routed-image` draws
+netlist, SDC), `make check-abstract` writes the three revisions' views and
+fails unless every supply and signal pin is clear in each abstract, `make routed-image` draws
 the routed layout (doc/routed.png), `make edge-image` draws the supply
 pins at the north-west corner, `make clock-report` gives the insertion delay and skew of
 both clock trees at the slow and fast corners, `make signoff`
-rebuilds everything, both revisions included, and runs the sign-off command
-on each with the project's own checks (`SIGNOFF_FLAGS=--record` writes the
+rebuilds everything, the three revisions included, and runs the sign-off
+command on each with the project's own checks (`SIGNOFF_FLAGS=--record` writes the
 figures to runs/signoff.csv), `make release` does the same under the release
 bars and compares every figure with that record, and `make image` draws the placed
 design. The layout steps always run on eight threads, so that their results
@@ -267,9 +283,32 @@ repeat.
 ## Tools
 
 The project needs the `signoff` command, the sky130A PDK with its SRAM macros,
-OpenROAD-flow-scripts and OpenROAD, and the synthesis, layout, simulation and
-equivalence tools named in [tools/README.rst](tools/README.rst), which also
-says which tool runs each step.
+OpenROAD-flow-scripts and OpenROAD, `patch`, and the synthesis, layout,
+simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
+which also says which tool runs each step.
+
+## Sign-off
+
+The `signoff` command is the project's sign-off; only SIGNOFF PASS is signed
+off. Each revision has its own configuration: `signoff/hawaiite_dec.toml`
+(engineering sample), `signoff/hawaiite_dec_eco.toml` (production) and
+`signoff/hawaiite_dec_metal.toml` (metal revision), all including the
+specification's locked limits.
+
+The command (1.6d) takes the RTL and the testbench from `design.json` at the
+project's root whatever a configuration's `design` key names: a key naming a
+JSON whose files do not exist passed its design check, while a missing file in
+the root's `design.json` failed it (run revision, plan B, where gatesim and
+rtl failed and the bench passed on the frozen files). The metal revision is
+therefore signed off from a copy of the project's sign-off inputs in the build
+folder whose `rtl/` and `tb/` hold the patched files (`make metal-project`,
+called by `make signoff` and `make signoff-metal`), with `-D layout` naming
+the build folder. That copy does not lie beside the locked limits, so the
+metal revision's `lock` check is N/A ("there is no ../shared/lock"); its limits
+file is the project's, which the other two revisions' runs compare with the
+lock, and its `tb/` differs from the lock by `eco/revision_bench.patch` alone.
+No check of the command is replaced or weakened by this; the row stays in this
+section rather than as a pending item, since nothing is left open by it.
 
 ## Layout of the repository
 
@@ -281,7 +320,7 @@ says which tool runs each step.
 | `tests/cases/` | generated test cases |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | flow settings and hooks |
-| `eco/` | the trial metal-only change: RTL patch and change file |
+| `eco/` | the metal revision: RTL and testbench patches and the change file on spares |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `doc/` | specification, interface, floorplan, test plan, review table, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
