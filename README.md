@@ -65,9 +65,9 @@ differ; they come from its record run (commit `ccd95cc`, run scan-clock).
 | Clock slew at typical | 150 ps (sign-off command) | 136 ps | sign-off `clocks` |
 | Clock-tree slew, slow corner | under 0.9 ns for the production revision; 0.531 ns (release 1.1) aimed at | 0.543 ns (release 1.3: 0.583 ns); the 0.531 ns aim is not met | `make check-route`, `make check-eco` |
 | Static IR drop | 3% per rail, 5 mW per SRAM | 0.150% on the worst rail, fed only at the supply pins, one point on each | sign-off `ir` |
-| Supply current density | the technology LEF's DC limits | every grid segment of both rails and revisions within its limit; worst a single-cut via4 onto an SRAM's `vssd1` bar, 2.45 of 2.49 mA (98.4%) | `scripts/current_density.py` in `make signoff` |
-| Supply pins | joinable by the chip | 362 met5 strap ends at the west and east die edges (180 `VDD`, 182 `VSS`), open in both revisions' abstracts | `make check-abstract`, run supply-pins |
-| Signal pins | reachable by the chip | every signal pin open on its layer in both revisions' abstracts; no block wire in the strip between the core ring and the die edge but each pin's stub | `make check-abstract`, `make check-route`, `make check-eco` |
+| Supply current density | the technology LEF's DC limits | every grid segment of both rails in the three revisions within its limit; worst a single-cut via4 onto an SRAM's `vssd1` bar, 2.45 of 2.49 mA (98.4%) | `scripts/current_density.py` in `make signoff` |
+| Supply pins | joinable by the chip | 362 met5 strap ends at the west and east die edges (180 `VDD`, 182 `VSS`), open in the three revisions' abstracts | `make check-abstract`, run supply-pins |
+| Signal pins | reachable by the chip | every signal pin open on its layer in the three revisions' abstracts; no block wire in the strip between the core ring and the die edge but each pin's stub | `make check-abstract`, `make check-route`, `make check-eco` |
 | Scan chains | each begins and ends near its own ports; chains of one clock within one flop | `clk` chains 0 to 6 of 1,488 or 1,487 flops, first and last flops 16 to 127 um from their pins; `ring_clk` chain 7 ends about 1,000 um away, in the ring node; the spare flops are in no chain | `make check-route`, `make check-eco` |
 | Spare cells | a whole cluster within 200 um of every standard cell | 48 clusters (23 full, 25 small), 549 cells, 5,007 um2 (0.99% of the design's cell area); farthest standard cell 188.9 um from a whole cluster; unchanged from placement to the base and production layouts, which use none | `make check-route`, `make check-eco` |
 | Spares on the metal revision | reach over free spares within the metal revision's rule of 400 um (floorplan notes) | 18 used (16 gates and two tie cells of clusters 25 and 26), 531 free; every cell within 365.6 um of a whole cluster of free spares, 959 cells over the plan's 200 um, all between the two used clusters; every other spare as production has it | `make check-metal` |
@@ -86,7 +86,7 @@ differ; they come from its record run (commit `ccd95cc`, run scan-clock).
 | Planned regions | at most 65% after repair | 66.4% in the north region (release 1.3: 66.7%), 54.5 to 60.9% elsewhere (not met) | `make eco-room` |
 | Channel cuts | under 60% of the tracks | central channel 72, 98, 79, 85, 66% beside rows 1 to 5 (not met) | `scripts/channel_cuts.py` |
 | SRAM registers | within 150 um of their pins | read-capture registers 24.8 um at most; 401 of 826 address, control and write-data pins over, worst 2,284.1 um (not met) | `make check-sram-registers` |
-| Clock insertion and skew | sign-off skew at most 0.583 ns (release 1.1) aimed at | `clk` 2.930 to 3.540 ns (ss), 1.055 to 1.266 ns (ff) at the registers, both revisions; `ring_clk` 1.123 to 1.153 ns (ss); sign-off's `clk` skew 0.667 ns (release 1.3: 0.778 ns), not met | `make clock-report`, sign-off `clocks` |
+| Clock insertion and skew | sign-off skew at most 0.583 ns (release 1.1) aimed at | `clk` 2.930 to 3.540 ns (ss), 1.055 to 1.266 ns (ff) at the registers, both release 1.4 revisions (`make clock-report` was not run on the metal revision, whose trees sign-off's `frozen` check holds to production's); `ring_clk` 1.123 to 1.153 ns (ss); sign-off's `clk` skew 0.667 ns (release 1.3: 0.778 ns), not met | `make clock-report`, sign-off `clocks` |
 | Production hold | 60 ps uncertainty | +0.073 ns (release 1.3: +0.069 ns) | sign-off `slack`, production |
 | Production transition | 1.0 ns on core nets | no pin over | sign-off `electrical`, production |
 | Production setup | closed at both corners | +0.677 ns (func, slow), +4.865 ns (func, fast) | sign-off `slack`, production |
