@@ -10,8 +10,11 @@ adds ring register 0x09 ``REVISION`` (interface specification, Registers).
 The RTL is still the one frozen at ``c93f4e5``; the RTL change and the test
 change are patches in ``eco/`` that make applies to copies, and the
 engineering-sample and production revisions are rebuilt unchanged. Its
-sign-off figures come from the record run of commit ``7886f75`` (run
-release-1.5).
+sign-off figures come from the record run of commit ``7886f75``; ``make
+release`` from a clean checkout of ``9fcc983`` ended SIGNOFF PASS on
+``hawaiite_dec``, ``hawaiite_dec-eco`` and ``hawaiite_dec-metal`` under the
+release bars, every figure compared with the record (run release-1.5).
+Release 1.5 is commit ``9fcc983``.
 
 What changed since 1.4
 ~~~~~~~~~~~~~~~~~~~~~~

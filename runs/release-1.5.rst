@@ -3,8 +3,9 @@ Release 1.5
 
 Release 1.5 adds the metal revision (run revision) to the engineering
 sample and production, whose layouts are release 1.4's. Its figures are
-those of the record run of commit ``7886f75``; the commits after it change
-only documents and run records.
+those of the record run of commit ``7886f75``. Release 1.5 is commit
+``9fcc983``, on which ``make release`` ran; the commits after it change only
+documents and run records.
 
 Runs
 ----
@@ -35,8 +36,15 @@ Runs
    * - release-1.5
      - ``9fcc983``
      - ``make release`` in a clean checkout beside the locked limits
-     - RELEASE_TIME
-     - RELEASE_VERDICTS
+     - 76 min 24 s; the three revisions' checks, scan shift, sign-off runs
+       and supply-current checks
+     - SIGNOFF PASS ``hawaiite_dec``: 32 passed; not applicable: rebuilt,
+       levels; SIGNOFF PASS ``hawaiite_dec-eco``: 32 passed; not
+       applicable: rebuilt, levels; SIGNOFF PASS ``hawaiite_dec-metal``: 30
+       passed; not applicable: lock, rebuilt, levels, faults; record
+       compared, 17, 18 and 17 figures; ``lock`` compared on the first two;
+       supply currents within the DC limits on all three, worst 98.4%; the
+       project's own checks passed as in the record run
 
 The record wrote the metal revision's 15 figures to ``runs/signoff.csv``
 and the other two revisions' figures unchanged, since their layouts are
@@ -55,3 +63,7 @@ The metal revision's sign-off runs from a copy of the project's sign-off
 inputs (``make metal-project``; README, Sign-off), which does not lie beside
 the locked limits, so its ``lock`` check is N/A in both runs; the other two
 revisions' runs compare the lock.
+
+Continuous integration (``.ci/run`` on a fresh clone with an empty HOME)
+passed on ``7886f75`` in 7 min 14 s, beside the record run, and on
+``8257901``, after the documents, in 6 min 27 s, beside the release run.

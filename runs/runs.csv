@@ -85,3 +85,4 @@ revision-A,frozen RTL + eco/revision.patch,metal change,,,,,0,509095,REVISION on
 revision-B,frozen RTL + eco/revision.patch,sign-off (metal),0.677,,0.073,,0,509095,REVISION with bits 2 and 3 in cluster 26: 40 pins over 1.0 ns (worst 3.301 ns); gatesim and rtl read the frozen RTL from the root design.json
 revision-C,frozen RTL + eco/revision.patch,sign-off (metal),0.677,,0.073,,0,509095,four bits in cluster 25 and the decode in cluster 26: 15 pins over 1.0 ns (worst 1.756 ns); 28 checks pass
 revision-D,frozen RTL + eco/revision.patch,sign-off (metal),0.677,,0.073,,0,509095,taken: each bit where a buffer drives its term; 18 spares; 33 nets; reach 365.6 um; all checks pass but the record
+release-1.5,frozen RTL (+ eco/revision.patch for the metal revision),sign-off (release),0.677,0.00,0.093,"20,984 tracks",0,509095,make release from a clean checkout of 9fcc983: SIGNOFF PASS on hawaiite_dec (32) hawaiite_dec-eco (32) hawaiite_dec-metal (30); record 7886f75

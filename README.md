@@ -20,9 +20,12 @@ the channels between the rows. The supply pins are the ends of the met5
 straps at the west and east die edges (doc/supply_pins.png, the north-west
 corner of the final layout, from `make edge-image`).
 
-**State: release 1.5 adds a third revision, the metal revision, signed off
-beside the engineering sample and production; its figures come from the
-record run of `7886f75` (see Release below for the release run).** The RTL is
+**State: release 1.5 (commit `9fcc983`) adds a third revision, the metal
+revision, signed off beside the engineering sample and production; figures
+from the record run of `7886f75`. `make release` from a clean checkout of
+`9fcc983` ended SIGNOFF PASS on all three revisions under the release bars,
+every figure compared with the record (runs/release-1.5.rst); the later
+commits change only documents and run records.** The RTL is
 still the one frozen at commit `c93f4e5`, and the two earlier revisions are
 rebuilt unchanged. The metal revision is the production revision's routed
 database with only spare cells and metal changed: it adds ring register 0x09
