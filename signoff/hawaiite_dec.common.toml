@@ -1,4 +1,3 @@
-include = "signoff/hawaiite_dec.limits.toml"
 patience = 4
 
 # MEMORIES

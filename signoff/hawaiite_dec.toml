@@ -1,4 +1,4 @@
-include = "signoff/hawaiite_dec.common.toml"
+include = ["signoff/hawaiite_dec.limits.toml", "signoff/hawaiite_dec.common.toml"]
 design = "design.json"
 
 # Build folder of the layout; -D layout=FOLDER judges another build

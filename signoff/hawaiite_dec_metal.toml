@@ -1,4 +1,4 @@
-include = "signoff/hawaiite_dec.common.toml"
+include = ["signoff/hawaiite_dec.limits.toml", "signoff/hawaiite_dec.common.toml"]
 name = "hawaiite_dec-metal"
 
 # Build folder of the layout; -D layout=FOLDER judges another build
@@ -60,4 +60,4 @@ uncertainty_ns = [0.06, 1.0]
 [frozen]
 start = "$layout/results/sky130hd/hawaiite_dec/eco/6_final.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-reason = "The metal revision is made on the production revision's spare cells and wiring alone, as a change of the metal masks is: eleven spare cells of clusters 25 and 26 are rewired into the ring node's read path, and the nets that they join are routed again."
+reason = "The metal revision is made on the production revision's spare cells and wiring alone, as a change of the metal masks is: 18 spare cells of clusters 25 and 26, 16 gates and the two ties, are rewired into the ring node's read path, and the nets that they join are routed again."
