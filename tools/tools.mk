@@ -12,7 +12,7 @@ export SYNTH_MACRO_LIB = $(abspath $(SRAM_LIB_RUN))
 export SYNTH_TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 export SYNTH_CELL_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(SRAM_LEF_RUN))
 export SYNTH_DONT_USE = sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow*
-export SYNTH_SDC = $(abspath constraints/func.sdc)
+export SYNTH_SDC = $(abspath $(FUNC_SDC))
 export SYNTH_SDC_DIR = $(abspath constraints)
 export SYNTH_THREADS = $(NUM_CORES)
 
