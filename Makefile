@@ -9,6 +9,22 @@ SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_LIB_RUN = $(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LEF_RUN = $(BUILD)/kit/$(SRAM).lef
 
+# REVISION OF THE LAYOUT
+# GRADE=80 lays out the 80 MHz grade, in a build folder of its own (see
+# grade-80 below), with its own constraints and flow settings.
+GRADE ?=
+ifeq ($(GRADE),80)
+FUNC_SDC = constraints/func_80.sdc
+SHIFT_SDC = constraints/shift_80.sdc
+FLOW_CONFIG = flow/config_80.mk
+FLOW_CONFIGS = flow/config.mk flow/config_80.mk flow/sram_vias.tcl
+else
+FUNC_SDC = constraints/func.sdc
+SHIFT_SDC = constraints/shift.sdc
+FLOW_CONFIG = flow/config.mk
+FLOW_CONFIGS = flow/config.mk
+endif
+
 include tools/tools.mk
 
 DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -26,7 +42,7 @@ STAMPS = $(BUILD)/stamps
 # placer's results depend on the thread count and must repeat exactly.
 LAYOUT_THREADS = 8
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) FLOW_BUILD=$(abspath $(BUILD)) \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) PROJECT_DIR=$(CURDIR) FLOW_BUILD=$(abspath $(BUILD)) \
   WORK_HOME=$(abspath $(BUILD)) NUM_CORES=$(LAYOUT_THREADS) $(FLOW_TOOL_ARGS)
 
 .PHONY: all synth floorplan place detail-place cts route gds eco check-eco check-route check-abstract routed-image edge-image views views-eco eco-room signoff release check-place check-floorplan early equivalence ci test model image clean FORCE
@@ -61,7 +77,7 @@ $(SRAM_LIB_RUN) $(SRAM_LEF_RUN) &: $(STAMPS)/kit.sum
 	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $(SRAM_KIT)/lef/$(SRAM).lef > $(SRAM_LEF_RUN)
 
 # SYNTHESIS
-SYNTH_INPUTS = $(DESIGN_FILES) design.json constraints/func.sdc tools/synth.tcl tools/tools.mk $(SRAM_LIB_RUN)
+SYNTH_INPUTS = $(DESIGN_FILES) design.json $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(SRAM_LIB_RUN)
 
 $(STAMPS)/synth.sum: FORCE $(SRAM_LIB_RUN)
 	$(call stamp,$(SYNTH_INPUTS),$(DESIGN_FILES) $(DESIGN_INCLUDES))
@@ -77,7 +93,7 @@ synth: $(NETLIST)
 
 # FLOORPLAN
 # Outline, scan replacement, macros, taps and power grid.
-FLOORPLAN_INPUTS = $(NETLIST) flow/config.mk constraints/func.sdc flow/outline.tcl flow/scan_replace.tcl \
+FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_CONFIGS) $(FUNC_SDC) flow/outline.tcl flow/scan_replace.tcl \
   flow/sram_slots.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/pdn_pins.tcl tools/tools.mk $(SRAM_LEF_RUN)
 
 $(STAMPS)/floorplan.sum: FORCE $(NETLIST)
@@ -86,7 +102,7 @@ $(STAMPS)/floorplan.sum: FORCE $(NETLIST)
 $(FLOORPLAN_DB): $(STAMPS)/floorplan.sum
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
-	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth do-floorplan
 
 floorplan: $(FLOORPLAN_DB)
@@ -94,7 +110,7 @@ floorplan: $(FLOORPLAN_DB)
 # PLACEMENT
 # A first global placement, the scan stitch by location, pins by edge and the
 # global placement that CI judges.
-PLACE_INPUTS = $(STAMPS)/floorplan.sum flow/config.mk flow/scan_stitch.tcl flow/sram_slots.tcl flow/pins.tcl \
+PLACE_INPUTS = $(STAMPS)/floorplan.sum $(FLOW_CONFIGS) flow/scan_stitch.tcl flow/sram_slots.tcl flow/pins.tcl \
   flow/read_registers.tcl flow/read_registers_release.tcl flow/after_global_place.tcl flow/spares.tcl
 
 $(STAMPS)/place.sum: FORCE $(FLOORPLAN_DB)
@@ -114,7 +130,7 @@ $(DETAILED_DB): $(PLACED_DB) flow/detail_place.tcl
 	$(FLOW) do-3_4_place_resized do-3_5_place_dp
 
 detail-place: $(DETAILED_DB)
-	PLACED_DB=$(abspath $(DETAILED_DB)) CHECK_SDC=constraints/func.sdc CONGESTION_REPORT=$(abspath $(BUILD))/congestion_dp.rpt \
+	PLACED_DB=$(abspath $(DETAILED_DB)) CHECK_SDC=$(FUNC_SDC) CONGESTION_REPORT=$(abspath $(BUILD))/congestion_dp.rpt \
 	  SLOW_LIB_FILES='$(CHECK_LIBS)' $(pnr_command) flow/report_place.tcl > $(BUILD)/report_place.log 2>&1
 	grep -E '^worst slack|^tns|Total wirelength|die asks|GRT-0096' -A0 $(BUILD)/report_place.log
 
@@ -122,7 +138,7 @@ detail-place: $(DETAILED_DB)
 # Both clock trees, then repair of setup and hold at both corners against
 # the port budgets that the built tree gives.
 CTS_DB = $(RESULTS)/4_cts.odb
-CTS_INPUTS = $(DETAILED_DB) flow/config.mk constraints/func.sdc flow/cts_setup.tcl flow/cts_repair.tcl tools/tools.mk
+CTS_INPUTS = $(DETAILED_DB) $(FLOW_CONFIGS) $(FUNC_SDC) flow/cts_setup.tcl flow/cts_repair.tcl tools/tools.mk
 
 $(STAMPS)/cts.sum: FORCE $(DETAILED_DB)
 	$(call stamp,$(CTS_INPUTS))
@@ -139,7 +155,7 @@ ROUTE_DB = $(RESULTS)/5_route.odb
 # The kit's extraction rules for each corner, as sign-off reads them.
 KIT_RCX = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 CHECK_FAST_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(abspath $(SRAM_LIB_RUN))
-ROUTE_INPUTS = $(CTS_DB) flow/config.mk flow/route_setup.tcl flow/edge_keepout.tcl flow/antennas.tcl tools/route_finish.tcl \
+ROUTE_INPUTS = $(CTS_DB) $(FLOW_CONFIGS) flow/route_setup.tcl flow/edge_keepout.tcl flow/antennas.tcl tools/route_finish.tcl \
   flow/cut_resistance.tcl
 
 $(STAMPS)/route.sum: FORCE $(CTS_DB)
@@ -149,7 +165,7 @@ $(ROUTE_DB): $(STAMPS)/route.sum
 	$(FLOW) do-route
 
 route: $(ROUTE_DB)
-	ROUTED_DB=$(abspath $(ROUTE_DB)) CHECK_SDC=constraints/func.sdc SLOW_LIB_FILES='$(CHECK_LIBS)' FAST_LIB_FILES='$(CHECK_FAST_LIBS)' \
+	ROUTED_DB=$(abspath $(ROUTE_DB)) CHECK_SDC=$(FUNC_SDC) SLOW_LIB_FILES='$(CHECK_LIBS)' FAST_LIB_FILES='$(CHECK_FAST_LIBS)' \
 	  RCX_RULES_FILE=$(KIT_RCX).max.calibre $(pnr_command) flow/report_route.tcl > $(BUILD)/report_route.log 2>&1
 	grep -E '^worst slack|^tns|^clock pin slew|^register clock pins|^cells|^Parasitics' $(BUILD)/report_route.log
 
@@ -166,7 +182,7 @@ START_DEF = $(RESULTS)/5_route.def
 PINS_LOG = $(LOGS)/6_0_supply_pins.log
 
 $(STAMPS)/gds.sum: FORCE $(ROUTE_DB)
-	$(call stamp,$(ROUTE_DB) flow/config.mk flow/supply_pins.tcl)
+	$(call stamp,$(ROUTE_DB) $(FLOW_CONFIGS) flow/supply_pins.tcl)
 
 $(GDS): $(STAMPS)/gds.sum
 	ROUTED_DB=$(abspath $(ROUTE_DB)) START_DEF=$(abspath $(START_DEF)) PINS_DB=$(abspath $(RESULTS))/6_1_fill.odb \
@@ -320,7 +336,7 @@ ls -l $(3)
 endef
 
 views: gds
-	$(call write_views,$(RESULTS),constraints/func.sdc,$(VIEWS))
+	$(call write_views,$(RESULTS),$(FUNC_SDC),$(VIEWS))
 
 views-eco: eco
 	$(call write_views,$(ECO_RESULTS),constraints/func.sdc constraints/production.sdc,$(VIEWS)-eco)
@@ -342,7 +358,7 @@ CLOCK_OUT ?= $(BUILD)/clocks/$(notdir $(patsubst %/,%,$(dir $(CLOCK_DB))))
 .PHONY: clock-report
 clock-report: $(SRAM_LIB_RUN)
 	mkdir -p $(CLOCK_OUT)
-	grep -v set_driving_cell constraints/func.sdc > $(CLOCK_OUT)/constraints_no_drivers.sdc
+	grep -v set_driving_cell $(FUNC_SDC) > $(CLOCK_OUT)/constraints_no_drivers.sdc
 	for view in ss_100C_1v60:max ff_n40C_1v95:min; do \
 	  corner=$${view%:*}; \
 	  CLOCK_CORNER=$$corner CLOCK_LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(abspath $(SRAM_LIB_RUN))" \
@@ -356,7 +372,7 @@ clock-report: $(SRAM_LIB_RUN)
 # Nets between 1.0 and 1.5 ns of transition, hold endpoints within 20 ps and
 # the cell density of each planned region, on the routed layout.
 eco-room: route
-	ROUTED_DB=$(abspath $(ROUTE_DB)) CHECK_SDC=constraints/func.sdc SLOW_LIB_FILES='$(CHECK_LIBS)' FAST_LIB_FILES='$(CHECK_FAST_LIBS)' \
+	ROUTED_DB=$(abspath $(ROUTE_DB)) CHECK_SDC=$(FUNC_SDC) SLOW_LIB_FILES='$(CHECK_LIBS)' FAST_LIB_FILES='$(CHECK_FAST_LIBS)' \
 	  RCX_RULES_FILE=$(KIT_RCX).max.calibre $(pnr_command) flow/report_eco_room.tcl > $(BUILD)/eco_room.log 2>&1
 	grep -E '^pins|^hold|^region|^worst' $(BUILD)/eco_room.log
 
@@ -404,9 +420,9 @@ release:
 # CHECKS OF THE PLACED DESIGN
 # Both modes' sign-off constraints against the placed netlist, the macros and
 # the supplies; the placed DEF is written for the other checks.
-$(PLACED_DEF): $(PLACED_DB) constraints/func.sdc constraints/shift.sdc flow/check_place.tcl
-	$(call check_placed,func,PLACED_DEF=$(abspath $@))
-	$(call check_placed,shift)
+$(PLACED_DEF): $(PLACED_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/check_place.tcl
+	$(call check_placed,$(basename $(notdir $(FUNC_SDC))),PLACED_DEF=$(abspath $@))
+	$(call check_placed,$(basename $(notdir $(SHIFT_SDC))))
 
 check-place: $(PLACED_DEF)
 
@@ -679,6 +695,28 @@ endef
 
 signoff-metal: metal-source metal-synth metal-change
 	$(metal_signoff)
+
+# 80 MHZ GRADE
+# The fourth revision: the frozen RTL laid out again at a 12.5 ns core clock
+# from synthesis on, in its own build folder, with production's floorplan,
+# pins, spares and scan chains, and a column of via4 cuts at each strap
+# crossing of an SRAM supply bar. Its checks are the base layout's, against
+# its own constraints, and its abstract must give production's pins.
+GRADE_BUILD = $(BUILD)-80
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE=80 BUILD=$(GRADE_BUILD)
+GRADE_RESULTS = $(GRADE_BUILD)/results/sky130hd/hawaiite_dec/base
+
+.PHONY: grade-80 check-80 views-80 signoff-80
+grade-80:
+	$(GRADE_MAKE) gds
+
+check-80: grade-80
+	$(GRADE_MAKE) check-route check-floorplan
+	$(GRADE_MAKE) scan-sim SCAN_DB=$(abspath $(GRADE_RESULTS))/6_final.odb
+
+views-80: grade-80 views-eco
+	$(GRADE_MAKE) views
+	python3 scripts/abstract_pins.py same $(VIEWS)-eco/hawaiite_dec.lef $(GRADE_BUILD)/views/hawaiite_dec.lef
 
 # CI AND TESTS
 ci: check-place check-floorplan early equivalence scan-sim xsim

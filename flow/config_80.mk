@@ -1,0 +1,12 @@
+include $(dir $(DESIGN_CONFIG))config.mk
+
+# 80 MHZ GRADE
+# The production floorplan at a 12.5 ns core clock, with production's hold
+# uncertainty and transition limit in its constraints from the start.
+export SDC_FILE = $(PROJECT_DIR)/constraints/func_80.sdc
+export FLOW_SDC := $(SDC_FILE)
+
+# Every strap crossing of an SRAM supply bar gets three via4 cuts in place
+# of one (see the floorplan document).
+export POST_PDN_TCL = $(FLOW_DIR)/sram_vias.tcl
+export SRAM_VIA_CUTS = 3
