@@ -341,10 +341,10 @@ views: gds
 views-eco: eco
 	$(call write_views,$(ECO_RESULTS),constraints/func.sdc constraints/production.sdc,$(VIEWS)-eco)
 
-# The three revisions' views, whose abstracts must leave every pin open
-# from the die edge; the metal revision's must also give the production
-# revision's pins exactly.
-check-abstract: views views-eco views-metal
+# The four revisions' views, whose abstracts must leave every pin open
+# from the die edge; those of the metal revision and the 80 MHz grade must
+# also give the production revision's pins exactly.
+check-abstract: views views-eco views-metal views-80
 
 # CLOCK ARRIVALS
 # Insertion delay and skew of both trees at register and SRAM clock pins, at
@@ -368,6 +368,20 @@ clock-report: $(SRAM_LIB_RUN)
 	  grep -q '^CLOCKS DONE' $(CLOCK_OUT)/$$corner.log || exit 1; \
 	done
 
+# WORST PATHS BY CLASS
+# Setup at the slow corner by path class, on the detailed placement with
+# ideal clocks, or on the routed database with PATHS_DB=routed.
+PATHS_DB ?= placed
+PATHS_OUT = $(BUILD)/path_classes_$(PATHS_DB).log
+
+.PHONY: path-classes
+path-classes: $(if $(filter routed,$(PATHS_DB)),$(ROUTE_DB),$(DETAILED_DB))
+	PATHS_DB=$(abspath $(if $(filter routed,$(PATHS_DB)),$(ROUTE_DB),$(DETAILED_DB))) CHECK_SDC=$(abspath $(FUNC_SDC)) \
+	  SLOW_LIB_FILES='$(CHECK_LIBS)' RCX_RULES_FILE=$(if $(filter routed,$(PATHS_DB)),$(KIT_RCX).max.calibre) \
+	  $(pnr_command) flow/report_path_classes.tcl > $(PATHS_OUT) 2>&1 || { tail -5 $(PATHS_OUT); exit 1; }
+	grep -E '^class|^Parasitics' $(PATHS_OUT)
+	grep -q '^PATH CLASSES DONE' $(PATHS_OUT)
+
 # ROOM FOR THE PRODUCTION ECO
 # Nets between 1.0 and 1.5 ns of transition, hold endpoints within 20 ps and
 # the cell density of each planned region, on the routed layout.
@@ -389,7 +403,7 @@ define current_density
 python3 scripts/current_density.py --ir $(1) --def $(2) --lef $(TECH_LEF) $(SRAM_KIT)/lef/$(SRAM).lef
 endef
 
-signoff: gds check-route check-floorplan check-eco check-metal check-abstract metal-synth metal-bench
+signoff: gds check-route check-floorplan check-eco check-metal check-80 check-abstract metal-synth metal-bench
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(abspath $(RESULTS))/6_final.odb
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(abspath $(ECO_RESULTS))/6_final.odb
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(abspath $(METAL_RESULTS))/6_final.odb
@@ -400,15 +414,18 @@ signoff: gds check-route check-floorplan check-eco check-metal check-abstract me
 	$(call current_density,$(SIGNOFF_OUT)-eco/ir,$(ECO_RESULTS)/6_final.def)
 	$(metal_signoff)
 	$(call current_density,$(SIGNOFF_OUT)-metal/ir,$(METAL_RESULTS)/6_final.def)
+	signoff run signoff/hawaiite_dec_80.toml --out $(SIGNOFF_OUT)-80 $(SIGNOFF_FLAGS)
+	$(call current_density,$(SIGNOFF_OUT)-80/ir,$(GRADE_RESULTS)/6_final.def)
 
 # SUPPLY CURRENT DENSITY
-# The same check on the last sign-off outputs of the three revisions,
+# The same check on the last sign-off outputs of the four revisions,
 # without running sign-off.
 .PHONY: current-density
 current-density:
 	$(call current_density,$(SIGNOFF_OUT)/ir,$(RESULTS)/6_final.def)
 	$(call current_density,$(SIGNOFF_OUT)-eco/ir,$(ECO_RESULTS)/6_final.def)
 	$(call current_density,$(SIGNOFF_OUT)-metal/ir,$(METAL_RESULTS)/6_final.def)
+	$(call current_density,$(SIGNOFF_OUT)-80/ir,$(GRADE_RESULTS)/6_final.def)
 
 # RELEASE
 # The same as sign-off, under the release bars, so that any open item fails
@@ -561,7 +578,7 @@ lane-mutant:
 # production database, and only the nets that it changes are routed again
 # (flow/metal_change.tcl). The layout is a variant of the flow's results,
 # finished by the flow's last steps.
-.PHONY: metal-source metal-project metal-synth metal-change check-metal views-metal signoff-metal
+.PHONY: metal-source metal-synth metal-change check-metal views-metal signoff-metal
 METAL = $(BUILD)/metal
 METAL_PATCH = eco/revision.patch
 METAL_BENCH_PATCH = eco/revision_bench.patch
@@ -587,23 +604,6 @@ $(METAL_DESIGN): $(STAMPS)/metal_source.sum
 	touch $@
 
 metal-source: $(METAL_DESIGN)
-
-# The sign-off command takes the RTL and the testbench from design.json at
-# the project's root, whatever its configuration's design key names (seen
-# with a key that names a missing file; README, Sign-off). The metal
-# revision is therefore signed off from a copy of the project's sign-off
-# inputs in the build folder, whose rtl/ and tb/ hold the patched copies.
-# The copy is made afresh for each run, after the other revisions' runs, so
-# that it holds their record.
-METAL_PROJECT = $(METAL)/project
-METAL_PROJECT_FILES = design.json constraints doc model rtl runs signoff tb tests flow
-
-metal-project: $(METAL_DESIGN)
-	rm -rf $(METAL_PROJECT)
-	mkdir -p $(METAL_PROJECT)
-	cp -r $(METAL_PROJECT_FILES) $(METAL_PROJECT)
-	patch -s -p1 -d $(METAL_PROJECT) < $(METAL_PATCH)
-	patch -s -p1 -d $(METAL_PROJECT) < $(METAL_BENCH_PATCH)
 
 $(STAMPS)/metal_synth.sum: FORCE $(SRAM_LIB_RUN)
 	$(call stamp,$(SYNTH_INPUTS) $(METAL_PATCH),$(DESIGN_FILES) $(DESIGN_INCLUDES))
@@ -685,12 +685,9 @@ views-metal: metal-change views-eco
 	python3 scripts/abstract_pins.py same $(VIEWS)-eco/hawaiite_dec.lef $(VIEWS)-metal/hawaiite_dec.lef
 
 # The metal revision's sign-off: every check, with its own configuration,
-# on the patched RTL and testbench and the metal revision's layout.
+# whose design description names the patched RTL and testbench.
 define metal_signoff
-$(MAKE) --no-print-directory metal-project
-cd $(METAL_PROJECT) && signoff run signoff/hawaiite_dec_metal.toml -D layout=$(abspath $(BUILD)) \
-  --out $(abspath $(SIGNOFF_OUT))-metal $(SIGNOFF_FLAGS)
-$(if $(findstring --record,$(SIGNOFF_FLAGS)),cp $(METAL_PROJECT)/runs/signoff.csv runs/signoff.csv)
+signoff run signoff/hawaiite_dec_metal.toml --out $(SIGNOFF_OUT)-metal $(SIGNOFF_FLAGS)
 endef
 
 signoff-metal: metal-source metal-synth metal-change

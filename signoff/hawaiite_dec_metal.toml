@@ -1,17 +1,16 @@
 include = ["signoff/hawaiite_dec.limits.toml", "signoff/hawaiite_dec.common.toml"]
 name = "hawaiite_dec-metal"
 
+# The metal revision adds the REVISION register. Its design description
+# names the copies of the frozen RTL and of the locked testbench and ring
+# node model that make metal-source writes into the build folder, with
+# eco/revision.patch and eco/revision_bench.patch applied. Its netlist is
+# the patched RTL, synthesized as the base is.
+design = "designs/hawaiite_dec_metal.json"
+
 # Build folder of the layout; -D layout=FOLDER judges another build
 [vars]
 layout = "build/flow"
-
-# The metal revision adds the REVISION register. It is signed off from the
-# copy of the project that make metal-project writes, whose rtl/ and tb/
-# hold the frozen RTL and the locked testbench and ring node model with
-# eco/revision.patch and eco/revision_bench.patch applied, with -D layout
-# naming the build folder. Its netlist is the patched RTL, synthesized as
-# the base is.
-design = "design.json"
 
 [files]
 synth = "$layout/metal/synth/hawaiite_dec.v"
