@@ -74,15 +74,13 @@ read mux cannot drive the 510 to 570 um of wire to cluster 26 and back::
 The same run failed gatesim and rtl, and its bench passed, because the
 sign-off command took the frozen RTL and the locked testbench from
 ``design.json`` at the project's root and not the copies that the
-configuration's ``design`` key named. A key that names a JSON whose files
-do not exist passes the design check, while a missing file in the root's
-``design.json`` fails it, so this version of the command (1.6d) does not
-read the key. The metal revision is since signed off from a copy of the
-project's sign-off inputs in the build folder, whose ``rtl/`` and ``tb/``
-hold the patched files (``make metal-project``; README, Sign-off). That
-copy does not lie beside the locked limits, so its lock check is N/A; its
-limits file is the project's own, which the other two revisions' runs
-compare.
+configuration named. The configuration's ``design`` line stood below its
+``[vars]`` header, where it is a variable and not the key, so the command
+fell back to the root's description. This was first read as a fault of the
+command, and the metal revision was signed off from a copy of the project
+for release 1.5. Run design-key found the cause; the metal revision is
+since signed off from the project's root with its own design description
+(``designs/hawaiite_dec_metal.json``), and its lock check compares.
 
 C: all four bits in cluster 25, the decode in cluster 26
 --------------------------------------------------------
