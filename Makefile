@@ -17,7 +17,7 @@ ifeq ($(GRADE),80)
 FUNC_SDC = constraints/func_80.sdc
 SHIFT_SDC = constraints/shift_80.sdc
 FLOW_CONFIG = flow/config_80.mk
-FLOW_CONFIGS = flow/config.mk flow/config_80.mk flow/sram_vias.tcl
+FLOW_CONFIGS = flow/config.mk flow/config_80.mk flow/sram_vias.tcl tools/grade_80.mk
 else
 FUNC_SDC = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
@@ -26,6 +26,9 @@ FLOW_CONFIGS = flow/config.mk
 endif
 
 include tools/tools.mk
+ifeq ($(GRADE),80)
+include tools/grade_80.mk
+endif
 
 DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 DESIGN_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"] or []))' 2>/dev/null)
