@@ -44,9 +44,17 @@ route_again $report
 # resized drivers are legalized, and only their nets are routed again.
 source $::env(CUT_RESISTANCE_TCL)
 set block [ord::get_db_block]
+# Where ROUTE_CLOCK_REROUTE is 1, a net whose driver has no larger size
+# loses its wires and is routed again instead. On the 80 MHz grade a leaf
+# of the state array's row 21, driven by an inv_16, took a detour of about
+# 2,000 um round the bank 0 SRAM to one register 195 um away, whose clock
+# pin read 0.70 ns at the slow corner and 512 ps at the typical one; routed
+# again alone it took 396 um.
+set reroute_clocks [expr {[info exists ::env(ROUTE_CLOCK_REROUTE)] && $::env(ROUTE_CLOCK_REROUTE)}]
 foreach round {1 2} {
   extract_parasitics -for_timing -ext_model_file $::env(ROUTE_RCX_RULES) -exact
   set resized {}
+  set rerouted {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
@@ -86,10 +94,14 @@ foreach round {1 2} {
     if {$choice ne ""} {
       puts [format "Route: %s (%s) drives %s to %.2f times its aim, now %s" [$driver getName] [[$driver getMaster] getName] [$net getName] $excess $choice]
       lappend resized $driver $choice
+    } elseif {$reroute_clocks} {
+      puts [format "Route: %s drives %s to %.2f times its aim at its largest size; the net is routed again" \
+        [$driver getName] [$net getName] $excess]
+      lappend rerouted $net
     }
   }
-  puts "Route: round $round: [expr {[llength $resized] / 2}] clock drivers resized"
-  if {![llength $resized]} {
+  puts "Route: round $round: [expr {[llength $resized] / 2}] clock drivers resized, [llength $rerouted] clock nets routed again"
+  if {![llength $resized] && ![llength $rerouted]} {
     break
   }
   global_route -start_incremental
@@ -100,7 +112,7 @@ foreach round {1 2} {
       lappend held $inst
     }
   }
-  set changed {}
+  set changed $rerouted
   foreach {inst cell} $resized {
     replace_cell [$inst getName] $cell
     $inst setPlacementStatus PLACED
