@@ -10,3 +10,7 @@ export FLOW_SDC := $(SDC_FILE)
 # of one (see the floorplan document).
 export POST_PDN_TCL = $(FLOW_DIR)/sram_vias.tcl
 export SRAM_VIA_CUTS = 3
+
+# A clock net whose driver is already at its largest size and still reads
+# over the leaf aim after detailed routing is routed again (see the hook).
+export ROUTE_CLOCK_REROUTE = 1
