@@ -17,7 +17,7 @@ ifeq ($(GRADE),80)
 FUNC_SDC = constraints/func_80.sdc
 SHIFT_SDC = constraints/shift_80.sdc
 FLOW_CONFIG = flow/config_80.mk
-FLOW_CONFIGS = flow/config.mk flow/config_80.mk flow/sram_vias.tcl tools/grade_80.mk
+FLOW_CONFIGS = flow/config.mk flow/config_80.mk flow/sram_vias.tcl flow/pins_production.tcl tools/grade_80.mk
 else
 FUNC_SDC = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
@@ -373,14 +373,22 @@ clock-report: $(SRAM_LIB_RUN)
 
 # WORST PATHS BY CLASS
 # Setup at the slow corner by path class, on the detailed placement with
-# ideal clocks, or on the routed database with PATHS_DB=routed.
-PATHS_DB ?= placed
-PATHS_OUT = $(BUILD)/path_classes_$(PATHS_DB).log
+# ideal clocks (PATHS_STAGE=placed), on the global routes after the clock
+# tree (grt) or on the routed wires (routed).
+PATHS_STAGE ?= placed
+PATHS_DB = $(RESULTS)/$(PATHS_DB_$(PATHS_STAGE))
+PATHS_DB_placed = 3_5_place_dp.odb
+PATHS_DB_grt = 5_1_grt.odb
+PATHS_DB_routed = 5_route.odb
+PATHS_PARASITICS_placed = placement
+PATHS_PARASITICS_grt = global_routing
+PATHS_PARASITICS_routed = extracted
+PATHS_OUT = $(BUILD)/path_classes_$(PATHS_STAGE).log
 
 .PHONY: path-classes
-path-classes: $(if $(filter routed,$(PATHS_DB)),$(ROUTE_DB),$(DETAILED_DB))
-	PATHS_DB=$(abspath $(if $(filter routed,$(PATHS_DB)),$(ROUTE_DB),$(DETAILED_DB))) CHECK_SDC=$(abspath $(FUNC_SDC)) \
-	  SLOW_LIB_FILES='$(CHECK_LIBS)' RCX_RULES_FILE=$(if $(filter routed,$(PATHS_DB)),$(KIT_RCX).max.calibre) \
+path-classes:
+	PATHS_DB=$(abspath $(PATHS_DB)) PATHS_PARASITICS=$(PATHS_PARASITICS_$(PATHS_STAGE)) CHECK_SDC=$(abspath $(FUNC_SDC)) \
+	  SLOW_LIB_FILES='$(CHECK_LIBS)' RCX_RULES_FILE=$(KIT_RCX).max.calibre \
 	  $(pnr_command) flow/report_path_classes.tcl > $(PATHS_OUT) 2>&1 || { tail -5 $(PATHS_OUT); exit 1; }
 	grep -E '^class|^Parasitics' $(PATHS_OUT)
 	grep -q '^PATH CLASSES DONE' $(PATHS_OUT)
@@ -713,6 +721,12 @@ grade-80:
 check-80: grade-80
 	$(GRADE_MAKE) check-route check-floorplan
 	$(GRADE_MAKE) scan-sim SCAN_DB=$(abspath $(GRADE_RESULTS))/6_final.odb
+
+# The grade's signal pins, written from the production revision's final
+# layout into a committed file, which the grade's flow reads.
+.PHONY: pins-production
+pins-production: eco
+	python3 scripts/pin_places.py $(ECO_RESULTS)/6_final.def flow/pins_production.tcl
 
 views-80: grade-80 views-eco
 	$(GRADE_MAKE) views
