@@ -736,7 +736,10 @@ views-80: grade-80 views-eco
 ci: check-place check-floorplan early equivalence scan-sim xsim
 
 test:
+	for config in signoff/hawaiite_dec.toml signoff/hawaiite_dec_eco.toml signoff/hawaiite_dec_metal.toml \
+	  signoff/hawaiite_dec_80.toml; do signoff validate $$config || exit 1; done
 	signoff run signoff/hawaiite_dec.toml --only lock,design,bench,coverage,mutants -j 8
+	signoff run signoff/hawaiite_dec_80.toml --only lock,design,bench -j 8 --out build/signoff/hawaiite_dec-80-bench
 	$(MAKE) unit
 	$(MAKE) metal-bench
 	$(MAKE) ci

@@ -1,28 +1,37 @@
 # WORST PATHS BY CLASS
 # Setup paths at the slow corner, each given to one class by its start and
 # end: the decision loop, SRAM reads, SRAM address and control, ports, and
-# crossings between the clocks. A routed database is extracted; a placed one
-# is estimated from placement, with ideal clocks.
+# crossings between the clocks. A placed database is estimated from
+# placement with ideal clocks, a globally routed one from its routes, and a
+# routed one is extracted.
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(PATHS_DB)
-set routed [expr {[info exists ::env(RCX_RULES_FILE)] && $::env(RCX_RULES_FILE) ne ""}]
-if {$routed} {
+set parasitics $::env(PATHS_PARASITICS)
+if {$parasitics ne "placement"} {
   set ::clock_tree_built 1
 }
 foreach sdc $::env(CHECK_SDC) {
   read_sdc $sdc
 }
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-if {$routed} {
-  set_propagated_clock [all_clocks]
-  source [file join [file dirname [info script]] cut_resistance.tcl]
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES_FILE)
-  puts "Parasitics: extracted"
-} else {
-  estimate_parasitics -placement
-  puts "Parasitics: estimated from placement, ideal clocks"
+switch $parasitics {
+  placement {
+    estimate_parasitics -placement
+    puts "Parasitics: estimated from placement, ideal clocks"
+  }
+  global_routing {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+    puts "Parasitics: estimated from the global routes"
+  }
+  extracted {
+    set_propagated_clock [all_clocks]
+    source [file join [file dirname [info script]] cut_resistance.tcl]
+    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES_FILE)
+    puts "Parasitics: extracted"
+  }
 }
 
 proc path_class {start end start_clock end_clock} {
