@@ -426,3 +426,78 @@ shift, mode changes, resets alone and together, a set and a clear in one
 cycle, a set on the half row not written, or the area of the regions
 (52 to 53% full). These figures are its own estimates, from assumed delays
 per millimetre and per multiplexer level.
+
+Review of the 80 MHz grade's budget
+-----------------------------------
+
+The 80 MHz grade (``hawaiite_dec-80``) is laid out again from the frozen
+RTL with ``clk`` at 12.5 ns, production's hold uncertainty and transition
+limit, the same port budgets and its own locked limits. The grade's plan
+was reviewed like the first plan, against the budgets, with the requirements
+and the grade's plan only. Each finding was then checked against the project
+as built and the sign-off command before the plan was changed. None of the
+runs named below has been made on the grade yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 37
+     - The grade's bench and workload would run at 75 MHz. The sign-off
+       command passes the first clock period of the design description to
+       every bench run, ``+period_ns=13.333`` from the root one, and its
+       power check fails when the main clock is slower than
+       1.01 x 12.5 ns. The drop and current analyses would rest on 75 MHz
+       activity, and no run would try the 40 to 12.5 ns ratio of the clocks.
+     - serious
+     - The grade has its own design description,
+       ``designs/hawaiite_dec_80.json``, with ``clk`` at 12.5 ns, named by
+       the ``design`` key of its sign-off configuration, so every bench run
+       gets ``+period_ns=12.5``.
+     - the grade's sign-off ``bench``, ``gatesim``, ``power`` and ``ir``,
+       with 12.5 ns on the command line of each run
+   * - 38
+     - Each crossing of a met5 strap over an SRAM supply bar holds a single
+       via4 cut, and its current rises with the clock by 80/75. The bank 1
+       ``vssd1`` via goes from 98.4% to 105% of its DC limit and a bank 2
+       ``vccd1`` via from 95.0% to 101.4%. Every via above 93.7% at 75 MHz
+       fails.
+     - serious
+     - Every strap crossing of an SRAM supply bar, on both nets and all ten
+       macros, gets a column of three via4 cuts along the bar in place of
+       one, with the strap widened on met5 over the bar alone
+       (``flow/sram_vias.tcl``). Three cuts are rated for 7.47 mA, against
+       about 2.6 mA on the worst via. The strap ends, the supply pins and
+       the abstract stay as they are.
+     - the project's supply current-density check on the grade's final
+       layout (``make signoff`` runs ``scripts/current_density.py`` on it),
+       with its worst segment and via, and sign-off ``grid`` and ``ir``
+   * - 39
+     - The shared part of the sign-off configuration included the 75 MHz
+       limits. A grade configuration that included it too would set
+       ``max_slew_ns``, ``max_delay_ns``, ``cells``, ``ir_drop_pct`` and the
+       SRAM power twice, which the sign-off command rejects as an error.
+     - minor
+     - Each of the four configurations includes its own locked limits
+       beside the shared part, and the shared part holds no limit.
+     - ``signoff validate`` on the four configurations, and their whole
+       runs
+   * - 40
+     - The chip-facing reset figures were those of the 75 MHz parts. At
+       13.333 ns the configuration never delays the first tile when
+       ``ring_rst_n`` rises within about 6.4 us of ``rst_n``, but at 12.5 ns
+       the window is 515 x 12.5 - 400 = 6.04 us. With ``ring_rst_n``
+       released 6.2 us after ``rst_n``, the configuration can arrive as
+       late as 6.6 us, and ``s_axis_tready`` then rises up to 13 edges after
+       edge 515 (6.44 us).
+     - minor
+     - The integration notes give the grade's own figures (section Resets,
+       80 MHz grade): the reset window, the 12.5 ns bound on crossing and
+       reset-input paths and the status refresh bound.
+     - the grade's bench runs ``test=core_reset`` and ``test=ring_reset``
+       at 12.5 ns, and the integration notes

@@ -70,11 +70,11 @@ eco-production). The supply pins come with the base. ``make signoff`` builds the
 checkout and runs the sign-off command on each, with
 ``signoff/hawaiite_dec.toml`` for the engineering sample,
 ``signoff/hawaiite_dec_eco.toml`` for production and
-``signoff/hawaiite_dec_metal.toml`` for the metal revision. The metal
-revision is signed off from a copy of the project's sign-off inputs whose
-``rtl/`` and ``tb/`` hold the patched RTL and testbench (``make
-metal-project``), since the sign-off command takes them from
-``design.json`` at the project's root.
+``signoff/hawaiite_dec_metal.toml`` for the metal revision, whose design
+description (``designs/hawaiite_dec_metal.json``) names the patched RTL and
+testbench that ``make metal-source`` writes into the build folder, and
+``signoff/hawaiite_dec_80.toml`` for the 80 MHz grade, whose description
+(``designs/hawaiite_dec_80.json``) runs every bench at 12.5 ns.
 
 Abstract
 --------
@@ -546,6 +546,70 @@ and the writer expects a tile from its first beat. The count of 515 edges
 holds when ``ring_rst_n`` has been high for at least 400 ns before that
 edge. The Hawaiite-DEC interface, section Resets, gives the exact edge
 rules.
+
+80 MHz grade
+~~~~~~~~~~~~
+
+The 80 MHz grade (``hawaiite_dec-80``) runs ``clk`` at 12.5 ns and
+``ring_clk`` at 40 ns, with the port budgets of the 75 MHz parts, and takes
+the production revision's place in the chip. The minimum reset lengths and
+the count of 515 edges above hold for it as written, since the clear counts
+``clk`` edges and every ``clk`` term of the lengths only gets shorter. The
+figures below follow from the core period and change with it. The grade's
+layout figures are not in these notes yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - 75 MHz parts (13.333 ns)
+     - 80 MHz grade (12.5 ns)
+   * - Latest rise of ``ring_rst_n`` after ``rst_n`` at which the
+       configuration never delays the first tile
+     - about 6.4 us
+     - about 6.0 us
+   * - Configuration in the core, and status back in the ring, after the
+       later of the two resets rises
+     - 400 ns
+     - 400 ns
+   * - ``set_max_delay`` on every path between the clocks and from
+       ``rst_n`` and ``ring_rst_n``
+     - 13.3 ns
+     - 12.5 ns
+   * - Status refresh latency, bound
+     - 440 ns
+     - 432.5 ns
+   * - Decisions per second on the workload
+     - 74.73 million
+     - 79.71 million
+
+- ``ring_rst_n`` must rise at least 400 ns before edge 515, which falls
+  between 514 x 12.5 + 1 = 6,426 ns and 515 x 12.5 + 1 = 6,438.5 ns after
+  ``rst_n`` rises, so the window is 6.03 to 6.04 us depending on where the
+  release falls against the clock (6.45 to 6.47 us at 13.333 ns, given as
+  about 6.4 us).
+- The 400 ns bound is ten ``ring_clk`` periods with the crossing paths
+  counted at 13.3 ns (the Hawaiite-DEC specification, section Register ring
+  unit, Resets), and it holds at 12.5 ns because every part of it that
+  counts ``clk`` periods only gets shorter.
+- Every crossing and reset-input path is bounded to one core period with no
+  hold check, which the grade's functional and shift constraints set to
+  12.5 ns.
+- The earliest-frame rule in the Register ring section below keeps its
+  13.3 ns, because a release that precedes an edge by 13.3 ns also
+  precedes it by more than the grade's 12.5 ns bound on that path.
+- The refresh bound is nine ``clk`` and eight ``ring_clk`` periods (the
+  Hawaiite-DEC specification, section Register ring unit, Status refresh
+  latency), 9 x 12.5 + 8 x 40 = 112.5 + 320 = 432.5 ns against
+  9 x 13.333 + 320 = 440 ns at 75 MHz. It depends on ``clk`` through the
+  input register, the core's side of the handshake and the two crossing
+  paths, and none of its ``ring_clk`` terms changes.
+- Decisions per second are the workload's rate of 99.64 decisions in 100
+  cycles (``bench_decision_rate_pct`` of the three 75 MHz revisions in
+  ``runs/signoff.csv``) times the clock, 0.9964 x 75.0 MHz = 74.73 million
+  and 0.9964 x 80 MHz = 79.71 million a second. The grade's own rate comes
+  from its sign-off bench at 12.5 ns once that has run.
 
 Test
 ----
