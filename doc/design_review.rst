@@ -432,11 +432,10 @@ Review of the 80 MHz grade's budget
 
 The 80 MHz grade (``hawaiite_dec-80``) is laid out again from the frozen
 RTL with ``clk`` at 12.5 ns, production's hold uncertainty and transition
-limit, the same port budgets and its own locked limits. The grade's plan
-was reviewed like the first plan, against the budgets, with the requirements
-and the grade's plan only. Each finding was then checked against the project
-as built and the sign-off command before the plan was changed. None of the
-runs named below has been made on the grade yet.
+limit, the same port budgets and its own locked limits. Its budget was
+reviewed against the requirements before the grade was laid out, with the
+four findings below. The runs that cover them are those of release 1.6's
+record run (run release-1.6).
 
 .. list-table::
    :header-rows: 1

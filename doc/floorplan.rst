@@ -623,6 +623,37 @@ Barring the two smallest buffers from all repairs instead left chains of
 ``buf_4`` on the longest nets and raised the north region to 70.3%, so it
 was not taken.
 
+80 MHz grade
+------------
+
+The 80 MHz grade is laid out again from synthesis at 12.5 ns with this
+floorplan: the same outline, macro columns, channels, regions, spare plan,
+scan chains and grid plan. Every difference applies to the grade alone and
+stands in its own settings (``flow/config_80.mk``, ``tools/grade_80.mk``):
+
+- Its constraints hold 60 ps of hold uncertainty and a 1.0 ns transition
+  limit from synthesis on, so the grade needs no ECO stage.
+- Every signal pin is put where production has it, shape for shape, before
+  the main global placement (``flow/pins_production.tcl``, written from
+  production's final layout by ``make pins-production``). The pin placer,
+  run on the grade's own first placement, moved 109 pins by a track or
+  more, and the grade must drop into production's slot.
+- Each strap crossing of an SRAM supply bar holds a column of three via4
+  cuts in place of one (``flow/sram_vias.tcl``, after the grid is built).
+  The column's met5 is the bar's 1.74 um wide and 4.8 um long, so the
+  strap widens over the bar alone, and near a bar's end the column moves
+  inward along the bar. The strap ends, supply pins and abstract stay as
+  they are. At 75 MHz the bank 1 ``vssd1`` via carries 2.45 mA in one cut
+  against 2.49 mA, so every such via over 93.7% of its limit would fail at
+  80/75 of that current.
+- The clock tree is bounded to 0.2 ns of skew. At 12.5 ns the tree builder
+  otherwise spends skew on timing and built 2,814 clock nets against
+  1,551, and the extra wire kept detailed routing from closing (run
+  grade-80).
+- After detailed routing, a clock net over its slew aim whose driver has
+  no larger size is routed again alone. A leaf of the state array's row 21
+  had followed a global route of about 2,000 um round the bank 0 SRAM.
+
 SRAM views
 ----------
 

@@ -19,14 +19,19 @@ release 1.4 builds by the same stage. Their records are in ``runs/``.
 Revisions
 ---------
 
-The three revisions have the same outline, pins, macro placement, cells
-and clock trees. The production revision is the engineering sample with
+The three 75 MHz revisions have the same outline, pins, macro placement,
+cells and clock trees. The production revision is the engineering sample with
 buffers added by an ECO script where it needs them, so that it meets the
 production stepping's 60 ps of hold uncertainty and 1.0 ns of transition.
 The metal revision is the production revision with spare cells and metal
 alone changed, which adds the ``REVISION`` register (interface
 specification, Registers); its masks differ from production's in the metal
-and via layers only.
+and via layers only. The 80 MHz grade is a production part on masks of its
+own: the frozen RTL synthesized and laid out again at 12.5 ns with
+production's floorplan, hold uncertainty and transition limit, and with
+production's outline, macro columns, signal and supply pins and abstract, so
+that it drops into the same slot of the chip. Its cells, clock trees and
+wiring are its own.
 
 .. list-table::
    :header-rows: 1
@@ -59,6 +64,13 @@ and via layers only.
        ``results/sky130hd/hawaiite_dec/metal/6_final.*``; netlist to compare
        with from the patched RTL (``make metal-synth``)
      - release 1.5 (run revision)
+   * - 80 MHz grade
+     - ``clk`` at 12.5 ns; hold uncertainty 60 ps, transition 1.0 ns
+     - ``make grade-80``: synthesis at 12.5 ns and the flow with
+       ``flow/config_80.mk`` over production's settings, in a build folder
+       of its own (``build/flow-80``); layout in
+       ``results/sky130hd/hawaiite_dec/base/6_final.*`` there
+     - release 1.6 (run grade-80)
 
 On release 1.4's base the ECO adds, resizes and moves no cell, and leaves
 every clock net, clock-tree cell and spare cell as it was: the base already
@@ -66,7 +78,7 @@ holds the production hold margin and every transition under 1.0 ns, since
 its repair holds transitions to 0.9 ns and hold with a margin (run spares).
 On the bases of releases 1.3 and 1.2 it added one ``buf_8`` (runs
 scan-clock and read-registers), and on release 1.1's 766 (run
-eco-production). The supply pins come with the base. ``make signoff`` builds the three revisions from a clean
+eco-production). The supply pins come with the base. ``make signoff`` builds the four revisions from a clean
 checkout and runs the sign-off command on each, with
 ``signoff/hawaiite_dec.toml`` for the engineering sample,
 ``signoff/hawaiite_dec_eco.toml`` for production and
@@ -83,8 +95,9 @@ The abstract (``hawaiite_dec.lef``) is a ``CLASS BLOCK`` macro of
 1,572.28 x 2,502.40 um. The figures below are for the block placed unturned,
 with the origin at its lower left corner. The core is 1,545.60 x 2,475.20 um from (13.34, 13.60), and the
 supply ring lies in the 13.3 um between core and die edge. The pins and the
-outline are the same in the three revisions (``make views-metal`` compares
-the metal revision's abstract with production's). The supply pins are listed under
+outline are the same in the four revisions (``make views-metal`` and
+``make views-80`` compare the metal revision's and the grade's abstracts
+with production's). The supply pins are listed under
 Power.
 
 Signal pins
@@ -804,16 +817,19 @@ for the skew between the two blocks' ``ring_clk`` pins.
 Hand-off views
 --------------
 
-``make views``, ``make views-eco`` and ``make views-metal`` write the views
-of each revision from its final database, one session for each corner, with
-the constraints without their driving cells, so that each Liberty view
-holds only its own corner's delays. They land in ``views``, ``views-eco``
-and ``views-metal`` under the build folder, and ``make signoff`` builds all
-three. The abstract is cut open over every pin by
+``make views``, ``make views-eco``, ``make views-metal`` and ``make
+views-80`` write the views of each revision from its final database, one
+session for each corner, with the constraints without their driving cells,
+so that each Liberty view holds only its own corner's delays. They land in
+``views``, ``views-eco`` and ``views-metal`` under the build folder and in
+``views`` under the grade's build folder (``build/flow-80``), and ``make
+signoff`` builds all four. The grade's Liberty views are timed with its own
+constraints, at 12.5 ns. The abstract is cut open over every pin by
 ``scripts/abstract_pins.py``, which fails unless every pin at the die edge
-is then clear of obstruction; for the metal revision it also fails unless
-the abstract has production's size and every pin with the same use and
-shapes (seen to fail on a pin moved by 0.14 um and on a pin removed).
+is then clear of obstruction; for the metal revision and the grade it also
+fails unless the abstract has production's size and every pin with the
+same use and shapes (seen to fail on a pin moved by 0.14 um and on a pin
+removed).
 
 .. list-table::
    :header-rows: 1

@@ -380,6 +380,11 @@ Not covered
   level, because each register is a separate frame.
 - The bench holds ``scan_en`` and ``test_mode`` low. Scan shift is checked
   on the netlist instead (Checks on the layout).
+- The 80 MHz grade's sign-off runs all ten bench runs, and its gate
+  simulation, with ``+period_ns=12.5`` from its own design description
+  (``designs/hawaiite_dec_80.json``), so the workload, the reset runs and
+  the 40 to 12.5 ns ratio of the clocks are tried at the grade's period;
+  ``make test`` runs its bench too.
 - ``reset_min`` passes at ``clk`` periods from 13.333 ns to 40 ns. From
   50 ns on, where ``clk`` is slower than ``ring_clk`` and outside the
   specification, the design's own crossing assertion in ``ring_core_link``

@@ -86,3 +86,7 @@ revision-B,frozen RTL + eco/revision.patch,sign-off (metal),0.677,,0.073,,0,5090
 revision-C,frozen RTL + eco/revision.patch,sign-off (metal),0.677,,0.073,,0,509095,four bits in cluster 25 and the decode in cluster 26: 15 pins over 1.0 ns (worst 1.756 ns); 28 checks pass
 revision-D,frozen RTL + eco/revision.patch,sign-off (metal),0.677,,0.073,,0,509095,taken: each bit where a buffer drives its term; 18 spares; 33 nets; reach 365.6 um; all checks pass but the record
 release-1.5,frozen RTL (+ eco/revision.patch for the metal revision),sign-off (release),0.677,0.00,0.093,"20,984 tracks",0,509095,make release from a clean checkout of 9fcc983: SIGNOFF PASS on hawaiite_dec (32) hawaiite_dec-eco (32) hawaiite_dec-metal (30); record 7886f75
+design-key,frozen RTL (probes through designs/probe_*.json),sign-off (--only),,,,,,,the design key is read by design bench gatesim coverage mutants rtl (equiv: top only); release 1.5's finding came from the key below [vars]
+grade-80-1,frozen RTL synthesized at 12.5 ns,detailed route (stopped),1.20 (after the tree),,0.10,"25,474 tracks",25,,unbounded tree: 2814 clock nets; routing left 17 to 38 violations at each start; stopped after 90 minutes
+grade-80-2,frozen RTL synthesized at 12.5 ns,sign-off (--only),0.354,0.00,0.104,"24,419 tracks",0,532610,tree bounded to 0.2 ns (1676 nets); clocks failed on one leaf's 2000 um detour (512 ps at typical); frozen failed on 109 moved pins
+grade-80-3,frozen RTL synthesized at 12.5 ns,route,,,,,0,,clock nets at their drivers' largest size routed again: the leaf found and rerouted; pins still the grade's own
