@@ -14,6 +14,21 @@ hawaiite_dec,setup_slack_ns,0.677232
 hawaiite_dec,synth_cells,32097
 hawaiite_dec,timed_endpoints,48363
 hawaiite_dec,wire_length_um,2.74122e+06
+hawaiite_dec-80,bench_decision_rate_pct,99.64
+hawaiite_dec-80,bench_transform_cycles,3484
+hawaiite_dec-80,cell_area_um2,525538
+hawaiite_dec-80,core_area_um2,3.82567e+06
+hawaiite_dec-80,die_area_um2,3.93447e+06
+hawaiite_dec-80,excepted_endpoints,2332
+hawaiite_dec-80,exceptions,16
+hawaiite_dec-80,hold_slack_ns,0.08124
+hawaiite_dec-80,max_delays_ns,12.5
+hawaiite_dec-80,period_ns,12.5
+hawaiite_dec-80,power_mw,128.746
+hawaiite_dec-80,setup_slack_ns,0.417414
+hawaiite_dec-80,synth_cells,32169
+hawaiite_dec-80,timed_endpoints,48366
+hawaiite_dec-80,wire_length_um,2.81022e+06
 hawaiite_dec-eco,bench_decision_rate_pct,99.64
 hawaiite_dec-eco,bench_transform_cycles,3484
 hawaiite_dec-eco,cell_area_um2,509095
