@@ -435,7 +435,7 @@ RTL with ``clk`` at 12.5 ns, production's hold uncertainty and transition
 limit, the same port budgets and its own locked limits. Its budget was
 reviewed against the requirements before the grade was laid out, with the
 four findings below. The runs that cover them are those of release 1.6's
-record run (run release-1.6).
+record run (run release-1.6), in which each passed.
 
 .. list-table::
    :header-rows: 1

@@ -310,7 +310,10 @@ feeds were not analysed.
 The power of one block on the workload is 120.0 mW at 75 MHz in the
 engineering sample of release 1.4 (run spares; release 1.3: 120.1 mW). The
 SRAMs account for 91.6 mW of it, their Liberty power and the
-specification's 5 mW each, so the figure is an estimate.
+specification's 5 mW each, so the figure is an estimate. The 80 MHz grade
+draws 128.7 mW at 80 MHz on the same workload, 97.8 mW of it in the SRAMs
+at the specification's 5.34 mW each, and its static drop is 0.154% on the
+worst rail (its record run, run release-1.6).
 
 Each segment of the grid in sign-off's drop analysis is held to the
 technology LEF's average DC current-density limits after each revision's
@@ -320,14 +323,17 @@ analysis' own, at sign-off's power and feed. A wire piece is held to the
 width of the shape that it lies on, and a via to its cut count, against
 the LEF's figures for a 90 C junction: 2.8 mA/um on met1 and met2, 6.8 on
 met3 and met4, 10.17 on met5, and 0.29, 0.48, 0.48 and 2.49 mA a cut on
-via, via2, via3 and via4. Both revisions pass. The worst segment is the
+via, via2, via3 and via4. Every revision passes. The worst segment is the
 single-cut via4 where a met5 strap crosses the outer ``vssd1`` bar of the
 west SRAM of bank 1, at 2.45 mA against 2.49 mA (ratio 0.984, run spares),
 and on ``VDD`` the same via at bank 2's SRAM (0.950). The analysis draws
 each SRAM's whole current at one node of that bar, so about half of it
 passes one via. The supply pins' own vias reach 0.093 of the limit, the
 strap ends 0.155, the SRAM bars 0.230 and the rails and their vias 0.144.
-RMS limits, signal nets, the inside of the SRAMs and the met2 and met3
+The 80 MHz grade holds three via4 cuts at every such crossing, and at its
+own workload and power the worst is the same bank 1 crossing with 3.38 mA
+in three cuts (ratio 0.452); its SRAM bars reach 0.262 and its strap ends
+0.210 (run release-1.6). RMS limits, signal nets, the inside of the SRAMs and the met2 and met3
 pieces of the rail stacks, which the analysis does not model as wires,
 are not covered.
 
@@ -417,7 +423,10 @@ latency of 3.342 ns and a skew of 0.667 ns for ``clk`` at the slow
 corner (its record run on release 1.4's layout, run spares; release 1.3:
 3.754 and 0.778 ns). They count the registers of this level only, not the
 SRAM clock pins, and are taken with the sign-off command's own settings,
-so they differ from the figures above.
+so they differ from the figures above. On the 80 MHz grade the same
+figures are 3.612 ns and 0.908 ns at 12.5 ns, with a port skew of 0.27 ns
+against production's 0.18 ns (run release-1.6); its tree is its own, built
+with a bound of 0.2 ns of skew on the tree builder's estimate.
 
 Port timing
 ~~~~~~~~~~~

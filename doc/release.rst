@@ -1,6 +1,88 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 adds a fourth revision, the 80 MHz grade (``hawaiite_dec-80``):
+a production part on masks of its own, the frozen RTL (``c93f4e5``)
+synthesized and laid out again at a 12.5 ns core clock, which drops into
+production's slot in the chip with the same outline, macro columns, signal
+and supply pins and abstract. The three 75 MHz revisions are rebuilt
+unchanged, their final DEFs equal byte for byte. The figures come from the
+record run of commit ``ba58fcc``, which passed on all four revisions (run
+release-1.6).
+
+What changed since 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The grade's constraints (``constraints/func_80.sdc``,
+  ``constraints/shift_80.sdc``) hold ``clk`` at 12.5 ns in func, both clocks
+  at 40 ns in shift, 60 ps of hold uncertainty, a 1.0 ns transition limit
+  and 12.5 ns on every crossing and reset input, from synthesis on, so the
+  grade has no ECO stage. Its design description
+  (``designs/hawaiite_dec_80.json``) runs every bench run at 12.5 ns.
+- Every strap crossing of an SRAM supply bar holds a column of three via4
+  cuts in the grade. Its worst supply via carries 45.2% of its DC limit,
+  against the single cut's 98.4% at 75 MHz, which would have been 105% at
+  80 MHz.
+- The grade's clock tree is bounded to 0.2 ns of skew, and after detailed
+  routing a clock net over its aim whose driver has no larger size is
+  routed again. Its signal pins are put where production has them
+  (``make pins-production``).
+- The metal revision is signed off from the project's root beside the
+  locked limits, with its own design description
+  (``designs/hawaiite_dec_metal.json``), and its lock check now compares.
+  Release 1.5's copy of the project (``make metal-project``) is retired:
+  the sign-off command reads the ``design`` key, which had stood below the
+  configuration's ``[vars]`` header (run design-key).
+- Each configuration includes its own locked limits beside the shared
+  ``signoff/hawaiite_dec.common.toml``, which holds none, and ``make test``
+  validates all four.
+- ``make path-classes`` reports the worst setup path of each class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Production (75 MHz)
+     - 80 MHz grade
+   * - setup slack, func, slow / fast; shift, slow
+     - +0.677 / +4.865 ns; +2.961 ns
+     - +0.417 / +4.108 ns; +0.896 ns
+   * - hold slack, 60 ps uncertainty
+     - +0.073 ns
+     - +0.081 ns
+   * - pins over 1.0 ns of transition
+     - none
+     - none
+   * - slowest clock-tree pin; ``clk`` skew
+     - 0.543 ns; 0.667 ns
+     - 0.538 ns; 0.908 ns
+   * - global-route overflow; placed cells; hold buffers
+     - 20,984 tracks; 39,980; 0.48%
+     - 25,119 tracks; 42,620; 1.00%
+   * - power; static drop, worst rail
+     - 120.0 mW; 0.150%
+     - 128.7 mW; 0.154%
+   * - worst supply via against its DC limit
+     - 98.4%
+     - 45.2%
+   * - decisions per second on the workload
+     - 74.7 million
+     - 79.7 million
+   * - DRC, LVS
+     - pass
+     - pass
+
+Open items of 1.6
+~~~~~~~~~~~~~~~~~
+
+The open items of release 1.5 stay, with their figures (the README lists
+each). The metal revision's lock check, N/A in 1.5, is closed. New: the
+grade's ``clk`` skew of 0.908 ns and its overflow of 25,119 tracks, and
+its detailed routing, which takes 52 minutes and three starts to close.
+
 Release 1.5
 -----------
 

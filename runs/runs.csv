@@ -90,3 +90,5 @@ design-key,frozen RTL (probes through designs/probe_*.json),sign-off (--only),,,
 grade-80-1,frozen RTL synthesized at 12.5 ns,detailed route (stopped),1.20 (after the tree),,0.10,"25,474 tracks",25,,unbounded tree: 2814 clock nets; routing left 17 to 38 violations at each start; stopped after 90 minutes
 grade-80-2,frozen RTL synthesized at 12.5 ns,sign-off (--only),0.354,0.00,0.104,"24,419 tracks",0,532610,tree bounded to 0.2 ns (1676 nets); clocks failed on one leaf's 2000 um detour (512 ps at typical); frozen failed on 109 moved pins
 grade-80-3,frozen RTL synthesized at 12.5 ns,route,,,,,0,,clock nets at their drivers' largest size routed again: the leaf found and rerouted; pins still the grade's own
+grade-80-4,frozen RTL synthesized at 12.5 ns,sign-off (record),0.417,0.00,0.081,"25,119 tracks",0,525538,taken: production's pins (all 110 equal); 1860 clock nets; routed clean after three starts and two clock rounds (52 min); clk skew 0.908 ns; worst supply via 45.2%
+release-1.6 record,frozen RTL (+ patches for the metal revision; at 12.5 ns for the grade),sign-off (record),0.417,0.00,0.073,,0,525538,make signoff SIGNOFF_FLAGS=--record on ba58fcc: SIGNOFF PASS on the four revisions (31 31 30 30); 75 MHz rows unchanged

@@ -20,37 +20,32 @@ the channels between the rows. The supply pins are the ends of the met5
 straps at the west and east die edges (doc/supply_pins.png, the north-west
 corner of the final layout, from `make edge-image`).
 
-**State: release 1.5 (commit `9fcc983`) adds a third revision, the metal
-revision, signed off beside the engineering sample and production; figures
-from the record run of `7886f75`. `make release` from a clean checkout of
-`9fcc983` ended SIGNOFF PASS on all three revisions under the release bars,
-every figure compared with the record (runs/release-1.5.rst); the later
-commits change only documents and run records.** The RTL is
-still the one frozen at commit `c93f4e5`, and the two earlier revisions are
-rebuilt unchanged. The metal revision is the production revision's routed
-database with only spare cells and metal changed: it adds ring register 0x09
-`REVISION`, whose bits 3:0 read `STEPPING` 1 (interface specification,
-Registers). Each `STEPPING` bit is set by one pin on the high or low output of
-spare cluster 25's tie cell, so a later stepping can give any value from 0 to
-15 by moving those pins alone (integration notes, Metal revision and
-STEPPING). The RTL and test changes are patches in `eco/` that make applies to
-copies (`make metal-source`); `make metal-change` rewires 18 spares of
-clusters 25 and 26 and routes only the 33 nets it changes, with no cell
-added, removed, resized or moved. Four plans were built: the first emptied
-the only two clusters of a channel arm and failed the metal revision's reach
-rule, and the next two broke production's 1.0 ns transition limit, because
-the read mux's small gates cannot drive the 100 um or more to any spare;
-the fourth takes each bit where a buffer drives it (run revision). Release
-1.4 (`ec7aa11`) was the release before; releases 1.3 (`a46cb06`) and 1.2
-(`5889b31`) stay buildable.
+**State: release 1.6 adds a fourth revision, the 80 MHz grade
+(`hawaiite_dec-80`), signed off beside the three 75 MHz revisions; figures
+from the record run of `ba58fcc` (run release-1.6).** The RTL is still
+the one frozen at commit `c93f4e5`, and the three 75 MHz revisions are
+rebuilt unchanged, their final DEFs equal byte for byte. The grade is a
+production part on masks of its own: the frozen RTL synthesized and laid out
+again at a 12.5 ns core clock, under production's 60 ps of hold uncertainty
+and 1.0 ns transition limit from synthesis on, with production's floorplan,
+macro columns, spares, scan chains, signal and supply pins and abstract, so
+that it drops into the same slot of the chip. Its own settings are three:
+every strap crossing of an SRAM supply bar holds three via4 cuts in place of
+one, the clock tree is bounded to 0.2 ns of skew, and every signal pin is put
+where production has it (floorplan notes, 80 MHz grade). Four layouts were
+built (run grade-80). The metal revision is now signed off from the
+project's root beside the locked limits with its own design description
+(run design-key). Release 1.5 (`9fcc983`) was the release before; releases
+1.4 (`ec7aa11`), 1.3 (`a46cb06`) and 1.2 (`5889b31`) stay buildable.
 
 ## Targets and results
 
-The sign-off figures of the three revisions come from the record run of
-commit `7886f75` (`make signoff SIGNOFF_FLAGS=--record`, run release-1.5)
-and are in runs/signoff.csv; the engineering-sample and production figures
-equal release 1.4's record (run spares), since their layouts are the same,
-line for line. The project's own figures (`make check-route`, `make
+The sign-off figures of the three 75 MHz revisions come from the record run
+of commit `ba58fcc` (`make signoff SIGNOFF_FLAGS=--record`, run
+release-1.6), which left their rows in runs/signoff.csv as release 1.5's
+record run of `7886f75` wrote them; the engineering-sample and production
+figures equal release 1.4's record (run spares), since their layouts are the
+same, line for line. The 80 MHz grade's figures are in the next table. The project's own figures (`make check-route`, `make
 check-eco`, `make eco-room`, `make check-sram-registers`, `make
 clock-report`, `make buffer-chains`, `scripts/channel_cuts.py`) were
 measured on release 1.4's layout, which a build from a clean checkout of
@@ -68,9 +63,9 @@ differ; they come from its record run (commit `ccd95cc`, run scan-clock).
 | Clock slew at typical | 150 ps (sign-off command) | 136 ps | sign-off `clocks` |
 | Clock-tree slew, slow corner | under 0.9 ns for the production revision; 0.531 ns (release 1.1) aimed at | 0.543 ns (release 1.3: 0.583 ns); the 0.531 ns aim is not met | `make check-route`, `make check-eco` |
 | Static IR drop | 3% per rail, 5 mW per SRAM | 0.150% on the worst rail, fed only at the supply pins, one point on each | sign-off `ir` |
-| Supply current density | the technology LEF's DC limits | every grid segment of both rails in the three revisions within its limit; worst a single-cut via4 onto an SRAM's `vssd1` bar, 2.45 of 2.49 mA (98.4%) | `scripts/current_density.py` in `make signoff` |
-| Supply pins | joinable by the chip | 362 met5 strap ends at the west and east die edges (180 `VDD`, 182 `VSS`), open in the three revisions' abstracts | `make check-abstract`, run supply-pins |
-| Signal pins | reachable by the chip | every signal pin open on its layer in the three revisions' abstracts; no block wire in the strip between the core ring and the die edge but each pin's stub | `make check-abstract`, `make check-route`, `make check-eco` |
+| Supply current density | the technology LEF's DC limits | every grid segment of both rails in the four revisions within its limit; worst a single-cut via4 onto an SRAM's `vssd1` bar, 2.45 of 2.49 mA (98.4%) | `scripts/current_density.py` in `make signoff` |
+| Supply pins | joinable by the chip | 362 met5 strap ends at the west and east die edges (180 `VDD`, 182 `VSS`), open in the four revisions' abstracts | `make check-abstract`, run supply-pins |
+| Signal pins | reachable by the chip | every signal pin open on its layer in the four revisions' abstracts; no block wire in the strip between the core ring and the die edge but each pin's stub | `make check-abstract`, `make check-route`, `make check-eco` |
 | Scan chains | each begins and ends near its own ports; chains of one clock within one flop | `clk` chains 0 to 6 of 1,488 or 1,487 flops, first and last flops 16 to 127 um from their pins; `ring_clk` chain 7 ends about 1,000 um away, in the ring node; the spare flops are in no chain | `make check-route`, `make check-eco` |
 | Spare cells | a whole cluster within 200 um of every standard cell | 48 clusters (23 full, 25 small), 549 cells, 5,007 um2 (0.99% of the design's cell area); farthest standard cell 188.9 um from a whole cluster; unchanged from placement to the base and production layouts, which use none | `make check-route`, `make check-eco` |
 | Spares on the metal revision | reach over free spares within the metal revision's rule of 400 um (floorplan notes) | 18 used (16 gates and two tie cells of clusters 25 and 26), 531 free; every cell within 365.6 um of a whole cluster of free spares, 959 cells over the plan's 200 um, all between the two used clusters; every other spare as production has it | `make check-metal` |
@@ -99,6 +94,35 @@ differ; they come from its record run (commit `ccd95cc`, run scan-clock).
 | Metal revision | spares and metal only; sign-off with production's limits | `REVISION` at 0x09 reads 1; 0 cells added, removed, resized or moved, 33 nets routed again on met1 to met4, base layers, clock trees, ports, pins and outline as production; equivalent to the patched RTL (10,686 registers); setup +0.677 ns (func), +2.960 ns (shift), +4.865 ns (func, fast), hold +0.073 ns, no pin over 1.0 ns, drop 0.150%, worst supply via 98.4% of its DC limit, as production; the patched bench with the workload goals (99.64 decisions in 100 cycles), coverage, mutants, crossings, power, DRC and LVS pass | `make signoff-metal` (`signoff/hawaiite_dec_metal.toml`), run revision |
 | Metal revision's abstract | pins as production | 112 pins with the same use and shapes, same size; every pin open | `make views-metal`, `make check-abstract` |
 | Patched testbench | fails on the frozen RTL at the `REVISION` read | `REVISION of the metal revision: register 09 reads 00000000, expected 00000001` at 8,668 ns; passes on the patched RTL | `make metal-bench`, in `make test` |
+
+### 80 MHz grade beside production
+
+From the record run of `ba58fcc` (`make signoff SIGNOFF_FLAGS=--record`, run
+release-1.6) and, for the project's own checks, `make check-80` in the same
+run. The grade's limits are the specification's for it: 12.5 ns in func, 40
+ns for both clocks in shift and for `ring_clk`, 60 ps of hold uncertainty,
+1.0 ns transition, 12.5 ns on crossings and reset inputs, 5.34 mW per SRAM.
+
+| Figure | Production, 13.333 ns | 80 MHz grade, 12.5 ns | Check |
+|---|---|---|---|
+| Setup, func, slow / fast corner | +0.677 / +4.865 ns | +0.417 / +4.108 ns | sign-off `slack` |
+| Setup, shift, slow / fast corner | +2.961 / +9.565 ns | +0.896 / +8.390 ns | sign-off `slack` |
+| Hold, 60 ps uncertainty | +0.073 ns | +0.081 ns | sign-off `slack` |
+| Transitions over 1.0 ns | none | none | sign-off `electrical` |
+| Slowest clock-tree pin, slow corner (under 0.9 ns) | 0.543 ns | 0.538 ns | `make check-eco`, `make check-80` |
+| Clock slew at the registers, typical | 136 ps | 136 ps | sign-off `clocks` |
+| `clk` skew / port skew | 0.667 / 0.18 ns | 0.908 / 0.27 ns (over production's, not met as an aim) | sign-off `clocks` |
+| Global-route overflow | 20,984 tracks | 25,119 tracks (not met) | `make grade-80` log |
+| Cells placed (sign-off) / synthesized | 39,980 / 32,097 | 42,620 / 32,169 | sign-off `placement`, `size` |
+| Hold buffers, share of cell area (under 8%) | 0.48% | 1.00% | `make check-eco`, `make check-80` |
+| Power on the workload | 120.0 mW at 75 MHz | 128.7 mW at 80 MHz | sign-off `power` |
+| Static drop, worst rail | 0.150% | 0.154% | sign-off `ir` |
+| Worst supply via / segment against the DC limit | 98.4% (one via4 cut on a bank 1 `vssd1` bar) / 23.0% (met4 `vccd1` bar) | 45.2% (three cuts on a bank 1 `vssd1` bar) / 26.2% (met4 `vssd1` bar) | `scripts/current_density.py` in `make signoff` |
+| Spares, reach | 549, 188.9 um | 546, 188.9 um | `make check-eco`, `make check-80` |
+| Utilization at global placement | 47.6% | 47.7% | `make check-floorplan`, `make check-80` |
+| Decisions per 100 cycles; per second | 99.64; 74.7 million | 99.64; 79.7 million | sign-off `bench` at each period |
+| Abstract | 112 pins | the same 112 pins and size as production's | `make views-80` |
+| Signal and supply pins, pin order, outline | | as production's | sign-off `frozen` against production's final layout |
 
 ## Closed and open
 
@@ -170,6 +194,16 @@ Closed:
   24 and 25), its abstract held to production's pins, the patched bench
   seen to fail on the frozen RTL, and the trial of release 1.4 retired
   (run revision).
+- Release 1.6: the 80 MHz grade, synthesized and laid out at 12.5 ns with
+  production's floorplan, signed off in full with its own configuration,
+  design description and locked limits; its grid with three via4 cuts at
+  every strap crossing of an SRAM supply bar; its pins and abstract equal to
+  production's (`make views-80`, seen to fail on a pin moved by 0.14 um);
+  its routed-design checks (`make check-80`: clock-tree slew, hold-buffer
+  area, edge strip, scan chains, spare reach, floorplan); the worst setup
+  paths by class (`make path-classes`); each configuration including its
+  own limits; the metal revision signed off from the project's root with
+  its lock check compared (runs grade-80, design-key).
 - The SRAM LEF copy's gate area of 0.06 um2 has its basis in the Makefile
   and the floorplan document: it is below the 0.600 and 0.222 um2 that the
   macro's inputs drive in the kit's SPICE netlist, so antenna ratios into
@@ -236,11 +270,14 @@ Open:
   under the metal revision's rule of 400 um; a later change of the ring
   node's read path would find the nearest whole clusters 24 and 17, and
   cluster 25's flop and cluster 26's flop free (run revision).
-- The metal revision's sign-off runs from a copy of the project's sign-off
-  inputs in the build folder, because the sign-off command (1.6d) takes the
-  RTL and testbench from `design.json` at the root and does not read the
-  configuration's `design` key; that copy does not lie beside the locked
-  limits, so its lock check is N/A (see Sign-off).
+- The 80 MHz grade's `clk` skew is 0.908 ns by sign-off's reading,
+  over production's 0.667 ns and the 0.583 ns aimed at; its tree is bounded
+  to 0.2 ns of skew on the tree builder's estimate, and routing round the
+  crowded north adds the rest, as in production. Its global routing ends
+  with an overflow of 25,119 tracks (production 20,984), and its detailed
+  routing takes 52 minutes against production's 8, with 7, 6 and 3
+  violations left after its first three starts before it closes (run
+  grade-80). The grade's setup slack, +0.417 ns, is its smallest margin.
 - Power, the drop and every SRAM path rest on the SRAM's typical-only
   timing view and are estimates.
 
@@ -250,8 +287,9 @@ The project's test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, then the unit testbenches of the decoder, the back end and the ring
+It validates the four sign-off configurations, runs the sign-off command's
+lock, design, bench, coverage and mutant checks, and the 80 MHz grade's lock,
+design and bench at 12.5 ns, then the unit testbenches of the decoder, the back end and the ring
 (`make unit`, 22 runs in the four-state simulator, about 10 s), then the
 patched testbench's ring run on the patched and on the frozen RTL (`make
 metal-bench`, which passes only if the second fails at the `REVISION` read),
@@ -268,15 +306,15 @@ legalizes the placement and reports its timing and congestion, `make cts`,
 `make route` and `make gds` take the layout on, `make eco-room` measures the
 room left for the production ECO, `make check-sram-registers` measures
 every SRAM pin's distance to its register and fails over 150 um (it fails
-on release 1.3, see Open), `make buffer-chains` counts chains of small buffers in both revisions, `make spare-map` writes the spare clusters as the table in doc/spare_map.rst, `make current-density` holds the last sign-off run's supply currents to the LEF's limits again, `make metal-synth` synthesizes the metal revision's patched RTL, `make metal-change` builds the metal revision on the production revision, `make check-metal` checks it as `make check-eco` does production, with its spares held to production's and its reach over free spares, `make views-metal` writes its views and compares its abstract's pins with production's, `make signoff-metal` signs it off alone, `make eco` and `make check-eco` build and
+on release 1.3, see Open), `make buffer-chains` counts chains of small buffers in both revisions, `make spare-map` writes the spare clusters as the table in doc/spare_map.rst, `make current-density` holds the last sign-off run's supply currents to the LEF's limits again, `make metal-synth` synthesizes the metal revision's patched RTL, `make metal-change` builds the metal revision on the production revision, `make check-metal` checks it as `make check-eco` does production, with its spares held to production's and its reach over free spares, `make views-metal` writes its views and compares its abstract's pins with production's, `make signoff-metal` signs it off alone, `make grade-80` builds the 80 MHz grade in `build/flow-80`, `make check-80` checks it as `make check-route` does the base, `make views-80` writes its views and compares its abstract's pins with production's, `make pins-production` writes the grade's pin file from production's final layout, `make path-classes` reports the worst setup paths by class (`PATHS_STAGE=placed`, `grt` or `routed`; `GRADE=80 BUILD=build/flow-80` for the grade), `make eco` and `make check-eco` build and
 check the production revision, `make views` and `make views-eco` write the
 hand-off views of each revision (GDS, LEF, Liberty and SPEF for each corner,
-netlist, SDC), `make check-abstract` writes the three revisions' views and
+netlist, SDC), `make check-abstract` writes the four revisions' views and
 fails unless every supply and signal pin is clear in each abstract, `make routed-image` draws
 the routed layout (doc/routed.png), `make edge-image` draws the supply
 pins at the north-west corner, `make clock-report` gives the insertion delay and skew of
 both clock trees at the slow and fast corners, `make signoff`
-rebuilds everything, the three revisions included, and runs the sign-off
+rebuilds everything, the four revisions included, and runs the sign-off
 command on each with the project's own checks (`SIGNOFF_FLAGS=--record` writes the
 figures to runs/signoff.csv), `make release` does the same under the release
 bars and compares every figure with that record, and `make image` draws the placed
@@ -294,24 +332,24 @@ which also says which tool runs each step.
 
 The `signoff` command is the project's sign-off; only SIGNOFF PASS is signed
 off. Each revision has its own configuration: `signoff/hawaiite_dec.toml`
-(engineering sample), `signoff/hawaiite_dec_eco.toml` (production) and
-`signoff/hawaiite_dec_metal.toml` (metal revision), all including the
-specification's locked limits.
+(engineering sample), `signoff/hawaiite_dec_eco.toml` (production),
+`signoff/hawaiite_dec_metal.toml` (metal revision) and
+`signoff/hawaiite_dec_80.toml` (80 MHz grade). Each includes its own locked
+limits (`signoff/hawaiite_dec.limits.toml`, or
+`signoff/hawaiite_dec_80.limits.toml` for the grade) beside the shared
+`signoff/hawaiite_dec.common.toml`, which holds none. All four run from the
+project's root beside the locked limits, so each one's `lock` check compares.
 
-The command (1.6d) takes the RTL and the testbench from `design.json` at the
-project's root whatever a configuration's `design` key names: a key naming a
-JSON whose files do not exist passed its design check, while a missing file in
-the root's `design.json` failed it (run revision, plan B, where gatesim and
-rtl failed and the bench passed on the frozen files). The metal revision is
-therefore signed off from a copy of the project's sign-off inputs in the build
-folder whose `rtl/` and `tb/` hold the patched files (`make metal-project`,
-called by `make signoff` and `make signoff-metal`), with `-D layout` naming
-the build folder. That copy does not lie beside the locked limits, so the
-metal revision's `lock` check is N/A ("there is no ../shared/lock"); its limits
-file is the project's, which the other two revisions' runs compare with the
-lock, and its `tb/` differs from the lock by `eco/revision_bench.patch` alone.
-No check of the command is replaced or weakened by this; the row stays in this
-section rather than as a pending item, since nothing is left open by it.
+Each configuration names its design description with its `design` key:
+`design.json` for the first two, `designs/hawaiite_dec_metal.json` (the
+patched RTL and testbench that `make metal-source` writes into the build
+folder) and `designs/hawaiite_dec_80.json` (`clk` at 12.5 ns, so every bench
+run gets `+period_ns=12.5`). Release 1.5 read the command (1.6d) as ignoring
+the key and signed off the metal revision from a copy of the project. The
+cause was the metal configuration itself, whose key stood below its `[vars]`
+header, where it is a variable. Probes with a bad input given through the key
+fail `design`, `bench`, `gatesim`, `coverage`, `mutants` and `rtl`, and
+`equiv` reads only the top's name from it (run design-key).
 
 ## Layout of the repository
 
@@ -324,6 +362,7 @@ section rather than as a pending item, since nothing is left open by it.
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | flow settings and hooks |
 | `eco/` | the metal revision: RTL and testbench patches and the change file on spares |
+| `designs/` | design descriptions of the metal revision and the 80 MHz grade |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `doc/` | specification, interface, floorplan, test plan, review table, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
