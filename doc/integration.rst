@@ -630,8 +630,9 @@ layout figures are not in these notes yet.
 - Decisions per second are the workload's rate of 99.64 decisions in 100
   cycles (``bench_decision_rate_pct`` of the three 75 MHz revisions in
   ``runs/signoff.csv``) times the clock, 0.9964 x 75.0 MHz = 74.73 million
-  and 0.9964 x 80 MHz = 79.71 million a second. The grade's own rate comes
-  from its sign-off bench at 12.5 ns once that has run.
+  and 0.9964 x 80 MHz = 79.71 million a second. The grade's own sign-off
+  bench at 12.5 ns gives the same 99.64 (run release-1.6), since the rate
+  counts cycles.
 
 Test
 ----
@@ -643,7 +644,10 @@ chain 0 the westernmost and chain 6 the easternmost, and each chain runs
 out through its wedge and back, so that its first and last flops lie near
 its own pins. The ``ring_clk`` flops sit in the ring node at the west edge,
 and chain 7 runs there and back. Figures are from release 1.4's layout
-(run spares). The spare flops are in no chain.
+(run spares). The spare flops are in no chain. The 80 MHz grade's chains
+are stitched the same way on its own placement, with the same lengths
+(1,488, 1,487 and 271 flops), and its scan shift passes through all eight
+(``make check-80``).
 
 .. list-table::
    :header-rows: 1
@@ -702,7 +706,10 @@ uses 18 spares of clusters 25 and 26, and 531 stay free; counting free
 spares only, every cell there lies within 365.6 um of a whole cluster, the
 metal revision's rule being 400 um (floorplan notes, Spares on a metal
 revision), and the 959 cells over 200 um lie between the two used clusters
-(run revision).
+(run revision). The 80 MHz grade has spares of its own, placed by the same
+plan on its own placement: 48 clusters, all whole, 546 cells and 4,970
+um2, with every standard cell within 188.9 um of a whole cluster (``make
+check-80``, run release-1.6). The spare map is the 75 MHz revisions'.
 
 - Each spare is named ``spare_<cluster>_<kind>_<index>``, with the kinds
   ``inv``, ``nand2``, ``nor2``, ``aoi``, ``oai``, ``mux``, ``xor``,
