@@ -10,8 +10,11 @@ synthesized and laid out again at a 12.5 ns core clock, which drops into
 production's slot in the chip with the same outline, macro columns, signal
 and supply pins and abstract. The three 75 MHz revisions are rebuilt
 unchanged, their final DEFs equal byte for byte. The figures come from the
-record run of commit ``ba58fcc``, which passed on all four revisions (run
-release-1.6).
+record run of commit ``ba58fcc``, which passed on all four revisions.
+``make release`` from a clean checkout of ``8445560`` ended SIGNOFF PASS
+on ``hawaiite_dec``, ``hawaiite_dec-eco``, ``hawaiite_dec-metal`` and
+``hawaiite_dec-80`` under the release bars, every figure compared with the
+record (run release-1.6). Release 1.6 is commit ``8445560``.
 
 What changed since 1.5
 ~~~~~~~~~~~~~~~~~~~~~~

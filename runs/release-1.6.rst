@@ -35,6 +35,20 @@ Runs
        floorplan check on the base and the grade, five abstract checks
        (four cut abstracts, and the metal revision's and the grade's pins
        against production's), ``make metal-bench``
+   * - release-1.6
+     - ``8445560``
+     - ``make release`` in a clean checkout beside the locked limits
+     - 125 min 18 s; the four revisions' checks, views, scan shift, sign-off
+       runs and supply-current checks
+     - SIGNOFF PASS ``hawaiite_dec``: 32 passed; not applicable: rebuilt,
+       levels; SIGNOFF PASS ``hawaiite_dec-eco``: 32 passed; not
+       applicable: rebuilt, levels; SIGNOFF PASS ``hawaiite_dec-metal``: 31
+       passed; not applicable: rebuilt, levels, faults; SIGNOFF PASS
+       ``hawaiite_dec-80``: 31 passed; not applicable: rebuilt, levels,
+       faults; record compared on all four (17, 18, 17 and 17 figures);
+       ``lock`` compared on all four; supply currents within the DC limits
+       on all four, worst 98.4% and 45.2% on the grade; the project's own
+       checks passed as in the record run
 
 The record wrote the grade's 15 figures to ``runs/signoff.csv`` and left
 the other three revisions' rows as release 1.5 wrote them. The metal
@@ -56,3 +70,17 @@ and ``make grade-80`` (62 min 47 s) built the four revisions there, side by
 side and beside the record run. Each ``6_final.def`` equals the working
 build's byte for byte, and those of the three 75 MHz revisions equal
 release 1.5's.
+
+Once the record was committed as ``8445560``, the checkout was brought to
+it and ``make release`` ran there; the commits between ``ba58fcc`` and
+``8445560`` change documents and run records, none an input of a layout
+stage, so no stage ran again.
+
+Continuous integration (``.ci/run`` on a fresh clone with an empty HOME)
+passed on ``2dc0932``, after the documents, in 7 min 50 s, beside the
+release run.
+
+The grade has no ``[[fault]]`` of its own, so its ``faults`` check is not
+applicable; its project checks were each seen to fail on their faults as
+configured for the base and production revisions, and its abstract check
+on a moved pin (run grade-80).

@@ -22,7 +22,11 @@ corner of the final layout, from `make edge-image`).
 
 **State: release 1.6 adds a fourth revision, the 80 MHz grade
 (`hawaiite_dec-80`), signed off beside the three 75 MHz revisions; figures
-from the record run of `ba58fcc` (run release-1.6).** The RTL is still
+from the record run of `ba58fcc`. `make release` from a clean checkout of
+`8445560` ended SIGNOFF PASS on all four revisions under the release bars,
+every figure compared with the record and every lock check compared (run
+release-1.6); the later commits change only documents and run records.**
+The RTL is still
 the one frozen at commit `c93f4e5`, and the three 75 MHz revisions are
 rebuilt unchanged, their final DEFs equal byte for byte. The grade is a
 production part on masks of its own: the frozen RTL synthesized and laid out
