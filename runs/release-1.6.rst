@@ -81,6 +81,6 @@ passed on ``2dc0932``, after the documents, in 7 min 50 s, beside the
 release run.
 
 The grade has no ``[[fault]]`` of its own, so its ``faults`` check is not
-applicable; its project checks were each seen to fail on their faults as
-configured for the base and production revisions, and its abstract check
-on a moved pin (run grade-80).
+applicable. Its project checks are the base revision's scripts, which were
+seen to fail on bad inputs (run own-checks), and its abstract check was
+seen to fail on a moved pin (run grade-80).
