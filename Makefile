@@ -18,11 +18,13 @@ FUNC_SDC = constraints/func_80.sdc
 SHIFT_SDC = constraints/shift_80.sdc
 FLOW_CONFIG = flow/config_80.mk
 FLOW_CONFIGS = flow/config.mk flow/config_80.mk flow/sram_vias.tcl flow/pins_production.tcl tools/grade_80.mk
+DESIGN_KEY = designs/hawaiite_dec_80.json
 else
 FUNC_SDC = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
 FLOW_CONFIG = flow/config.mk
 FLOW_CONFIGS = flow/config.mk
+DESIGN_KEY = design.json
 endif
 
 include tools/tools.mk
@@ -32,6 +34,7 @@ endif
 
 DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 DESIGN_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"] or []))' 2>/dev/null)
+CORE_PERIOD_NS = $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("$(DESIGN_KEY)"))["clocks"] if c["port"] == "clk"][0])' 2>/dev/null)
 
 RESULTS = $(BUILD)/results/sky130hd/hawaiite_dec/base
 LOGS = $(BUILD)/logs/sky130hd/hawaiite_dec/base
@@ -414,7 +417,7 @@ define current_density
 python3 scripts/current_density.py --ir $(1) --def $(2) --lef $(TECH_LEF) $(SRAM_KIT)/lef/$(SRAM).lef
 endef
 
-signoff: gds check-route check-floorplan check-eco check-metal check-80 check-abstract metal-synth metal-bench
+signoff: gds check-route check-floorplan check-eco check-metal check-80 check-abstract metal-synth metal-bench xsim-metal
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(abspath $(RESULTS))/6_final.odb
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(abspath $(ECO_RESULTS))/6_final.odb
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(abspath $(METAL_RESULTS))/6_final.odb
@@ -472,8 +475,8 @@ doc/placed.png: $(PLACED_DEF) scripts/placed_image.tcl
 # SCAN SHIFT AND UNKNOWN OUTPUTS
 # The shift simulation runs on the netlist of the global placement, or of a
 # later stage given as SCAN_DB, with each chain traced from scan_in to
-# scan_out. The unknown-output run starts the RTL and the synthesized netlist
-# from an unknown state.
+# scan_out. The unknown-output run starts the RTL and its synthesized netlist
+# from an unknown state, at the revision's core clock period.
 .PHONY: scan-sim xsim
 CHECKS ?= $(BUILD)/checks
 SCAN_DB ?= $(PLACED_DB)
@@ -492,10 +495,15 @@ scan-sim: $(SCAN_NETLIST)
 	grep -E '^(chain|SCAN)' $(CHECKS)/scan/shift.log
 	grep -q '^SCAN PASS' $(CHECKS)/scan/shift.log
 
-xsim: $(NETLIST)
+XSIM_SOURCES ?= $(DESIGN_FILES)
+XSIM_NETLIST ?= $(NETLIST)
+
+xsim: $(XSIM_NETLIST)
 	mkdir -p $(CHECKS)/xsim
-	$(call simulate,reset_x_tb,$(SIM_SRAM_MODEL) $(DESIGN_FILES) tb/reset_x_tb.sv,,$(CHECKS)/xsim/rtl.log)
-	$(call simulate,reset_x_tb,$(SIM_SRAM_MODEL) $(NETLIST) tb/reset_x_tb.sv,,$(CHECKS)/xsim/netlist.log)
+	test -n "$(CORE_PERIOD_NS)"
+	echo "+period_ns=$(CORE_PERIOD_NS)" > $(CHECKS)/xsim/xsim.args
+	$(call simulate,reset_x_tb,$(SIM_SRAM_MODEL) $(XSIM_SOURCES) tb/reset_x_tb.sv,$(CHECKS)/xsim/xsim.args,$(CHECKS)/xsim/rtl.log)
+	$(call simulate,reset_x_tb,$(SIM_SRAM_MODEL) $(XSIM_NETLIST) tb/reset_x_tb.sv,$(CHECKS)/xsim/xsim.args,$(CHECKS)/xsim/netlist.log)
 	grep -E '^(core|ring|XSIM)' $(CHECKS)/xsim/rtl.log $(CHECKS)/xsim/netlist.log
 	grep -q '^XSIM PASS' $(CHECKS)/xsim/rtl.log
 	grep -q '^XSIM PASS' $(CHECKS)/xsim/netlist.log
@@ -647,6 +655,11 @@ metal-bench: $(METAL_DESIGN)
 	  || { tail -5 $(METAL_BENCH)/production.log; echo "no failure at the REVISION read"; exit 1; }
 	echo "frozen RTL: fails at the REVISION read, as it must"
 
+# The unknown-output run on the patched RTL and on its synthesized netlist.
+.PHONY: xsim-metal
+xsim-metal: $(METAL_NETLIST)
+	$(MAKE) --no-print-directory xsim XSIM_SOURCES='$(METAL_SOURCES)' XSIM_NETLIST=$(METAL_NETLIST) CHECKS=$(METAL)/checks
+
 # The routing layers and their adjustments are the flow's own.
 config_value = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 
@@ -714,13 +727,18 @@ GRADE_BUILD = $(BUILD)-80
 GRADE_MAKE = $(MAKE) --no-print-directory GRADE=80 BUILD=$(GRADE_BUILD)
 GRADE_RESULTS = $(GRADE_BUILD)/results/sky130hd/hawaiite_dec/base
 
-.PHONY: grade-80 check-80 views-80 signoff-80
+.PHONY: grade-80 check-80 views-80 signoff-80 xsim-80
 grade-80:
 	$(GRADE_MAKE) gds
+
+# The unknown-output run on the RTL and the grade's own netlist at 12.5 ns.
+xsim-80:
+	$(GRADE_MAKE) xsim
 
 check-80: grade-80
 	$(GRADE_MAKE) check-route check-floorplan
 	$(GRADE_MAKE) scan-sim SCAN_DB=$(abspath $(GRADE_RESULTS))/6_final.odb
+	$(GRADE_MAKE) xsim
 
 # The grade's signal pins, written from the production revision's final
 # layout into a committed file, which the grade's flow reads.

@@ -2,7 +2,6 @@
 
 module reset_x_tb;
 
-  localparam real CLK_PERIOD_NS     = 13.333;
   localparam real RING_PERIOD_NS    = 40.0;
   localparam real RING_OFFSET_NS    = 7.37;
   localparam real RESET_START_NS    = 118.0;
@@ -54,9 +53,12 @@ module reset_x_tb;
   );
 
   // CLOCKS
+  real clk_period_ns = 13.333;          // +period_ns=<ns> for another grade
+
   initial begin : core_clock
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
     forever begin
-      #(CLK_PERIOD_NS / 2.0);
+      #(clk_period_ns / 2.0);
       clk = ~clk;
     end
   end
@@ -179,8 +181,8 @@ module reset_x_tb;
       failed++;
     end
 
-    $display("core: %0d cycles checked, %0d with an unknown output, s_axis_tready high after edge %0d",
-             core_samples, unknown_core, ready_edge);
+    $display("core: clk period %.3f ns, %0d cycles checked, %0d with an unknown output, s_axis_tready high after edge %0d",
+             clk_period_ns, core_samples, unknown_core, ready_edge);
     $display("ring: %0d cycles checked, %0d with an unknown output, STATUS read %h", ring_samples,
              unknown_ring, status);
     if (failed != 0) begin
