@@ -324,15 +324,20 @@ Unknown outputs after reset
 ---------------------------
 
 ``make xsim`` runs ``tb/reset_x_tb.sv`` in the four-state simulator, once on
-the RTL and once on the synthesized netlist with the kit's cell models. Every
-register starts unknown. Both resets fall together and each rises after its
+the RTL and once on the synthesized netlist with the kit's cell models, with
+``clk`` at 13.333 ns. Each revision whose logic differs from that netlist
+gets the same two runs on its own logic. ``make xsim-80`` runs the RTL and
+the 80 MHz grade's netlist with ``clk`` at 12.5 ns (``+period_ns``), and
+``make xsim-metal`` runs the metal revision's patched RTL and the netlist
+synthesized from it. ``make signoff`` runs all three targets, and ``make
+check-80`` runs the grade's. Every register starts unknown. Both resets fall together and each rises after its
 minimum low time, 200 ns for ``rst_n`` and 80 ns for ``ring_rst_n``. The
 inputs stay idle with ``m_axis_tready`` high, and one read of ``STATUS`` goes
 round the ring 1,500 cycles after the release.
 
 From its reset's release on, ``s_axis_tready``, ``m_axis_tvalid`` and
 ``m_axis_tlast`` are sampled at every falling edge of ``clk`` for 4,000
-cycles, and ``ring_out_valid`` and ``ring_out_data`` at every falling edge
+cycles (fewer ``ring_clk`` cycles at 12.5 ns), and ``ring_out_valid`` and ``ring_out_data`` at every falling edge
 of ``ring_clk``, since the data is 0 while the valid is low. ``m_axis_tdata``
 is sampled while ``m_axis_tvalid`` is high.
 An unknown bit fails the run. A run also fails when every control output was
@@ -343,30 +348,66 @@ when the read does not return ``STATUS`` as 0x00000002.
    :header-rows: 1
 
    * - Design
+     - ``clk`` period
      - ``clk`` cycles
      - ``ring_clk`` cycles
      - Unknown
      - ``s_axis_tready`` rises on edge
      - ``STATUS``
    * - RTL
+     - 13.333 ns
      - 3,999
      - 1,336
      - 0
      - 515
      - 0x00000002
-   * - synthesized netlist
+   * - synthesized netlist (engineering sample and production)
+     - 13.333 ns
      - 3,999
      - 1,336
+     - 0
+     - 515
+     - 0x00000002
+   * - metal revision, patched RTL
+     - 13.333 ns
+     - 3,999
+     - 1,336
+     - 0
+     - 515
+     - 0x00000002
+   * - metal revision, netlist of the patched RTL
+     - 13.333 ns
+     - 3,999
+     - 1,336
+     - 0
+     - 515
+     - 0x00000002
+   * - RTL, 80 MHz grade
+     - 12.5 ns
+     - 3,999
+     - 1,253
+     - 0
+     - 515
+     - 0x00000002
+   * - 80 MHz grade's netlist
+     - 12.5 ns
+     - 3,999
+     - 1,253
      - 0
      - 515
      - 0x00000002
 
-Both runs take under 2 s together. With the asynchronous reset of the 42
+The figures come from ``make xsim``, ``make xsim-metal`` and ``make
+xsim-80`` at commit ``c47a9f8`` (run unknown-outputs). Each pair of runs
+takes under 5 s. With the asynchronous reset of the 42
 registers of the output unit cut in the netlist, ``m_axis_tvalid`` and
 ``m_axis_tlast`` stayed unknown after every edge and ``STATUS`` came back with
 bit 4 unknown, and the check failed. It failed as well on the RTL with the
 reset of ``m_axis_tlast`` alone removed, and on the netlist with only that
-register's reset tied off (run record Own checks on bad inputs).
+register's reset tied off (run record Own checks on bad inputs). ``make
+xsim-metal`` failed in the same way on the patched RTL with that reset
+removed and on the metal revision's netlist with it tied off, and ``make
+xsim-80`` on the grade's netlist with it tied off (run unknown-outputs).
 
 Not covered
 -----------

@@ -75,6 +75,7 @@ differ; they come from its record run (commit `ccd95cc`, run scan-clock).
 | Spares on the metal revision | reach over free spares within the metal revision's rule of 400 um (floorplan notes) | 18 used (16 gates and two tie cells of clusters 25 and 26), 531 free; every cell within 365.6 um of a whole cluster of free spares, 959 cells over the plan's 200 um, all between the two used clusters; every other spare as production has it | `make check-metal` |
 | Metal-only stage | only met5 and the supply pins change | 0 cells added, removed, resized or moved; routing of `VDD` and `VSS` changed | sign-off `frozen`, base |
 | Hold buffers | under 8% of cell area | 0.48% (delay cells included; release 1.3: 0.95%) | `make check-route` |
+| Unknown outputs after reset | no control output unknown after reset, four-state | none on the RTL and the base netlist, nor on the metal revision's patched RTL and its netlist; `s_axis_tready` rises on edge 515 (commit `c47a9f8`) | `make xsim`, `make xsim-metal`, run unknown-outputs |
 | Decision rate | at least 97 decisions in 100 cycles | 99.64 | sign-off `bench`, run `test=workload` |
 | Inverse transform | under 4,096 cycles a tile | 3,484 | sign-off `bench`, run `test=workload` |
 | Cells as placed | about 37,000 | 32,087 synthesized; 39,980 placed (sign-off's count), of which 39,431 are the design's and 549 spares; two lanes | sign-off `size`, `placement`, `make check-route` |
@@ -125,6 +126,7 @@ ns for both clocks in shift and for `ring_clk`, 60 ps of hold uncertainty,
 | Spares, reach | 549, 188.9 um | 546, 188.9 um | `make check-eco`, `make check-80` |
 | Utilization at global placement | 47.6% | 47.7% | `make check-floorplan`, `make check-80` |
 | Decisions per 100 cycles; per second | 99.64; 74.7 million | 99.64; 79.7 million | sign-off `bench` at each period |
+| Unknown outputs after reset, four-state | none (RTL and base netlist, 13.333 ns) | none (RTL and the grade's netlist, 12.5 ns; commit `c47a9f8`) | `make xsim`, `make xsim-80` |
 | Abstract | 112 pins | the same 112 pins and size as production's | `make views-80` |
 | Signal and supply pins, pin order, outline | | as production's | sign-off `frozen` against production's final layout |
 
@@ -208,6 +210,11 @@ Closed:
   paths by class (`make path-classes`); each configuration including its
   own limits; the metal revision signed off from the project's root with
   its lock check compared (runs grade-80, design-key).
+- The four-state reset check on every revision's own logic: the 80 MHz
+  grade's netlist at 12.5 ns (`make xsim-80`, also in `make check-80`) and
+  the metal revision's patched RTL and its netlist (`make xsim-metal`), both
+  in `make signoff` beside the base run, each seen to fail on a register
+  whose reset was cut (run unknown-outputs).
 - The SRAM LEF copy's gate area of 0.06 um2 has its basis in the Makefile
   and the floorplan document: it is below the 0.600 and 0.222 um2 that the
   macro's inputs drive in the kit's SPICE netlist, so antenna ratios into
@@ -310,7 +317,7 @@ legalizes the placement and reports its timing and congestion, `make cts`,
 `make route` and `make gds` take the layout on, `make eco-room` measures the
 room left for the production ECO, `make check-sram-registers` measures
 every SRAM pin's distance to its register and fails over 150 um (it fails
-on release 1.3, see Open), `make buffer-chains` counts chains of small buffers in both revisions, `make spare-map` writes the spare clusters as the table in doc/spare_map.rst, `make current-density` holds the last sign-off run's supply currents to the LEF's limits again, `make metal-synth` synthesizes the metal revision's patched RTL, `make metal-change` builds the metal revision on the production revision, `make check-metal` checks it as `make check-eco` does production, with its spares held to production's and its reach over free spares, `make views-metal` writes its views and compares its abstract's pins with production's, `make signoff-metal` signs it off alone, `make grade-80` builds the 80 MHz grade in `build/flow-80`, `make check-80` checks it as `make check-route` does the base, `make views-80` writes its views and compares its abstract's pins with production's, `make pins-production` writes the grade's pin file from production's final layout, `make path-classes` reports the worst setup paths by class (`PATHS_STAGE=placed`, `grt` or `routed`; `GRADE=80 BUILD=build/flow-80` for the grade), `make eco` and `make check-eco` build and
+on release 1.3, see Open), `make buffer-chains` counts chains of small buffers in both revisions, `make spare-map` writes the spare clusters as the table in doc/spare_map.rst, `make current-density` holds the last sign-off run's supply currents to the LEF's limits again, `make xsim` starts the RTL and the synthesized netlist from unknown states and fails on an unknown control output after reset, `make xsim-metal` does so on the metal revision's patched RTL and its netlist, `make xsim-80` on the 80 MHz grade's netlist at 12.5 ns, `make metal-synth` synthesizes the metal revision's patched RTL, `make metal-change` builds the metal revision on the production revision, `make check-metal` checks it as `make check-eco` does production, with its spares held to production's and its reach over free spares, `make views-metal` writes its views and compares its abstract's pins with production's, `make signoff-metal` signs it off alone, `make grade-80` builds the 80 MHz grade in `build/flow-80`, `make check-80` checks it as `make check-route` does the base and runs `make xsim-80`, `make views-80` writes its views and compares its abstract's pins with production's, `make pins-production` writes the grade's pin file from production's final layout, `make path-classes` reports the worst setup paths by class (`PATHS_STAGE=placed`, `grt` or `routed`; `GRADE=80 BUILD=build/flow-80` for the grade), `make eco` and `make check-eco` build and
 check the production revision, `make views` and `make views-eco` write the
 hand-off views of each revision (GDS, LEF, Liberty and SPEF for each corner,
 netlist, SDC), `make check-abstract` writes the four revisions' views and
