@@ -535,7 +535,10 @@ Resets
 ``rst_n`` resets the core (``clk``) and ``ring_rst_n`` the ring node
 (``ring_clk``). Each is asserted asynchronously and released through a
 two-stage synchronizer in its own domain, and ``test_mode`` bypasses both
-synchronizers. Both clocks must run while either reset is low.
+synchronizers. Both clocks must run while either reset is low. ``ring_clk``
+may stop while both are high, and the configuration (and with it
+``s_axis_tready`` after a core reset) and the status copies then wait until
+it runs again.
 
 .. list-table::
    :header-rows: 1

@@ -162,6 +162,7 @@ node forwards every byte that it receives on ``ring_in`` to ``ring_out`` one
 
 A frame is a burst of six bytes on consecutive cycles with ``ring_in_valid``
 high, followed by at least one cycle with ``ring_in_valid`` low.
+``ring_in_data`` is ignored while ``ring_in_valid`` is low.
 
 .. list-table:: Frame
    :header-rows: 1
@@ -228,13 +229,16 @@ Registers
      -
      - bit 0 ``CORE_RESET``, bit 1 ``READY`` (the bank clear after the core
        reset has ended and the configuration has arrived), bit 2
-       ``DECODING``, bit 3 ``TRANSFORMING``, bit 4 ``OUTPUT``
+       ``DECODING`` (a tile is being decoded, from its start to its last
+       decision), bit 3 ``TRANSFORMING`` (an inverse transform runs), bit 4
+       ``OUTPUT`` (a tile is being read out, until its last beat is
+       accepted); other bits read 0
    * - 0x03
      - ``ERRORS``
      - RO
      - 0
      - bits 7:0 header errors, 15:8 short tiles, 23:16 long tiles, each
-       saturating at 255
+       saturating at 255; other bits read 0
    * - 0x04
      - ``DECISIONS``
      - RO
@@ -282,7 +286,8 @@ values, ``CORE_RESET`` reads 1 and bits 4:1 of ``STATUS`` read 0. Core
 counters restart at zero after each core reset.
 
 ``ENABLE`` is sampled when a tile starts: clearing it lets the tile being
-decoded finish and holds the next one in the input.
+decoded finish and holds the next one in the input. A write of ``CTRL``
+reaches the core within 400 ns of the idle cycle that ends its frame.
 
 ``REVISION`` tells firmware which metal stepping of the block it runs on. Its
 value is fixed by each revision's layout and kept through both resets:
@@ -314,7 +319,10 @@ Resets
 
 ``rst_n`` resets the core and ``ring_rst_n`` the ring. Each is asserted
 asynchronously and released through a two-stage synchronizer in its own
-clock domain. Both clocks must run while either reset is low.
+clock domain. Both clocks must run while either reset is low. ``ring_clk``
+may stop while both resets are high. The configuration (and with it
+``s_axis_tready`` after a core reset) and the status copies then wait until
+it runs again.
 
 .. list-table::
    :header-rows: 1

@@ -247,7 +247,9 @@ cycles before it is taken.
 Resets
 ~~~~~~
 
-Both clocks must run while either reset is asserted.
+Both clocks must run while either reset is asserted. ``ring_clk`` may stop
+while both resets are high, and the configuration and the status snapshots
+then wait until it runs again.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -260,8 +262,8 @@ Both clocks must run while either reset is asserted.
      - The ring must see ``core_up`` low through its synchroniser (up to three
        ``ring_clk`` edges with one of metastability), park ``cfg_req`` and
        ``status_ack`` on the next edge, and have them reach the core before the
-       core's synchronizers leave reset. That takes 147 ns, and 200 ns leaves
-       one ring period of margin.
+       core's synchronizers leave reset. That takes at most 187 ns, and
+       200 ns leaves one ring period of margin.
    * - ``ring_rst_n``
      - 80 ns (two ``ring_clk`` periods)
      - The reset synchronizer keeps ``ring_up`` low for two more edges after
@@ -280,9 +282,12 @@ Both clocks must run while either reset is asserted.
        the configuration arrives, and ``cfg_enable`` reads 1 meanwhile.
      - The node forwards and executes frames throughout. ``CTRL`` and
        ``SCRATCH`` keep their values. ``STATUS`` to ``TILES`` keep the last
-       snapshot, and ``CORE_RESET`` reads 1 from at most four ``ring_clk``
-       edges after the assertion until the first snapshot after the release
-       arrives.
+       snapshot, and ``CORE_RESET`` reads 1 from edge 4 after the assertion
+       until the first snapshot after the release arrives. As for the
+       releases, edge 1 is the first ``ring_clk`` edge that the fall of
+       ``rst_n`` precedes by at least the bound on its path into the ring's
+       synchronizer (13.3 ns). A read whose byte 1 arrives on edge 4 returns
+       ``CORE_RESET`` 1.
    * - ``ring_rst_n`` alone
      - Decoding, counting and ``cfg_valid`` go on. ``cfg_enable`` keeps its
        value until the ring's reset configuration (``ENABLE`` = 1) arrives.
@@ -320,9 +325,10 @@ reset node discards the rest of the frame and starts with the next one.
 Status refresh latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A read returns every core event that was sampled at least 440 ns before byte
-1 of the read reaches the node, with ``clk`` at 13.333 ns and ``ring_clk`` at
-40 ns. The bound is nine ``clk`` and eight ``ring_clk`` periods.
+A read returns every core event that happened at least 440 ns before byte 1
+of the read reaches the node, with ``clk`` at 13.333 ns and ``ring_clk`` at
+40 ns. The output of a tile happens on the ``clk`` edge that accepts its last
+beat. The bound is nine ``clk`` and eight ``ring_clk`` periods.
 
 - The input register takes one ``clk`` period.
 - The snapshot that just misses the event is followed by the next one after
