@@ -94,3 +94,4 @@ grade-80-4,frozen RTL synthesized at 12.5 ns,sign-off (record),0.417,0.00,0.081,
 release-1.6 record,frozen RTL (+ patches for the metal revision; at 12.5 ns for the grade),sign-off (record),0.417,0.00,0.073,,0,525538,make signoff SIGNOFF_FLAGS=--record on ba58fcc: SIGNOFF PASS on the four revisions (31 31 30 30); 75 MHz rows unchanged
 release-1.6,frozen RTL (+ patches for the metal revision; at 12.5 ns for the grade),sign-off (release),0.417,0.00,0.073,,0,525538,make release from a clean checkout of 8445560: SIGNOFF PASS on hawaiite_dec (32) hawaiite_dec-eco (32) hawaiite_dec-metal (31) hawaiite_dec-80 (31); record ba58fcc
 unknown-outputs,"synthesized: base, metal revision (patched RTL), 80 MHz grade (12.5 ns)",four-state reset simulation,,,,,,,"make xsim, xsim-metal and xsim-80 on c47a9f8: no control output unknown after reset on any revision; each new target failed on a register whose reset was cut"
+signoff 994a0d6,frozen RTL (+ patches for the metal revision; at 12.5 ns for the grade),sign-off,0.417,0.00,0.073,,0,525538,"make signoff on 994a0d6 from an empty build folder: SIGNOFF PASS on the four revisions (32 32 31 31), the six unknown-output runs passing, every figure equal to runs/signoff.csv"

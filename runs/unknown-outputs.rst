@@ -64,6 +64,20 @@ was unknown after reset, so no design fault was found.
      - not run
      - pass (``make xsim-80``)
 
+Sign-off run
+------------
+
+``make signoff`` on commit ``994a0d6`` (the code of ``c47a9f8``; the commits
+between change documents), from a build folder that started empty, with the
+four layouts built first by ``make xsim xsim-metal gds eco metal-change`` and
+``make xsim-80 grade-80``: every unknown-output run passed inside it, and
+the sign-off command gave SIGNOFF PASS on ``hawaiite_dec`` (32),
+``hawaiite_dec-eco`` (32), ``hawaiite_dec-metal`` (31) and
+``hawaiite_dec-80`` (31), with every own check passing. Every figure in the
+four report files equals its row in ``runs/signoff.csv`` to the row's
+rounding (the grade's worst supply via again 45.2%). The whole run took
+70 minutes.
+
 Bad inputs
 ----------
 

@@ -25,7 +25,10 @@ corner of the final layout, from `make edge-image`).
 from the record run of `ba58fcc`. `make release` from a clean checkout of
 `8445560` ended SIGNOFF PASS on all four revisions under the release bars,
 every figure compared with the record and every lock check compared (run
-release-1.6); the later commits change only documents and run records.**
+release-1.6). Since then the four-state reset check also runs on the
+grade's netlist and on the metal revision's patched RTL and netlist, and
+`make signoff` on `994a0d6` passed on all four revisions with every figure
+equal to the record (run unknown-outputs); no layout changed.**
 The RTL is still
 the one frozen at commit `c93f4e5`, and the three 75 MHz revisions are
 rebuilt unchanged, their final DEFs equal byte for byte. The grade is a
@@ -289,6 +292,15 @@ Open:
   routing takes 52 minutes against production's 8, with 7, 6 and 3
   violations left after its first three starts before it closes (run
   grade-80). The grade's setup slack, +0.417 ns, is its smallest margin.
+- The fall of `rst_n` reaches the ring's `core_up` synchronizer through
+  two asynchronous clear arcs, of the core's reset synchronizer and of
+  `core_up`. The project's timing runs leave such arcs untimed by default,
+  so they hold the 13.3 ns that the specification counts for this path
+  (section Register ring unit, Resets) only in pieces. With the arcs
+  enabled, the path takes 6.4 ns from the pin on the three 75 MHz final
+  layouts (2.63 ns of slack against 13.3 ns) and 5.8 ns on the grade's
+  (2.15 ns against 12.5 ns), at the slow corner with extracted wires, in a
+  probe outside `make signoff`.
 - Power, the drop and every SRAM path rest on the SRAM's typical-only
   timing view and are estimates.
 
